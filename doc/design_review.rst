@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and were given only the requirements and the plan. Each fault below was
+shown with a failing case. A second reading of the plan added the cases
+C1 to C5. The column "covered by" names the testbench run (``+test=NAME``)
+or flow run that must show the fault absent, and the status is that of the
+latest run recorded in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tile n's labels and descriptors are still leaving, or held by
+       ``dsc_tready`` low, while tile n+1 writes the plane table, so tile n
+       leaves with tile n+1's normals and with labels that no descriptor
+       names.
+     - high
+     - The output takes its own copy of the header, descriptors and remap
+       when a tile ends. The next tile waits only if the output still holds
+       an earlier copy.
+     - ``backpressure``
+   * - R2
+     - After plane 1 labels the whole best class, plane 2's subset holds no
+       unlabelled point and rejection sampling never ends. Identical or
+       collinear points reject every triple.
+     - high
+     - Per-class unlabelled counts, a subset of at least three unlabelled
+       points, ranks drawn among unlabelled points, at most one capture pass
+       a plane, every triple counted against the sixteen hypotheses, and the
+       search ends below three unlabelled points.
+     - ``degenerate``
+   * - R3
+     - The next tile is classed with one threshold set and scored with
+       another committed meanwhile, or a set is snapshotted between two
+       writes of one update.
+     - medium
+     - Software commits a whole set with the COMMIT bit. The ingest copies
+       the committed set into the fill buffer's own copy at the tile's first
+       beat, and every step of the tile uses that copy.
+     - ``configs``
+   * - R4
+     - Moments of two coplanar patches taken about different anchors give a
+       merged centroid at the first anchor and lose the between-centroid
+       term.
+     - medium
+     - Every plane's moments are taken about (2048, 2048, 2048) and the
+       covariance is formed exactly in integers, so a merge is a sum.
+     - ``merge_axis``
+   * - R5
+     - A Q1.15 normal cannot hold 1.0, so an exact unit component wraps to
+       -1.0 and true inliers are lost.
+     - medium
+     - The normal is 17-bit Q2.15.
+     - ``merge_axis``
+   * - R6
+     - A synchronizer on ``ahb_rst_n`` keeps the AHB logic in reset for two
+       cycles after release, so the master's first transfer is lost.
+     - medium
+     - ``ahb_rst_n`` is released synchronously, as HRESETn is, and is used
+       as a synchronous reset with no synchronizer.
+     - ``ahb_reset``, ``both_resets``
+   * - R7
+     - A clock gate passes no edge during reset, so gated flops keep their
+       power-up state.
+     - medium
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - gate-level simulation from random and all-ones starts
+   * - R8
+     - The fractional-drive rule strikes FILLERxp5, the only filler of one
+       site.
+     - medium
+     - Physical-only cells (taps, fillers, decaps) have no drive and stay on
+       the list.
+     - cell-list report and the audit of the routed database
+   * - R9
+     - Sign-off's utilization divides by the core's bounding box, and a
+       floorplan sized to read 52% there leaves the south row of four SRAMs
+       no room.
+     - medium
+     - Utilization is taken over the L-shaped core by the project's own
+       floorplan check. If the south row does not fit, the rows become three
+       and seven.
+     - CI floorplan check
+   * - R10
+     - The SoC grid's drop adds to the block's, so a block that uses the
+       whole 3% leaves the cells at 4% to 6%.
+     - medium
+     - Sign-off holds the block to 3% from its M9 pins, the block aims at
+       1.5%, and the integration notes give the measured drop and current.
+     - first full sign-off run
+   * - R11
+     - Counted as placed cells with hold buffers, every lane count exceeds
+       50,000 and the rule always picks six lanes.
+     - medium
+     - The lane count is set from the first synthesis's logic cells,
+       buffers and ties aside.
+     - synthesis runs at six, seven and eight lanes
+   * - N1
+     - The cell ceiling of 100,000 is twice the 50,000 estimate.
+     - none
+     - Not changed. Synthesis settings alone move the count by half, and the
+       planned size is held by the lane-count rule.
+     - none
+   * - C1
+     - A short tile makes the ingest drop beats up to the next
+       ``pts_tlast``, which is the end of the following good tile, so two
+       tiles are lost. A core reset in mid-tile does the same.
+     - high
+     - Only a long tile (1,024 beats without ``pts_tlast``) drops beats up
+       to the next ``pts_tlast``. After an early ``pts_tlast`` the next beat
+       is beat 0 of a new tile.
+     - ``length``, ``core_reset``
+   * - C2
+     - With a toggle handshake, a reset of one domain alone creates or loses
+       a configuration commit depending on how many commits came before.
+     - high
+     - A four-phase request that is 0 in reset, and a transfer bank without
+       reset that changes only while the handshake is idle. A core reset
+       loads the reset values, and an AHB reset leaves the core's set alone.
+     - ``ahb_reset``, ``core_reset``, ``both_resets``
+   * - C3
+     - The plan's unit table takes moments about the hypothesis anchor while
+       its text takes them about a fixed origin.
+     - medium
+     - The specification uses the fixed origin everywhere.
+     - ``merge_axis``
+   * - C4
+     - The asynchronous assertion of the core reset reaches synchronous
+       reset logic within its setup window, and ``pts_tready`` is still high
+       at the edge that clears the skid buffer.
+     - medium
+     - The core reset is synchronized on assertion too, and
+       ``pts_tready`` and ``dsc_tvalid`` are reset one cycle before the rest
+       of the core.
+     - ``core_reset``
+   * - C5
+     - After a merge the labels have a gap, and a DSP that takes the n-th
+       descriptor as label n gives a plane's descriptor to a label that no
+       point carries.
+     - medium
+     - Each descriptor carries its label, and the header counts the planes
+       left after merging.
+     - ``merge_axis``

@@ -1,0 +1,446 @@
+Swiftlet-PSE specification
+==========================
+
+Swiftlet-PSE is a plane segmentation engine. It receives tiles of 2,048 depth
+points from the depth front end, finds up to five planes in each tile with a
+progressive-sampling consensus search, refines each plane from the scatter
+moments of its inliers, merges near-coplanar planes, and sends plane
+descriptors and a 4-bit label for every point to the mapping DSP. The SoC
+carries two engines, one per depth camera, and each is delivered as one flat
+hard macro (level ``pse``, top module ``pse``) on ASAP7.
+
+The externally visible behaviour (ports, stream formats, registers, resets) is
+given in the interface specification. This document gives the function, the
+arithmetic exactly as the reference model and the RTL compute it, the
+micro-architecture, and the physical plan.
+
+Data flow
+---------
+
+A tile passes through five steps, each on one of two point buffers:
+
+1. Ingest writes the 1,024 beats of the tile into the fill buffer, classes
+   every point by its planarity score, and counts the class histogram.
+2. Ingest builds the quality-ordered index of the tile in a second pass.
+3. The processing core searches for planes. Each plane is found by up to
+   sixteen hypotheses. A hypothesis is a plane through three sampled points,
+   scored by the lanes against every point of the tile.
+4. An accepted plane is labelled into the point buffer. Its inliers' moments
+   are accumulated and the refit unit solves for the refined plane and
+   merges it with an earlier plane where the two are coplanar.
+5. The output sends the tile header, the descriptors and the labels.
+
+Steps 1 and 2 of tile n+1 and step 5 of tile n-1 run while tile n is in steps
+3 and 4.
+
+Points, classes and words
+-------------------------
+
+A point has unsigned 12-bit coordinates ``x``, ``y``, ``z`` and an 8-bit
+planarity score. Point number ``p`` (0 to 2047) is the arrival order: beat
+``k`` carries points ``2k`` (bits 63:0) and ``2k+1`` (bits 127:64).
+
+The class of a point is the number of the fifteen thresholds ``th1`` to
+``th15`` that its score reaches::
+
+    class = count of i in 1..15 with score >= th[i]
+
+Class 15 is the best. The quality order of a tile lists class 15 first and
+class 0 last, and arrival order within a class.
+
+Point bank word (128 bits, slot 0 in bits 63:0, slot 1 in bits 127:64):
+
+===========  ======  ============================================
+bits         field   meaning
+===========  ======  ============================================
+11:0         x       coordinate
+23:12        y       coordinate
+35:24        z       coordinate
+43:36        score   planarity score as received
+47:44        label   0 unlabelled, 1 to 5 the plane that took it
+51:48        class   0 to 15
+63:52        spare   written as 0
+===========  ======  ============================================
+
+Point ``p`` is stored in bank ``(p >> 1) & 3`` at address ``p >> 3``, slot
+``p & 1``. So beat ``k`` goes to bank ``k mod 4`` at address ``k div 4``, and
+one read of the four banks of a buffer at address ``a`` returns points ``8a``
+to ``8a+7`` (bank ``b`` slot ``s`` holds point ``8a + 2b + s``).
+
+Index word (128 bits): eight 16-bit entries, entry ``e`` at bits
+``16(e mod 8)+15 : 16(e mod 8)``, word address ``e >> 3``. Entry bits 15:12
+hold the class, bits 11:1 the point number and bit 0 is 0. Entry ``e`` is the
+point at position ``e`` of the quality order.
+
+Configuration set
+-----------------
+
+The core uses one configuration set per tile (see the interface
+specification for how software commits it). Its fields:
+
+=====================  ======  =========================================
+field                  bits    meaning
+=====================  ======  =========================================
+``th[1..15]``          8 each  class thresholds
+``dist_thr``           16      inlier distance, in 1/16 coordinate units
+``seed``               32      sampler LFSR seed for every tile
+``merge_cos``          16      merge angle limit, cosine in Q1.15
+``merge_dist``         16      merge offset limit, in 1/16 coordinate units
+``early_stop_disable`` 1       1 runs all sixteen hypotheses of every plane
+=====================  ======  =========================================
+
+Inside the RTL the set is one vector ``cfg[200:0]``: ``th[i]`` at bits
+``8i-1 : 8i-8``, ``dist_thr`` at 135:120, ``seed`` at 167:136, ``merge_cos``
+at 183:168, ``merge_dist`` at 199:184 and ``early_stop_disable`` at bit 200.
+
+Reset values: ``th[i] = 16 i``, ``dist_thr = 32`` (2.0), ``seed = 1``,
+``merge_cos = 32440`` (0.99), ``merge_dist = 64`` (4.0),
+``early_stop_disable = 0``.
+
+The derived inlier limit is ``T = dist_thr << 11`` (a distance in Q.15 units).
+
+Plane search
+------------
+
+State kept for the tile: ``U[c]``, the unlabelled points of class ``c``
+(initially the class histogram), ``Utot`` their sum, the LFSR, and the plane
+count ``P`` (accepted planes, 0 to 5).
+
+For plane ``p = P + 1``, while ``P < 5``:
+
+1. If ``Utot < 3`` the search ends.
+2. Hypotheses ``h = 1 .. 16`` run in order. Each has a subset and three
+   sampled points, forms a plane, and is scored in a pass over the tile.
+3. After each pass the stop rule below decides to accept the best hypothesis
+   so far, to run the next one, or to end the search of the tile.
+4. An accepted plane is labelled ``p`` in a label pass, ``P`` becomes ``p``,
+   and the refit unit takes the plane's moments.
+
+The search also ends when a plane is not accepted after its sixteenth
+hypothesis. Every drawn triple counts as a hypothesis, degenerate or not.
+
+Subset schedule
+~~~~~~~~~~~~~~~
+
+``sched[1..16] = 16, 24, 32, 48, 64, 96, 128, 192, 256, 384, 512, 768, 1024,
+1536, 2048, 2048``.
+
+The subset of hypothesis ``h`` is the classes ``c >= c_h``, where ``c_h`` is
+the largest class for which ``sum(U[c] for c >= c_h) >= max(3, sched[h])``,
+or 0 if no class reaches it. Its size is ``m_h = sum(U[c] for c >= c_h)``.
+``U`` does not change during the hypotheses of one plane, so ``c_h`` and
+``m_h`` are fixed when the plane starts.
+
+LFSR and ranks
+~~~~~~~~~~~~~~
+
+The sampler LFSR is 32 bits, Galois form, with the taps of
+``x^32 + x^22 + x^2 + x + 1``. One step is::
+
+    lsb = s & 1
+    s = s >> 1
+    if lsb: s = s ^ 0x80200003
+
+It is loaded with the tile's ``seed`` (0 is replaced by 1) when processing of
+the tile starts. A draw takes sixteen steps and returns ``u = s >> 16`` of
+the new state.
+
+Three distinct ranks below ``m`` (``m >= 3``) are drawn as::
+
+    r0 = (u0 * m) >> 16
+    t  = (u1 * (m - 1)) >> 16
+    r1 = t + 1 if t >= r0 else t
+    t  = (u2 * (m - 2)) >> 16
+    lo = min(r0, r1)
+    hi = max(r0, r1)
+    if t >= lo: t = t + 1
+    if t >= hi: t = t + 1
+    r2 = t
+
+with ``u0``, ``u1``, ``u2`` from three consecutive draws.
+
+The ranks of hypothesis 1 of a plane are drawn when the plane starts. The
+ranks of hypothesis ``h + 1`` (for ``h < 16``) are drawn at the start of the
+pass of hypothesis ``h``, whether or not that hypothesis is then used. So a
+plane accepted at hypothesis ``h < 16`` has used ``3(h + 1)`` draws, and one
+accepted or abandoned at 16 has used 48.
+
+Point selection
+~~~~~~~~~~~~~~~
+
+Hypothesis ``h >= 2`` takes its points from the pass of hypothesis ``h - 1``.
+A point is eligible when it is unlabelled and its class is at least ``c_h``.
+Eligible points are counted in arrival order from 0, and the points whose
+count equals ``r0``, ``r1`` and ``r2`` become ``p0``, ``p1`` and ``p2``.
+
+Hypothesis 1 of a plane reads index entries ``r0``, ``r1`` and ``r2`` (quality
+order positions) and then the three points they name. If all three are
+unlabelled they become ``p0``, ``p1``, ``p2``. Otherwise a capture pass, a
+read-only pass over the tile, selects them by the eligibility rule above with
+the same three ranks.
+
+Plane from three points
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All values are integers. ``>>`` on a signed value truncates toward zero where
+noted, and ``tdiv`` is division truncating toward zero::
+
+    u = p1 - p0          (13-bit signed, per component)
+    v = p2 - p0
+    c = (u.y*v.z - u.z*v.y, u.z*v.x - u.x*v.z, u.x*v.y - u.y*v.x)
+
+The triple is degenerate when ``c = (0, 0, 0)``. A degenerate hypothesis
+still takes a pass, in which it scores no inlier.
+
+Normalization::
+
+    M  = max(|c.x|, |c.y|, |c.z|)
+    k  = bit length of M                 (1 to 26)
+    a_i = sign(c_i) * (|c_i| >> (k - 16))    if k > 16
+    a_i = c_i << (16 - k)                     otherwise
+    S  = a.x^2 + a.y^2 + a.z^2           (at most 34 bits)
+    r  = isqrt(S)                        (floor of the square root, 17 bits)
+    n_i = sign(a_i) * ((|a_i| << 15) div r)
+
+The unit normal ``n`` is 17-bit signed Q2.15. Each ``|n_i|`` is at most
+32768, which is exactly 1.0, because ``|a_i| <= r``. The offset is::
+
+    d = -(n.x*p0.x + n.y*p0.y + n.z*p0.z)      (30-bit signed, Q.15)
+
+Scoring
+~~~~~~~
+
+For each point ``q`` of the tile::
+
+    dist   = n.x*q.x + n.y*q.y + n.z*q.z + d
+    inlier = (label == 0) and (-T <= dist <= T) and (hypothesis not degenerate)
+    in_sub = class >= c_h
+
+The pass gives ``I(h) = count(inlier)`` and ``Is(h) = count(inlier and
+in_sub)``.
+
+Stop rule
+~~~~~~~~~
+
+The best hypothesis of the plane is the first ``h`` with the largest ``I(h)``,
+and there is none while every ``I(h)`` is 0. With ``b`` the best so far, two
+tests apply:
+
+* non-randomness: ``Is(b) >= IMIN[m_b >> 7]``
+* maximality at ``h``: ``1024 * I(b) >= E[h] * Utot``
+
+``IMIN[0..15] = 9, 12, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46, 49, 52,
+55``. These are ``3 + ceil(beta n + 1.645 sqrt(beta (1 - beta) n))`` with
+``beta = 0.02`` and ``n = 128 (i + 1)``, the upper end of each bucket, so the
+test is conservative within a bucket.
+
+``E[1..16] = 1007, 942, 879, 828, 786, 751, 721, 695, 673, 653, 635, 620,
+605, 592, 580, 569``. These are ``ceil(1024 (1 - 0.05^(1/h))^(1/3))``: the
+inlier fraction above which a better plane is missed with a probability
+below 5% after ``h`` hypotheses.
+
+After the pass of hypothesis ``h``:
+
+* if ``early_stop_disable`` is 0, a best exists and both tests hold, ``b`` is
+  accepted;
+* otherwise, if ``h = 16``, ``b`` is accepted when it exists and passes
+  non-randomness, and the search of the tile ends if not;
+* otherwise hypothesis ``h + 1`` runs.
+
+Label pass
+~~~~~~~~~~
+
+The accepted hypothesis's plane ``(n, d)`` labels every point for which the
+scoring rule gives ``inlier``: its label becomes ``p``, ``U[class]`` and
+``Utot`` are lowered by one, and the point joins the plane's moments. The
+number labelled equals ``I(b)``.
+
+Refit and merge
+---------------
+
+Moments about the fixed origin ``(2048, 2048, 2048)``, with
+``q' = q - 2048`` (13-bit signed)::
+
+    N          number of points                     12 bits
+    Sx Sy Sz   sums of q'                           24-bit signed
+    Sxx Sxy Sxz Syy Syz Szz   sums of products      35-bit signed
+
+Covariance, exactly, for ``a, b`` in ``x, y, z``::
+
+    C_ab = N * S_ab - S_a * S_b          (46-bit signed)
+
+Normalization: with ``L`` the bit length of the largest ``|C_ab|``, every
+entry is shifted right by ``e = max(0, L - 26)``, truncating toward zero, so
+that ``|A_ab| < 2^26``. ``e`` is kept for the flatness figure.
+
+Jacobi solve. ``A`` is the normalized 3x3 matrix, ``V`` starts as the identity
+with 1.0 = ``2^24``. Four sweeps run, each over the pairs ``(0,1)``,
+``(0,2)``, ``(1,2)`` in this order, with ``r`` the third index. For a pair
+``(p, q)``::
+
+    (phi, X) = vectoring(A[q][q] - A[p][p], 2 * A[p][q])
+    R     = (X * INVK) >> 16             (arithmetic shift)
+    sum   = A[p][p] + A[q][q]
+    A[p][p] = (sum - R) >> 1             (arithmetic shift)
+    A[q][q] = (sum + R) >> 1
+    A[p][q] = A[q][p] = 0
+    theta = phi >> 1                     (arithmetic shift)
+    (A[p][r], A[q][r]) = rotate(A[p][r], A[q][r], theta)
+    A[r][p] = A[p][r]
+    A[r][q] = A[q][r]
+    for i in 0, 1, 2:
+        (V[i][p], V[i][q]) = rotate(V[i][p], V[i][q], theta)
+
+CORDIC with 20 iterations, angles in radians with 1.0 = ``2^22``, and
+``ATAN[0..19] = 3294199, 1944679, 1027515, 521583, 261803, 131029, 65531,
+32767, 16384, 8192, 4096, 2048, 1024, 512, 256, 128, 64, 32, 16, 8``
+(``round(atan(2^-i) 2^22)``). ``INVK = 39797`` (the inverse CORDIC gain in
+Q0.16), ``HALF_PI = 6588397``. All shifts below are arithmetic::
+
+    vectoring(x, y):
+        z = 0
+        if x < 0:
+            if y >= 0: (x, y, z) = (y, -x, HALF_PI)
+            else:      (x, y, z) = (-y, x, -HALF_PI)
+        for i in 0..19:
+            if y >= 0: (x, y, z) = (x + (y >> i), y - (x >> i), z + ATAN[i])
+            else:      (x, y, z) = (x - (y >> i), y + (x >> i), z - ATAN[i])
+        return (z, x)
+
+    rotate(x, y, z):
+        for i in 0..19:
+            if z >= 0: (x, y, z) = (x - (y >> i), y + (x >> i), z - ATAN[i])
+            else:      (x, y, z) = (x + (y >> i), y - (x >> i), z + ATAN[i])
+        return ((x * INVK) >> 16, (y * INVK) >> 16)
+
+Every value in the solve fits 34-bit signed arithmetic.
+
+Result. The smallest of ``A[0][0]``, ``A[1][1]``, ``A[2][2]`` (the first on a
+tie) gives column ``k``, and::
+
+    n_i  = (V[i][k] + 256) >> 9          (Q2.15)
+
+The sign of ``n`` is chosen so that its component of largest magnitude (the
+first on a tie) is positive. Then::
+
+    centroid_a = 2048 + tdiv(S_a, N)
+    d          = -(n.x*centroid_x + n.y*centroid_y + n.z*centroid_z)
+    flat_mant  = A[k][k] >> 10            (16 bits)
+    flat_exp   = e                        (5 bits)
+
+The variance of the inliers about the plane is about
+``flat_mant * 2^(10 + flat_exp) / N^2``.
+
+Merge. After plane ``k`` is solved, each surviving plane ``j < k`` is tested in
+ascending order, and the first that passes takes ``k``::
+
+    dot   = n_k . n_j                      (Q4.30)
+    s     = +1 if dot >= 0 else -1
+    pass  = (|dot| >> 15) >= merge_cos
+            and |d_k - s * d_j| <= merge_dist << 11
+
+When ``k`` merges into ``j``, ``j``'s moments become the sum of both, ``j`` is
+solved again, ``k`` is marked merged and ``remap[k] = j``. Surviving planes
+keep their own number, so labels can have gaps. A plane's count is the ``N``
+of its moments.
+
+Output
+------
+
+When the search of a tile has ended and the refit unit is idle, the output
+takes its own copy of the header, the descriptors of the surviving planes
+and the remap. If the output still holds an earlier tile's copy, the core
+waits. The stream formats are in the interface specification.
+
+Micro-architecture
+------------------
+
+Buffers and ownership
+~~~~~~~~~~~~~~~~~~~~~
+
+Buffer A is banks ``u_bank_a0`` to ``u_bank_a3`` and index ``u_index_a``, and
+buffer B likewise. Each buffer moves through the states below, and in every
+state exactly one unit owns its memories.
+
+==========  ==========  ================================================
+state       owner       leaves when
+==========  ==========  ================================================
+EMPTY       none        ingest accepts the first beat of a tile
+FILLING     ingest      1,024 beats arrive (INDEXING), or the tile is
+                        discarded (EMPTY)
+INDEXING    ingest      the index is written
+READY       none        the core starts the tile
+PROCESSING  core        the output takes the tile's copy
+DRAINING    output      the last label beat is accepted
+==========  ==========  ================================================
+
+Tiles use the buffers in turn, A first after reset. A discarded tile leaves
+its buffer for the next tile.
+
+Memory access
+~~~~~~~~~~~~~
+
+Every SRAM input is driven from a register in ``pse_bank_mux``, which selects
+the owner by buffer state. A request presented by a unit in cycle ``t`` is
+registered at the end of ``t``, reaches the SRAM in ``t+1``, and its read data
+is on the unit's read bus during ``t+2``. Each unit registers the read data
+on arrival. A read returns the word before a write in the same cycle, and no
+unit reads and writes one word in the same cycle.
+
+Pipeline of a scoring pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass issues one read of the four banks per cycle, addresses 0 to 255.
+From the address register to the updated inlier count it takes at most ten
+cycles: request, SRAM, read register, two multiply stages, sum and compare,
+popcount, count update, and a spare stage for the distance from the SRAM
+corner. The hypothesis ``(n, d, c_h, degenerate)`` reaches every lane in one
+registered broadcast before the pass and is constant during it.
+
+The sampler sees the same read-register stream as the lanes, so it captures
+the next hypothesis's points during the pass and forms its plane in the
+pass's tail.
+
+The label pass reads one address every four cycles. The lanes compute the
+inlier bits with the accepted plane, the label unit writes the four words
+back with the labels set, and two points a cycle go to the moment
+accumulators.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is 6, 7 or 8. Lanes ``2b`` and ``2b+1`` take slot 0 and 1 of bank
+``b``. With fewer than eight lanes a point buffer between the read register
+and the lanes takes eight points a cycle while it has room and gives
+``LANES`` a cycle, so the reads pause and the pass takes
+``ceil(2048 / LANES)`` cycles.
+
+Clock gates
+~~~~~~~~~~~
+
+Each lane, and the refit unit, is clocked through a ``pse_clock_gate``. A
+gate is enabled while its unit works and while the core reset is asserted,
+so that reset reaches every gated flop. In scan shift ``scan_en`` enables
+every gate.
+
+Throughput
+----------
+
+The limit is ``12000 + 192000 / LANES`` core cycles per tile: 36,000 at eight
+lanes and 44,000 at six. The budget at eight lanes, with five planes of
+sixteen hypotheses each and a capture pass for every plane:
+
+========================================================  =====  ======  ======
+step                                                      count  cycles  total
+========================================================  =====  ======  ======
+scoring pass (reads, latency, decision, hypothesis load)  80     300     24,000
+label and moment pass                                     5      1,040   5,200
+first hypothesis of a plane, through the index            5      60      300
+capture pass                                              5      260     1,300
+solve and merge of the last plane                         1      1,500   1,500
+tile start and buffer swap                                1      100     100
+total                                                                    32,400
+========================================================  =====  ======  ======
+
+Ingest and indexing of the next tile (about 5,200 cycles) and the output of
+the previous one (139 beats) run on the other buffer at the same time.

@@ -1,0 +1,257 @@
+Swiftlet-PSE unit interfaces
+============================
+
+This document gives the signals between the units of ``pse`` and their
+timing. Every unit is clocked by ``core_clk`` unless stated, and uses
+``reset`` (the synchronized core reset, active high) as a synchronous reset.
+A pulse is high for exactly one cycle. Multi-field buses pack item ``i`` at
+bits ``W i + W - 1 : W i``.
+
+Memory timing
+-------------
+
+A unit presents ``ce``, ``we``, ``addr`` and ``wdata`` in cycle ``t``.
+``pse_bank_mux`` registers them at the end of ``t`` and the SRAM acts at the
+end of ``t+1``. Read data is on the unit's ``rdata`` bus during ``t+2`` and
+must be registered then. ``rdata`` is undefined in any other cycle. A unit
+issues requests only while the memory's buffer is in a state that the unit
+owns (specification, Buffers and ownership).
+
+Banks are always grouped by buffer: bus bits ``128 b + 127 : 128 b`` are bank
+``b`` (0 to 3) of the buffer that the unit owns.
+
+``pse_sram``
+------------
+
+=========  ===  ===============================================
+port       dir  function
+=========  ===  ===============================================
+clk        in   core clock
+scan_mode  in   forces ``ce`` low in scan
+ce         in   access enable
+we         in   write (with ``ce``)
+addr       in   word address, 8 bits
+wdata      in   write data, 128 bits, the whole word is written
+rdata      out  read data, 128 bits
+=========  ===  ===============================================
+
+It contains one ``fakeram_256x128`` named ``u_ram``.
+
+``pse_reset_sync``, ``pse_sync``, ``pse_clock_gate``
+----------------------------------------------------
+
+``pse_reset_sync`` (``clk``, ``rst_in_n``, ``scan_mode``, ``rst_early_n``,
+``rst_n``) has three flops with no asynchronous reset. The first two form a
+synchronizer of ``rst_in_n``, the third delays it by one cycle.
+``rst_early_n`` is the second stage and ``rst_n`` the third, each forced
+high by ``scan_mode``.
+
+``pse_sync`` (``clk``, ``reset``, ``d``, ``q``) is a two-flop synchronizer with a
+``WIDTH`` parameter, reset to 0.
+
+``pse_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gclk``) contains one
+``ICGx1_ASAP7_75t_R`` named ``u_icg``.
+
+``pse_ingest``
+--------------
+
+=================  ===  ==========================================================
+port               dir  function
+=================  ===  ==========================================================
+port_reset         in   early reset for ``pts_tready`` (one cycle before ``reset``)
+pts_*              -    point stream
+cfg_core           in   committed configuration set
+buf_empty[1:0]     in   buffer A (bit 0) and B (bit 1) are EMPTY
+fill_start         out  pulse, first beat of a tile accepted into ``fill_buf``
+fill_abort         out  pulse, the tile in ``fill_buf`` is discarded
+fill_done          out  pulse, 1,024 beats of the tile are written
+index_done         out  pulse, the index of ``fill_buf`` is written
+fill_buf           out  buffer of the current fill, 0 A, 1 B
+cfg_buf_a, _b      out  configuration copy of each buffer, taken at ``fill_start``
+seq_buf_a, _b      out  sequence number of the tile in each buffer
+err_buf_a, _b      out  a tile was discarded before this one (header bit 24)
+hist[191:0]        out  class histogram of the last indexed tile, class ``c`` at
+                        ``12 c``, stable from ``index_done`` to the next
+                        ``fill_start``
+dropped[15:0]      out  discarded tiles since reset
+bank_*             -    the four banks of the buffer in FILLING or INDEXING
+index_*            -    the index memory of that buffer
+=================  ===  ==========================================================
+
+Buffers are filled in turn, A first. The ingest waits for ``fill_buf``'s
+buffer to be EMPTY before it accepts a first beat, so ``pts_tready`` is low
+then. ``fill_buf`` moves to the other buffer after ``index_done``, not after
+``fill_abort``. At most one buffer is FILLING or INDEXING at a time.
+
+``pse_output``
+--------------
+
+=================  ===  ==========================================================
+port               dir  function
+=================  ===  ==========================================================
+port_reset         in   early reset for ``dsc_tvalid``
+dsc_*              -    descriptor stream
+take               in   pulse, the core hands over a finished tile
+busy               out  1 from ``take`` until the last label beat is taken
+hdr_seq, hdr_err   in   header fields, valid with ``take``
+tbl_*              in   plane table, valid with ``take``
+drain_done         out  pulse, the last label beat of the tile was taken
+tiles_sent[15:0]   out  tiles whose last label beat was taken since reset
+bank_ce            in   read of all four banks of the DRAINING buffer
+bank_addr          in   word address
+bank_rdata         out  read data
+=================  ===  ==========================================================
+
+``take`` is given only while ``busy`` is 0. At ``take`` the output copies the
+header fields and the table (``tbl_valid``, counts, normals, offsets,
+flatness, remap), then sends the header, two beats per plane whose
+``tbl_valid`` bit is set in ascending label order, and 128 label beats read
+from the banks. A raw label ``l`` (1 to 5) leaves as ``tbl_remap`` entry
+``l - 1``, and 0 leaves as 0.
+
+Table fields, for label ``l = i + 1`` with ``i`` from 0 to 4: ``tbl_valid[i]``
+surviving plane, ``tbl_count`` 12 bits, ``tbl_normal`` 51 bits ``{nz, ny,
+nx}``, ``tbl_offset`` 30 bits signed (the descriptor carries bits 28:0),
+``tbl_flat_mant`` 16 bits, ``tbl_flat_exp`` 5 bits, ``tbl_remap`` 3 bits.
+
+``pse_plane_table``
+-------------------
+
+The plane table holds the tile's per-class unlabelled counts and five plane
+entries, and contains the refit unit (``pse_refit`` with ``pse_moments`` and
+``pse_jacobi``) behind its clock gate ``u_refit_gate``, enabled while the
+refit unit has work and while ``reset`` is high, and by ``scan_en``.
+
+=======================  ===  =====================================================
+port                     dir  function
+=======================  ===  =====================================================
+scan_en                  in   test enable of the refit clock gate
+tile_start               in   pulse, a new tile: entries cleared, remap identity,
+                              ``unlabelled`` loaded from ``hist``
+hist[191:0]              in   valid with ``tile_start``
+merge_cos, merge_dist    in   from the tile's configuration, stable during the tile
+unlabelled[191:0]        out  ``U[c]`` at ``12 c``
+unlabelled_total[11:0]   out  ``Utot``
+dec_valid[1:0]           in   lower ``U`` of ``dec_class`` item 0 and/or 1 by one
+dec_class[7:0]           in   two 4-bit classes
+mom_start                in   pulse, the label pass of plane ``mom_plane`` starts
+mom_plane[2:0]           in   1 to 5, valid with ``mom_start``
+mom_valid[1:0]           in   points of ``mom_point`` to add to the moments
+mom_point[71:0]          in   two points, each ``{z, y, x}`` of 12 bits
+mom_end                  in   pulse, after the last ``mom_valid`` of the pass
+refit_busy               out  moments, solves or merges still in progress
+tbl_*                    out  the surviving planes' fields and the remap
+=======================  ===  =====================================================
+
+``unlabelled`` changes only through ``dec_valid`` and ``tile_start``.
+``refit_busy`` rises in the cycle after ``mom_start`` and stays high until
+every solve and merge queued by the label passes is done. The core hands a
+tile to the output only when ``refit_busy`` is 0. A new label pass can start
+while an earlier plane's solve runs, and the solves are done in plane order.
+
+``pse_sampler``
+---------------
+
+=========================  ===  ===================================================
+port                       dir  function
+=========================  ===  ===================================================
+tile_start, seed           in   pulse, load the LFSR with ``seed`` (0 becomes 1)
+plane_start                in   pulse, start hypothesis 1 of a new plane; aborts
+                                any hypothesis being formed
+unlabelled[191:0]          in   stable from ``plane_start`` through the plane
+mem_req                    out  the sampler needs the core's memory port
+mem_grant                  in   the core gives it; requests only while high
+index_ce, index_addr       out  index reads
+index_rdata                in
+bank_ce[3:0], bank_addr    out  bank reads (one address for the enabled banks)
+bank_rdata                 in
+capture_req                out  hypothesis 1 needs a capture pass
+pass_start                 in   pulse, a scoring or capture pass begins
+stream_ready               out  the sampler can follow the pass's stream
+strm_valid, strm_last      in   read-register stream, ``strm_last`` on address 255
+strm_points[511:0]         in   slot ``j`` (point ``8a + j``) at ``64 j``
+hyp_valid                  out  a hypothesis is ready
+hyp_take                   in   pulse, the core takes it (``hyp_valid`` falls)
+hyp_normal[50:0]           out  ``{nz, ny, nx}``, Q2.15
+hyp_offset[29:0]           out  ``d``
+hyp_cmin[3:0]              out  ``c_h``
+hyp_m[11:0]                out  ``m_h``
+hyp_degenerate             out  the triple was degenerate
+hyp_index[4:0]             out  ``h``, 1 to 16
+=========================  ===  ===================================================
+
+Sequence for one plane:
+
+1. ``plane_start``. The sampler computes the subsets, draws the ranks of
+   hypothesis 1, raises ``mem_req`` and, with ``mem_grant``, reads the three
+   index entries and the three points. If all three are unlabelled it forms
+   the plane and raises ``hyp_valid``. Otherwise it raises ``capture_req``.
+2. For a capture, the core pulses ``pass_start``, waits for
+   ``stream_ready`` and runs a read-only pass. ``capture_req`` falls at
+   ``pass_start``. After ``strm_last`` the sampler forms the plane.
+3. The core takes hypothesis ``h`` with ``hyp_take`` and pulses
+   ``pass_start`` for its scoring pass. If ``h < 16`` the sampler draws the
+   ranks of ``h + 1`` and raises ``stream_ready``, follows the stream, and
+   after ``strm_last`` forms hypothesis ``h + 1``. If ``h = 16`` it raises
+   ``stream_ready`` at once and forms nothing.
+4. The core ends the plane at any point with ``plane_start`` for the next
+   plane or ``tile_start`` for the next tile.
+
+The stream carries every pass (scoring, capture and label), but the sampler
+follows it only from a ``pass_start`` to the next ``strm_last``.
+
+Scoring datapath
+----------------
+
+``pse_lane`` is instantiated ``LANES`` times in ``pse``, each clocked by its
+own ``pse_clock_gate`` (``u_lane_gate``), and computes the scoring rule for
+one point a cycle with a fixed latency ``LANE_LATENCY`` (a localparam of
+``pse_lane``, at most 4).
+
+================  ===  ================================================
+port              dir  function
+================  ===  ================================================
+clk               in   gated core clock
+reset             in
+hyp_normal[50:0]  in   ``{nz, ny, nx}``, stable during a pass
+hyp_offset[29:0]  in   ``d``
+hyp_limit[26:0]   in   ``T = dist_thr << 11``
+hyp_cmin[3:0]     in   ``c_h``
+hyp_degenerate    in   no point is an inlier
+in_valid          in   a point enters
+in_point[63:0]    in   a point bank slot
+out_valid         out  ``in_valid`` delayed by ``LANE_LATENCY``
+out_inlier        out  the scoring rule's ``inlier``
+out_in_sub        out  class at least ``hyp_cmin``
+================  ===  ================================================
+
+``pse_point_buffer`` (parameter ``LANES``) takes eight points a cycle from the
+read register (``in_valid``, ``in_points[511:0]``, ``in_ready`` out) and gives
+``LANES`` a cycle (``out_valid[LANES-1:0]``, ``out_points[64 LANES - 1:0]``)
+in point order. ``in_ready`` low makes the pass engine pause its reads. With
+eight lanes it is a wire and ``in_ready`` is 1. ``clear`` empties it.
+
+``pse_score`` (parameter ``LANES``): ``clear`` (pulse, start of a pass),
+``lane_valid``, ``lane_inlier``, ``lane_in_sub`` (``LANES`` bits each), and the
+running counts ``inliers[11:0]`` and ``inliers_sub[11:0]``, final two cycles
+after the last lane result.
+
+``pse_stop`` keeps the best hypothesis of the plane and applies the stop rule.
+
+=========================  ===  =============================================
+port                       dir  function
+=========================  ===  =============================================
+plane_start                in   pulse, clears the best hypothesis
+early_stop_disable         in   from the tile's configuration
+unlabelled_total[11:0]     in   ``Utot``, fixed during the plane
+result_valid               in   pulse, the pass of ``result_index`` is counted
+result_index[4:0]          in   ``h``
+inliers, inliers_sub       in   ``I(h)``, ``Is(h)``
+result_m[11:0]             in   ``m_h``
+result_normal[50:0]        in   the scored hypothesis's plane
+result_offset[29:0]        in
+decision_valid             out  pulse, a few cycles after ``result_valid``
+decision[1:0]              out  0 next hypothesis, 1 accept, 2 end the tile
+best_normal, best_offset   out  the accepted plane, valid with accept
+best_inliers[11:0]         out  ``I(b)``
+=========================  ===  =============================================

@@ -75,7 +75,8 @@ Each discarded tile sets the ``TILE_LENGTH`` error bit, adds one to
 ``DROPPED``, and takes a tile sequence number, so the next header shows the
 gap. Dropped beats are accepted (``pts_tready`` high) without effect.
 
-``pts_tready`` is low while no point buffer is free for a new tile, and
+``pts_tready`` is low while no point buffer is free for a new tile, while
+the ingest builds the index of the previous tile (about 4,100 cycles), and
 while the core is in reset. It is high otherwise, including during a tile.
 Whether it is high does not depend on ``pts_tvalid``.
 
@@ -134,7 +135,7 @@ bits     field       meaning
 =======  ==========  ===============================================
 
 A point ``q`` lies on the plane where ``n.q + d = 0``. The variance about the
-plane is about ``flat_mant * 2^(10 + flat_exp) / count^2`` squared units.
+plane is about ``flat_mant * 2^flat_exp / count^2`` squared units.
 
 Label beat ``i`` (0 to 127) holds the labels of points ``16i`` to
 ``16i+15``, point ``16i+j`` in bits ``4j+3 : 4j``. Label 0 means no plane. A
@@ -153,7 +154,8 @@ The slave has zero wait states and always responds OKAY. A transfer is
 taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 Every access acts on the whole 32-bit register at ``ahb_haddr[11:2]``,
 whatever ``ahb_hsize``. Write data is taken in the data phase. A read returns
-the register's value at the end of its address phase. Unmapped addresses
+the register's value at the end of its address phase, so a read right after
+a write to the same register returns the old value. Unmapped addresses
 read 0 and ignore writes.
 
 =======  ===========  ======  ============  ====================================
@@ -210,7 +212,9 @@ ERROR
 
 ``TILE_LENGTH`` is set when the AHB copy of ``DROPPED`` changes to a value
 other than 0, which happens after every discarded tile. Writing 1 clears it.
-A set and a clear in the same cycle leave it set.
+A set and a clear in the same cycle leave it set. The AHB copy of
+``DROPPED`` is 0 after an AHB reset, so the first copy after it sets
+``TILE_LENGTH`` again when ``DROPPED`` is not 0.
 
 Resets
 ------

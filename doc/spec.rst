@@ -226,7 +226,7 @@ The best hypothesis of the plane is the first ``h`` with the largest ``I(h)``,
 and there is none while every ``I(h)`` is 0. With ``b`` the best so far, two
 tests apply:
 
-* non-randomness: ``Is(b) >= IMIN[m_b >> 7]``
+* non-randomness: ``Is(b) >= IMIN[min(15, m_b >> 7)]``
 * maximality at ``h``: ``1024 * I(b) >= E[h] * Utot``
 
 ``IMIN[0..15] = 9, 12, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46, 49, 52,
@@ -325,11 +325,12 @@ first on a tie) is positive. Then::
 
     centroid_a = 2048 + tdiv(S_a, N)
     d          = -(n.x*centroid_x + n.y*centroid_y + n.z*centroid_z)
-    flat_mant  = A[k][k] >> 10            (16 bits)
-    flat_exp   = e                        (5 bits)
+    flat_mant  = min(65535, max(0, A[k][k]))    (16 bits)
+    flat_exp   = e                              (5 bits)
 
 The variance of the inliers about the plane is about
-``flat_mant * 2^(10 + flat_exp) / N^2``.
+``flat_mant * 2^flat_exp / N^2``. The smallest diagonal entry can come out
+slightly negative from the rounding of the rotations, so it is clamped at 0.
 
 Merge. After plane ``k`` is solved, each surviving plane ``j < k`` is tested in
 ascending order, and the first that passes takes ``k``::
@@ -342,7 +343,8 @@ ascending order, and the first that passes takes ``k``::
 When ``k`` merges into ``j``, ``j``'s moments become the sum of both, ``j`` is
 solved again, ``k`` is marked merged and ``remap[k] = j``. Surviving planes
 keep their own number, so labels can have gaps. A plane's count is the ``N``
-of its moments.
+of its moments. The re-solved plane ``j`` is not tested again against the
+planes below it.
 
 Output
 ------

@@ -97,9 +97,9 @@ hdr_seq, hdr_err   in   header fields, valid with ``take``
 tbl_*              in   plane table, valid with ``take``
 drain_done         out  pulse, the last label beat of the tile was taken
 tiles_sent[15:0]   out  tiles whose last label beat was taken since reset
-bank_ce            in   read of all four banks of the DRAINING buffer
-bank_addr          in   word address
-bank_rdata         out  read data
+bank_ce            out  read of all four banks of the DRAINING buffer
+bank_addr          out  word address
+bank_rdata         in   read data
 =================  ===  ==========================================================
 
 ``take`` is given only while ``busy`` is 0. At ``take`` the output copies the

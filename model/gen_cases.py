@@ -1,0 +1,469 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import sys
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import pse_model as model
+
+GENERATOR = "model/gen_cases.py"
+MASK64 = (1 << 64) - 1
+COORD_MAX = 4095
+
+
+# splitmix64 rather than the random module, so the cases do not change with the Python version
+class Rng:
+    def __init__(self, seed):
+        self.state = seed & MASK64
+
+    def next64(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & MASK64
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+        return z ^ (z >> 31)
+
+    def below(self, n):
+        return self.next64() % n
+
+    def between(self, lo, hi):
+        return lo + self.below(hi - lo + 1)
+
+    def uniform(self, lo, hi):
+        return lo + (hi - lo) * (self.next64() >> 11) / (1 << 53)
+
+    def noise(self, sigma):
+        # sum of four uniforms, scaled to unit variance
+        total = sum(self.uniform(-0.5, 0.5) for _ in range(4))
+        return total * math.sqrt(3.0) * sigma
+
+    def shuffle(self, items):
+        for i in range(len(items) - 1, 0, -1):
+            j = self.below(i + 1)
+            items[i], items[j] = items[j], items[i]
+
+
+# scene geometry
+
+def unit(vector):
+    length = math.sqrt(sum(c * c for c in vector))
+    return tuple(c / length for c in vector)
+
+
+def cross(a, b):
+    return (a[1] * b[2] - a[2] * b[1], a[2] * b[0] - a[0] * b[2], a[0] * b[1] - a[1] * b[0])
+
+
+@dataclass
+class Patch:
+    normal: tuple
+    center: tuple
+    half: tuple
+    count: int
+    scores: tuple
+    sigma: float = 0.8
+
+    def basis(self):
+        n = unit(self.normal)
+        helper = [0.0, 0.0, 0.0]
+        helper[min(range(3), key=lambda i: abs(n[i]))] = 1.0
+        u = unit(cross(n, helper))
+        return n, u, cross(n, u)
+
+    def points(self, rng):
+        n, u, v = self.basis()
+        result = []
+        while len(result) < self.count:
+            s = rng.uniform(-self.half[0], self.half[0])
+            t = rng.uniform(-self.half[1], self.half[1])
+            w = rng.noise(self.sigma) if self.sigma else 0.0
+            q = tuple(round(self.center[i] + s * u[i] + t * v[i] + w * n[i]) for i in range(3))
+            if all(0 <= c <= COORD_MAX for c in q):
+                result.append(q + (rng.between(*self.scores),))
+        return result
+
+
+def outliers(rng, count, low=300, high=3800, scores=(0, 140)):
+    return [(rng.between(low, high), rng.between(low, high), rng.between(low, high),
+             rng.between(*scores)) for _ in range(count)]
+
+
+@dataclass
+class Tile:
+    points: list
+    patches: list = field(default_factory=list)
+    expect_merge: bool = False
+    expect_labels: tuple = None
+    expect_planes: int = None
+    expect_hypotheses: int = None
+    expect_unit: bool = False
+    extra_check: object = None
+    reserved: list = None
+
+
+def scene(seed, patches, **checks):
+    rng = Rng(seed)
+    points = []
+    for patch in patches:
+        points += patch.points(rng)
+    points += outliers(rng, model.TILE_POINTS - len(points))
+    rng.shuffle(points)
+    return Tile(points=points, patches=patches, **checks)
+
+
+def random_points(rng, count):
+    return [(rng.below(4096), rng.below(4096), rng.below(4096), rng.below(256))
+            for _ in range(count)]
+
+
+# tiles of each kind
+
+SCORE_BANDS = ((232, 255), (212, 243), (192, 231), (172, 219), (152, 207))
+
+NORMALS = ((0, 0, 1), (1, 0, 0), (2, 1, 12), (1, -3, 2), (-4, 1, 3), (0, 1, 0),
+           (3, 3, -1), (5, -2, 9), (1, 6, 1), (-2, -2, 7))
+
+CENTERS = ((900, 900, 1000), (3000, 1000, 1500), (1200, 3000, 2200),
+           (2900, 2900, 2800), (2000, 2000, 3300), (2100, 1900, 700))
+
+
+def multi_plane(seed, planes, counts, **checks):
+    rng = Rng(seed * 7919)
+    patches = []
+    used = set()
+    for i in range(planes):
+        normal = NORMALS[(seed + 3 * i) % len(NORMALS)]
+        while normal in used:
+            normal = NORMALS[rng.below(len(NORMALS))]
+        used.add(normal)
+        center = CENTERS[(seed + i) % len(CENTERS)]
+        half = (rng.between(260, 340), rng.between(260, 340))
+        patches.append(Patch(normal, center, half, counts[i], SCORE_BANDS[i], sigma=0.8))
+    return scene(seed, patches, **checks)
+
+
+def floor_pair(seed, extra_planes=0, **checks):
+    # patch a is small and alone in class 15, so plane 1 rarely reaches across to patch b
+    rng = Rng(seed * 104729)
+    patches = [Patch((0, 1, 24), (1000, 2000, 1500), (150, 150), 420, (240, 255)),
+               Patch((0, 1, 24), (3000, 2000, 1500), (260, 260), 380, (208, 239))]
+    for i in range(extra_planes):
+        normal = NORMALS[(seed + 2 * i + 1) % len(NORMALS)]
+        center = ((1800, 3200, 2600), (2200, 800, 3000))[i]
+        patches.append(Patch(normal, center, (rng.between(250, 300),) * 2, 330,
+                             ((176, 223), (150, 200))[i]))
+    return scene(seed, patches, **checks)
+
+
+def exact_plane_points(rng, count, score_range=(150, 255)):
+    # x - y + z = 3000 holds exactly, so no point lies off the plane
+    points = []
+    for _ in range(count):
+        x = rng.between(1000, 3000)
+        y = rng.between(500, 2000)
+        points.append((x, y, 3000 - x + y, rng.between(*score_range)))
+    return points
+
+
+def best_class_emptied(result):
+    plane = result.trace["planes"]
+    if len(plane) < 2 or plane[1]["unlabelled"][15] != 0:
+        return ["plane 1 leaves points of class 15"]
+    if plane[1]["hypotheses"][0]["source"] != "capture":
+        return ["plane 2 starts without a capture pass"]
+    return []
+
+
+def two_in_best_class(result):
+    first = result.trace["planes"][0]
+    if first["unlabelled"][15] != 2 or first["hypotheses"][0]["c_min"] != 14:
+        return ["the first subset does not reach into class 14"]
+    return []
+
+
+def degenerate_tiles():
+    tiles = []
+
+    rng = Rng(501)
+    points = exact_plane_points(rng, model.TILE_POINTS)
+    tiles.append(Tile(points=points, expect_planes=1))
+
+    tiles.append(Tile(points=[(2048, 2048, 2048, 200)] * model.TILE_POINTS,
+                      expect_planes=0, expect_hypotheses=16))
+
+    rng = Rng(503)
+    points = []
+    for _ in range(model.TILE_POINTS):
+        t = rng.below(1000)
+        points.append((1000 + 3 * t, 1500 + 2 * t, 800 + t, rng.below(256)))
+    tiles.append(Tile(points=points, expect_planes=0, expect_hypotheses=16))
+
+    rng = Rng(504)
+    best = [(x, y, z, rng.between(240, 255)) for x, y, z, _ in exact_plane_points(rng, 200)]
+    best += exact_plane_points(rng, 700, score_range=(120, 239))
+    rest = Patch((0, 0, 1), (1500, 1500, 600), (400, 400), 450, (130, 239)).points(rng)
+    rest += Patch((3, 3, -1), (2500, 2500, 2500), (300, 300), 400, (120, 235)).points(rng)
+    rest += outliers(rng, model.TILE_POINTS - len(best) - len(rest), scores=(0, 200))
+    points = best + rest
+    rng.shuffle(points)
+    tiles.append(Tile(points=points, extra_check=best_class_emptied))
+
+    rng = Rng(505)
+    patch = Patch((2, 1, 12), (2000, 2000, 2000), (500, 500), 1400, (100, 239))
+    points = patch.points(rng)
+    points += [(1000, 1000, 3000, 255), (3000, 3000, 1000, 250)]
+    points += outliers(rng, model.TILE_POINTS - len(points), scores=(0, 239))
+    rng.shuffle(points)
+    tiles.append(Tile(points=points, patches=[patch], extra_check=two_in_best_class))
+
+    rng = Rng(506)
+    points = exact_plane_points(rng, model.TILE_POINTS - 10)
+    points += [(500 + 300 * i, 3500 - 250 * i, 200 + 350 * i, 255) for i in range(10)]
+    rng.shuffle(points)
+    tiles.append(Tile(points=points, expect_planes=1))
+    return tiles
+
+
+def axis_tiles():
+    tiles = []
+    tiles.append(scene(601, [
+        Patch((0, 0, 1), (1200, 1200, 1000), (500, 500), 800, (190, 255), sigma=0),
+        Patch((1, 0, 0), (3000, 2000, 2000), (400, 400), 600, (150, 240), sigma=0)],
+        expect_unit=True))
+    tiles.append(scene(602, [
+        Patch((0, 1, 0), (2000, 800, 2000), (450, 450), 700, (190, 255), sigma=0.8),
+        Patch((0, 0, 1), (2000, 2500, 3400), (450, 450), 700, (150, 240), sigma=0.8)],
+        expect_unit=True))
+    tiles.append(scene(603, [
+        Patch((1, 0, 400), (2000, 2000, 1000), (500, 500), 900, (190, 255), sigma=0.5),
+        Patch((400, 1, 0), (3200, 2000, 2500), (400, 400), 600, (150, 240), sigma=0.5)],
+        expect_unit=True))
+    tiles.append(scene(604, [
+        Patch((0, 0, -1), (1500, 2500, 3600), (500, 500), 700, (190, 255), sigma=0),
+        Patch((0, -1, 0), (2500, 3500, 1800), (400, 400), 500, (150, 240), sigma=0),
+        Patch((-1, 0, 0), (600, 1500, 1800), (300, 300), 400, (140, 230), sigma=0)],
+        expect_unit=True))
+    return tiles
+
+
+# cases
+
+@dataclass
+class Case:
+    name: str
+    configs: list
+    tiles: list
+
+
+def good(tile, config_index=0):
+    return (model.KIND_GOOD, config_index, tile)
+
+
+def case_workload():
+    tiles = []
+    for i in range(4):
+        counts = [400 - 20 * ((i + j) % 5) for j in range(5)]
+        tiles.append(multi_plane(100 + i, 5, counts, expect_hypotheses=80))
+    config = model.Config(early_stop_disable=1)
+    return Case("workload", [config], [good(t) for t in tiles])
+
+
+def case_scenes():
+    tiles = []
+    for seed, planes in ((200, 1), (201, 2), (202, 3), (203, 4), (205, 5), (207, 3)):
+        counts = [(1700, 900, 650, 480, 380)[planes - 1] - 25 * j for j in range(planes)]
+        tiles.append(multi_plane(seed, planes, counts))
+    # reserved bits 63:44 carry noise, which the ingest must ignore
+    rng = Rng(299)
+    for tile in tiles:
+        tile.reserved = [rng.below(1 << 20) for _ in tile.points]
+    return Case("scenes", [model.RESET_CONFIG], [good(t) for t in tiles])
+
+
+def case_merge():
+    tiles = [floor_pair(301, expect_merge=True),
+             floor_pair(307, extra_planes=2, expect_merge=True),
+             floor_pair(309, extra_planes=1, expect_labels=(1, 3))]
+    return Case("merge", [model.RESET_CONFIG], [good(t) for t in tiles])
+
+
+def case_degenerate():
+    return Case("degenerate", [model.RESET_CONFIG], [good(t) for t in degenerate_tiles()])
+
+
+def case_axis():
+    return Case("axis", [model.RESET_CONFIG], [good(t) for t in axis_tiles()])
+
+
+def case_configs():
+    thresholds = tuple(12 * i + 40 for i in range(1, 16))
+    swapped = list(8 * i + 120 for i in range(1, 16))
+    swapped[12], swapped[13] = swapped[13], swapped[12]
+    configs = [model.RESET_CONFIG,
+               model.Config(thresholds=thresholds, dist_thr=48, seed=0x1234ABCD,
+                            merge_cos=32604, merge_dist=96, early_stop_disable=1),
+               model.Config(thresholds=tuple(swapped), dist_thr=24, seed=0,
+                            merge_cos=31130, merge_dist=160)]
+    plan = ((0, 400, 3, 650), (1, 402, 2, 900), (1, 403, 4, 480), (2, 400, 3, 650),
+            (0, 401, 2, 900))
+    tiles = []
+    for index, seed, planes, count in plan:
+        counts = [count - 30 * j for j in range(planes)]
+        tiles.append(good(multi_plane(seed, planes, counts), index))
+    return Case("configs", configs, tiles)
+
+
+def case_length():
+    rng = Rng(700)
+    short = random_points(rng, 2 * 501)
+    overlong = random_points(rng, 2 * 1044)
+    tiles = [good(multi_plane(701, 2, [900, 700])),
+             (model.KIND_SHORT, 0, Tile(points=short)),
+             good(multi_plane(702, 3, [650, 600, 550])),
+             (model.KIND_LONG, 0, Tile(points=overlong)),
+             good(multi_plane(703, 1, [1500]))]
+    return Case("length", [model.RESET_CONFIG], tiles)
+
+
+def case_backpressure():
+    tiles = [floor_pair(302, extra_planes=1, expect_merge=True),
+             floor_pair(304, extra_planes=1, expect_merge=True),
+             floor_pair(300, extra_planes=2, expect_merge=True)]
+    return Case("backpressure", [model.RESET_CONFIG], [good(t) for t in tiles])
+
+
+CASES = (case_workload, case_scenes, case_merge, case_degenerate, case_axis,
+         case_configs, case_length, case_backpressure)
+
+
+# point stream of a case
+
+def stream_beats(case):
+    beats = []
+    for kind, _, tile in case.tiles:
+        datas = model.points_to_beats(tile.points, tile.reserved)
+        last = {model.KIND_GOOD: model.TILE_BEATS - 1, model.KIND_SHORT: len(datas) - 1,
+                model.KIND_LONG: len(datas) - 1}[kind]
+        beats += [(int(i == last), data) for i, data in enumerate(datas)]
+    return beats
+
+
+# scene checks
+
+def plane_found(patch, descriptors, max_angle_deg=2.0, max_distance=3.0):
+    n_true = unit(patch.normal)
+    for desc in descriptors:
+        n = tuple(c / 32768 for c in desc.normal)
+        cosine = abs(sum(n[i] * n_true[i] for i in range(3))) / math.sqrt(sum(c * c for c in n))
+        distance = abs(sum(n[i] * patch.center[i] for i in range(3)) + desc.offset / 32768)
+        if cosine >= math.cos(math.radians(max_angle_deg)) and distance <= max_distance:
+            return True
+    return False
+
+
+def check_tile(name, number, tile, result):
+    problems = []
+    surviving = result.surviving
+    for k, patch in enumerate(tile.patches):
+        if not plane_found(patch, surviving):
+            problems.append(f"plane {k} (normal {patch.normal}) not found")
+    trace = result.trace
+    if tile.expect_planes is not None and len(surviving) != tile.expect_planes:
+        problems.append(f"{len(surviving)} planes, expected {tile.expect_planes}")
+    if tile.expect_hypotheses is not None and trace["hypotheses"] != tile.expect_hypotheses:
+        problems.append(f"{trace['hypotheses']} hypotheses, expected {tile.expect_hypotheses}")
+    if tile.expect_merge and not trace["merges"]:
+        problems.append("no merge")
+    if tile.expect_labels is not None:
+        labels = tuple(d.label for d in surviving)
+        if labels != tile.expect_labels:
+            problems.append(f"labels {labels}, expected {tile.expect_labels}")
+    if tile.expect_unit:
+        hypothesis_unit = any(32768 in map(abs, h["normal"])
+                              for plane in trace["planes"] for h in plane["hypotheses"])
+        refit_unit = any(32768 in map(abs, d.normal) for d in surviving)
+        if not (hypothesis_unit and refit_unit):
+            problems.append("no normal component of exactly 1.0")
+    if tile.extra_check:
+        problems += tile.extra_check(result)
+    return [f"{name} tile {number}: {problem}" for problem in problems]
+
+
+# case files
+
+def hex_file(path, title, values, digits):
+    lines = [f"// {GENERATOR}, case {path.parent.name}: {title}"]
+    lines += [f"{value:0{digits}x}" for value in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(case, root):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    beats = stream_beats(case)
+    configs = [case.configs[index] for _, index, _ in case.tiles]
+    expected, results = model.run_stream(beats, configs)
+
+    kinds = [kind for kind, _, _ in results]
+    if kinds != [kind for kind, _, _ in case.tiles]:
+        raise AssertionError(f"{case.name}: stream tiles {kinds} differ from the plan")
+
+    problems = []
+    summary = []
+    for number, ((_, _, tile), (kind, sequence, result)) in enumerate(zip(case.tiles, results)):
+        if result is None:
+            summary.append(f"  tile {number} seq {sequence}: {model.KIND_NAMES[kind]}, discarded")
+            continue
+        problems += check_tile(case.name, number, tile, result)
+        trace = result.trace
+        labels = [d.label for d in result.surviving]
+        summary.append(f"  tile {number} seq {sequence}: {trace['accepted']} accepted, "
+                       f"{trace['hypotheses']} hypotheses, {len(trace['merges'])} merges, "
+                       f"labels {labels}, end {trace['end']}")
+
+    tile_words = []
+    for kind, index, tile in case.tiles:
+        count = (model.TILE_BEATS if kind == model.KIND_GOOD else len(tile.points) // 2)
+        tile_words.append(index << 24 | kind << 16 | count)
+    registers = [value for config in case.configs for value in config.registers()]
+
+    hex_file(folder / "configs.hex", "CTRL THRESH0-3 DIST SEED MERGE per set", registers, 8)
+    hex_file(folder / "tiles.hex", "set [31:24] kind [23:16] beats [15:0]", tile_words, 8)
+    hex_file(folder / "points.hex", "tlast [128] tdata [127:0]",
+             [tlast << 128 | data for tlast, data in beats], 33)
+    hex_file(folder / "expect.hex", "tuser [65] tlast [64] tdata [63:0]",
+             [tuser << 65 | tlast << 64 | data for tuser, tlast, data in expected], 17)
+    hex_file(folder / "counts.hex", "tiles [31:16] expect lines [15:0], point lines, sets",
+             [len(case.tiles) << 16 | len(expected), len(beats), len(case.configs)], 8)
+    return summary, problems
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args(argv)
+
+    root = Path(args.out)
+    problems = []
+    start = time.time()
+    for make in CASES:
+        case = make()
+        summary, case_problems = write_case(case, root)
+        problems += case_problems
+        if not args.quiet:
+            print(case.name)
+            print("\n".join(summary))
+    if not args.quiet:
+        print(f"{time.time() - start:.1f} s")
+    for problem in problems:
+        print(f"SCENE CHECK FAILED: {problem}", file=sys.stderr)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

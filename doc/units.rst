@@ -255,3 +255,18 @@ decision[1:0]              out  0 next hypothesis, 1 accept, 2 end the tile
 best_normal, best_offset   out  the accepted plane, valid with accept
 best_inliers[11:0]         out  ``I(b)``
 =========================  ===  =============================================
+
+Timing of the scoring datapath:
+
+* ``pse_lane`` has ``LANE_LATENCY`` 3. It reads ``hyp_cmin`` in the cycle a
+  point enters, ``hyp_normal`` and ``hyp_offset`` one cycle later, and
+  ``hyp_limit`` and ``hyp_degenerate`` two cycles later.
+* ``pse_point_buffer`` accepts at most one read for each cycle in which
+  ``in_ready`` is high, and the delay from that cycle to ``in_valid`` must be
+  constant. ``clear`` comes only when no read is in flight. At six lanes
+  ``in_ready`` is high three cycles in four, at seven lanes seven in eight.
+* ``pse_score`` counts are final two cycles after the last lane result.
+* ``pse_stop`` samples its inputs in the ``result_valid`` cycle, uses
+  ``unlabelled_total`` one cycle later, and raises ``decision_valid`` three
+  cycles after ``result_valid``. ``best_*`` hold until the next
+  ``plane_start`` or a better result.

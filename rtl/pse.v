@@ -32,7 +32,10 @@ module pse #(
 
     input  wire         scan_mode,
     input  wire         scan_en,
+    // scan chains are stitched after synthesis
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]   scan_out
 );
 
@@ -58,7 +61,6 @@ module pse #(
     assign port_reset = ~core_rst_early_n;
     assign ahb_reset = ~ahb_rst_n;
 
-    // scan chains are stitched after synthesis
     assign scan_out = 8'd0;
 
     // registers and configuration crossing
@@ -432,7 +434,288 @@ module pse #(
     // status for the AHB side
     assign status_core = {~(buf_empty[0] & buf_empty[1]), tiles_sent, dropped};
 
-    // processing core: control, bank multiplexer, lanes, score, stop and label
-    // (pse_control, pse_bank_mux, pse_lane, pse_score, pse_stop, pse_label)
+    // processing core control
+    wire                  early_stop_disable;
+    wire                  lane_enable;
+    wire [50:0]           lane_normal;
+    wire [29:0]           lane_offset;
+    wire [26:0]           lane_limit;
+    wire [3:0]            lane_cmin;
+    wire                  lane_degenerate;
+    wire                  point_clear;
+    wire                  point_valid;
+    wire                  point_ready;
+    wire [LANES-1:0]      lane_out_valid;
+    wire [LANES-1:0]      lane_out_inlier;
+    wire [LANES-1:0]      lane_out_in_sub;
+    wire                  score_clear;
+    wire                  result_valid;
+    wire [4:0]            result_index;
+    wire [11:0]           result_m;
+    wire                  decision_valid;
+    wire [1:0]            decision;
+    wire [50:0]           best_normal;
+    wire [29:0]           best_offset;
+    wire                  label_start;
+    wire [2:0]            label_plane;
+    wire                  label_busy;
+    wire                  label_done;
+    wire                  label_ce;
+    wire                  label_we;
+    wire [7:0]            label_addr;
+    wire [511:0]          label_wdata;
+    wire                  label_word_valid;
+    wire [3:0]            core_bank_ce;
+    wire                  core_bank_we;
+    wire [7:0]            core_bank_addr;
+    wire                  core_index_ce;
+    wire [7:0]            core_index_addr;
+
+    pse_control #(
+        .LANES (LANES)
+    ) u_control (
+        .clk                (core_clk),
+        .reset              (core_reset),
+        .fill_start         (fill_start),
+        .fill_abort         (fill_abort),
+        .fill_done          (fill_done),
+        .index_done         (index_done),
+        .fill_buf           (fill_buf),
+        .cfg_buf_a          (cfg_buf_a),
+        .cfg_buf_b          (cfg_buf_b),
+        .seq_buf_a          (seq_buf_a),
+        .seq_buf_b          (seq_buf_b),
+        .err_buf_a          (err_buf_a),
+        .err_buf_b          (err_buf_b),
+        .buf_state_a        (buf_state_a),
+        .buf_state_b        (buf_state_b),
+        .tile_start         (tile_start),
+        .tile_seed          (tile_seed),
+        .merge_cos          (merge_cos),
+        .merge_dist         (merge_dist),
+        .early_stop_disable (early_stop_disable),
+        .unlabelled_total   (unlabelled_total),
+        .refit_busy         (refit_busy),
+        .plane_start        (plane_start),
+        .samp_mem_req       (samp_mem_req),
+        .samp_mem_grant     (samp_mem_grant),
+        .samp_index_ce      (samp_index_ce),
+        .samp_index_addr    (samp_index_addr),
+        .samp_bank_ce       (samp_bank_ce),
+        .samp_bank_addr     (samp_bank_addr),
+        .capture_req        (capture_req),
+        .pass_start         (pass_start),
+        .stream_ready       (stream_ready),
+        .strm_valid         (strm_valid),
+        .strm_last          (strm_last),
+        .strm_points        (strm_points),
+        .hyp_valid          (hyp_valid),
+        .hyp_take           (hyp_take),
+        .hyp_normal         (hyp_normal),
+        .hyp_offset         (hyp_offset),
+        .hyp_cmin           (hyp_cmin),
+        .hyp_m              (hyp_m),
+        .hyp_degenerate     (hyp_degenerate),
+        .hyp_index          (hyp_index),
+        .lane_enable        (lane_enable),
+        .lane_normal        (lane_normal),
+        .lane_offset        (lane_offset),
+        .lane_limit         (lane_limit),
+        .lane_cmin          (lane_cmin),
+        .lane_degenerate    (lane_degenerate),
+        .point_clear        (point_clear),
+        .point_valid        (point_valid),
+        .point_ready        (point_ready),
+        .lane_out_valid     (lane_out_valid),
+        .score_clear        (score_clear),
+        .result_valid       (result_valid),
+        .result_index       (result_index),
+        .result_m           (result_m),
+        .decision_valid     (decision_valid),
+        .decision           (decision),
+        .best_normal        (best_normal),
+        .best_offset        (best_offset),
+        .label_start        (label_start),
+        .label_plane        (label_plane),
+        .label_done         (label_done),
+        .label_ce           (label_ce),
+        .label_we           (label_we),
+        .label_addr         (label_addr),
+        .label_word_valid   (label_word_valid),
+        .out_take           (out_take),
+        .out_busy           (out_busy),
+        .hdr_seq            (hdr_seq),
+        .hdr_err            (hdr_err),
+        .drain_done         (drain_done),
+        .core_bank_ce       (core_bank_ce),
+        .core_bank_we       (core_bank_we),
+        .core_bank_addr     (core_bank_addr),
+        .core_bank_rdata    (core_bank_rdata),
+        .core_index_ce      (core_index_ce),
+        .core_index_addr    (core_index_addr)
+    );
+
+    // bank multiplexer
+    pse_bank_mux u_bank_mux (
+        .clk              (core_clk),
+        .reset            (core_reset),
+        .buf_state_a      (buf_state_a),
+        .buf_state_b      (buf_state_b),
+        .fill_buf         (fill_buf),
+        .ing_bank_ce      (ing_bank_ce),
+        .ing_bank_we      (ing_bank_we),
+        .ing_bank_addr    (ing_bank_addr),
+        .ing_bank_wdata   (ing_bank_wdata),
+        .ing_bank_rdata   (ing_bank_rdata),
+        .ing_index_ce     (ing_index_ce),
+        .ing_index_we     (ing_index_we),
+        .ing_index_addr   (ing_index_addr),
+        .ing_index_wdata  (ing_index_wdata),
+        .ing_index_rdata  (ing_index_rdata),
+        .core_bank_ce     (core_bank_ce),
+        .core_bank_we     (core_bank_we),
+        .core_bank_addr   (core_bank_addr),
+        .core_bank_wdata  (label_wdata),
+        .core_bank_rdata  (core_bank_rdata),
+        .core_index_ce    (core_index_ce),
+        .core_index_addr  (core_index_addr),
+        .core_index_rdata (core_index_rdata),
+        .out_bank_ce      (out_bank_ce),
+        .out_bank_addr    (out_bank_addr),
+        .out_bank_rdata   (out_bank_rdata),
+        .bank_ce          (bank_ce),
+        .bank_we          (bank_we),
+        .bank_addr        (bank_addr),
+        .bank_wdata       (bank_wdata),
+        .bank_rdata       (bank_rdata),
+        .index_ce         (index_ce),
+        .index_we         (index_we),
+        .index_addr       (index_addr),
+        .index_wdata      (index_wdata),
+        .index_rdata      (index_rdata)
+    );
+
+    // point buffer between the read register and the lanes
+    wire [LANES-1:0]      point_out_valid;
+    wire [64*LANES-1:0]   point_out_points;
+
+    pse_point_buffer #(
+        .LANES (LANES)
+    ) u_point_buffer (
+        .clk        (core_clk),
+        .reset      (core_reset),
+        .clear      (point_clear),
+        .in_valid   (point_valid),
+        .in_points  (strm_points),
+        .in_ready   (point_ready),
+        .out_valid  (point_out_valid),
+        .out_points (point_out_points)
+    );
+
+    // lanes, each behind its own clock gate
+    // a label pass feeds the lanes from the label unit and a scoring pass
+    // from the point buffer, both of which carry the read register at eight
+    wire [LANES-1:0]      label_lane_valid;
+    wire [64*LANES-1:0]   label_lane_points;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire        lane_clk;
+            wire        in_valid = point_out_valid[lane] | label_lane_valid[lane];
+            wire [63:0] in_point = label_busy ? label_lane_points[64 * lane +: 64] : point_out_points[64 * lane +: 64];
+
+            pse_clock_gate u_lane_gate (
+                .clk         (core_clk),
+                .enable      (lane_enable),
+                .test_enable (scan_en),
+                .gclk        (lane_clk)
+            );
+
+            pse_lane u_lane (
+                .clk            (lane_clk),
+                .reset          (core_reset),
+                .hyp_normal     (lane_normal),
+                .hyp_offset     (lane_offset),
+                .hyp_limit      (lane_limit),
+                .hyp_cmin       (lane_cmin),
+                .hyp_degenerate (lane_degenerate),
+                .in_valid       (in_valid),
+                .in_point       (in_point),
+                .out_valid      (lane_out_valid[lane]),
+                .out_inlier     (lane_out_inlier[lane]),
+                .out_in_sub     (lane_out_in_sub[lane])
+            );
+        end
+    endgenerate
+
+    // inlier counts and stop rule
+    wire [11:0] inliers;
+    wire [11:0] inliers_sub;
+
+    pse_score #(
+        .LANES (LANES)
+    ) u_score (
+        .clk         (core_clk),
+        .reset       (core_reset),
+        .clear       (score_clear),
+        .lane_valid  (lane_out_valid),
+        .lane_inlier (lane_out_inlier),
+        .lane_in_sub (lane_out_in_sub),
+        .inliers     (inliers),
+        .inliers_sub (inliers_sub)
+    );
+
+    // the label pass recounts the inliers, so I(b) is not needed here
+    /* verilator lint_off PINCONNECTEMPTY */
+    pse_stop u_stop (
+        .clk                (core_clk),
+        .reset              (core_reset),
+        .plane_start        (plane_start),
+        .early_stop_disable (early_stop_disable),
+        .unlabelled_total   (unlabelled_total),
+        .result_valid       (result_valid),
+        .result_index       (result_index),
+        .inliers            (inliers),
+        .inliers_sub        (inliers_sub),
+        .result_m           (result_m),
+        .result_normal      (lane_normal),
+        .result_offset      (lane_offset),
+        .decision_valid     (decision_valid),
+        .decision           (decision),
+        .best_normal        (best_normal),
+        .best_offset        (best_offset),
+        .best_inliers       ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // label pass
+    pse_label #(
+        .LANES (LANES)
+    ) u_label (
+        .clk             (core_clk),
+        .reset           (core_reset),
+        .start           (label_start),
+        .plane           (label_plane),
+        .busy            (label_busy),
+        .done            (label_done),
+        .mem_ce          (label_ce),
+        .mem_we          (label_we),
+        .mem_addr        (label_addr),
+        .mem_wdata       (label_wdata),
+        .word_valid      (label_word_valid),
+        .word            (strm_points),
+        .lane_valid      (label_lane_valid),
+        .lane_points     (label_lane_points),
+        .lane_out_valid  (lane_out_valid[0]),
+        .lane_out_inlier (lane_out_inlier),
+        .mom_start       (mom_start),
+        .mom_plane       (mom_plane),
+        .mom_valid       (mom_valid),
+        .mom_point       (mom_point),
+        .mom_end         (mom_end),
+        .dec_valid       (dec_valid),
+        .dec_class       (dec_class)
+    );
 
 endmodule

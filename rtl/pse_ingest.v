@@ -416,10 +416,15 @@ module pse_ingest (
 
     wire [127:0] base_word = s3_bypass ? last_word : read_word;
     reg  [127:0] merged_word;
+    integer      slot;
 
+    // entry insert, by slot compare to keep every part-select constant
     always @(*) begin
         merged_word = base_word;
-        merged_word[16*s3_pos[2:0] +: 16] = s3_entry;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if ({29'd0, s3_pos[2:0]} == slot)
+                merged_word[16*slot +: 16] = s3_entry;
+        end
     end
 
     always @(posedge clk) begin

@@ -1,0 +1,800 @@
+module pse_refit (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         clear,
+    input  wire [15:0]  merge_cos,
+    input  wire [15:0]  merge_dist,
+
+    input  wire         mom_start,
+    input  wire [2:0]   mom_plane,
+    input  wire [1:0]   mom_valid,
+    input  wire [71:0]  mom_point,
+    input  wire         mom_end,
+    output wire         idle,
+
+    output reg  [4:0]   ring_rotate,
+    output reg          ring_write,
+    output reg  [2:0]   ring_step,
+    output reg  [34:0]  ring_square,
+    output reg  [23:0]  ring_sum,
+    output reg  [11:0]  ring_count,
+    output wire [2:0]   ring_select,
+    input  wire [34:0]  head_square,
+    input  wire [23:0]  head_sum,
+    input  wire [11:0]  head_count,
+
+    input  wire [4:0]   entry_valid,
+    output wire [2:0]   normal_select,
+    input  wire [50:0]  selected_normal,
+    input  wire [29:0]  selected_offset,
+    output reg  [4:0]   desc_write,
+    output wire [50:0]  desc_normal,
+    output wire [29:0]  desc_offset,
+    output wire [15:0]  desc_flat_mant,
+    output wire [4:0]   desc_flat_exp,
+    output reg  [4:0]   drop,
+    output reg  [4:0]   remap_write,
+    output wire [2:0]   remap_value
+);
+
+    localparam S_IDLE = 4'd0;
+    localparam S_LOAD = 4'd1;
+    localparam S_COV = 4'd2;
+    localparam S_JACOBI = 4'd3;
+    localparam S_RESULT = 4'd4;
+    localparam S_OFFSET = 4'd5;
+    localparam S_WRITE = 4'd6;
+    localparam S_TEST = 4'd7;
+    localparam S_DOT = 4'd8;
+    localparam S_COMPARE = 4'd9;
+    localparam S_MERGE_ADD = 4'd10;
+    localparam S_MERGE_WRITE = 4'd11;
+
+    localparam TAG_DIAGONAL = 4'd9;
+    localparam TAG_COVARIANCE = 4'd10;
+    localparam TAG_OFFSET = 4'd11;
+    localparam TAG_DOT = 4'd12;
+
+    reg [3:0] state;
+    reg [3:0] step;
+    reg [2:0] target;
+    reg [2:0] candidate;
+    reg       again;
+    reg [4:0] pending;
+
+    // moments of the inliers
+    wire        moments_active;
+    wire        moments_pending;
+    wire        moments_streaming;
+    wire        moments_valid;
+    wire [2:0]  moments_step;
+    wire [2:0]  moments_plane;
+    wire [34:0] moments_square;
+    wire [23:0] moments_sum;
+    wire [11:0] moments_count;
+
+    wire stream_owned = (state == S_LOAD) | (state == S_MERGE_ADD) | (state == S_MERGE_WRITE);
+    wire resolve = moments_pending & ~moments_streaming & ~stream_owned;
+    wire stream_free = ~moments_pending & ~moments_streaming;
+
+    pse_moments u_moments (
+        .clk        (clk),
+        .reset      (reset),
+        .clear      (clear),
+        .mom_start  (mom_start),
+        .mom_plane  (mom_plane),
+        .mom_valid  (mom_valid),
+        .mom_point  (mom_point),
+        .mom_end    (mom_end),
+        .active     (moments_active),
+        .pending    (moments_pending),
+        .streaming  (moments_streaming),
+        .resolve    (resolve),
+        .out_valid  (moments_valid),
+        .out_step   (moments_step),
+        .out_plane  (moments_plane),
+        .out_square (moments_square),
+        .out_sum    (moments_sum),
+        .out_count  (moments_count)
+    );
+
+    // working copy of the moments being solved
+    reg [11:0] work_count;
+    reg [23:0] work_sum [0:2];
+    reg [34:0] work_square [0:5];
+
+    // the ring head is registered before it is added, so a load or merge
+    // writes field t in step t + 1 while the ring turns in steps 0 to 5.
+    reg  [34:0] head_square_q;
+    reg  [23:0] head_sum_q;
+    reg  [11:0] head_count_q;
+
+    always @(posedge clk) begin
+        head_square_q <= head_square;
+        head_sum_q <= head_sum;
+        head_count_q <= head_count;
+    end
+
+    wire [2:0]  field = step[2:0];
+    wire [34:0] field_square = work_square[field];
+    wire [23:0] field_sum = (field < 3'd3) ? work_sum[field[1:0]] : 24'd0;
+    reg  [2:0]  load_field;
+
+    always @(posedge clk) begin
+        load_field <= step[2:0];
+    end
+
+    wire        load_write = (step != 4'd0);
+    reg  [34:0] load_square;
+    reg  [23:0] load_sum;
+
+    always @(posedge clk) begin
+        load_square <= field_square;
+        load_sum <= field_sum;
+    end
+
+    always @(posedge clk) begin
+        if ((state == S_LOAD) & load_write) begin
+            work_square[load_field] <= head_square_q;
+            if (load_field < 3'd3) begin
+                work_sum[load_field[1:0]] <= head_sum_q;
+            end
+            if (load_field == 3'd0) begin
+                work_count <= head_count_q;
+            end
+        end else if ((state == S_MERGE_ADD) & load_write) begin
+            work_square[load_field] <= head_square_q + load_square;
+            if (load_field < 3'd3) begin
+                work_sum[load_field[1:0]] <= head_sum_q + load_sum;
+            end
+            if (load_field == 3'd0) begin
+                work_count <= head_count_q + work_count;
+            end
+        end
+    end
+
+    // moment rings of the plane table
+    assign ring_select = (state == S_LOAD) ? target : candidate;
+
+    always @(*) begin
+        ring_rotate = 5'd0;
+        ring_write = 1'b0;
+        ring_step = field;
+        ring_square = field_square;
+        ring_sum = field_sum;
+        ring_count = work_count;
+        if (moments_valid) begin
+            ring_rotate = plane_bit(moments_plane - 3'd1);
+            ring_write = 1'b1;
+            ring_step = moments_step;
+            ring_square = moments_square;
+            ring_sum = moments_sum;
+            ring_count = moments_count;
+        end else if ((state == S_LOAD) & (step != 4'd6)) begin
+            ring_rotate = plane_bit(target);
+        end else if (((state == S_MERGE_ADD) & (step != 4'd6)) | (state == S_MERGE_WRITE)) begin
+            ring_rotate = plane_bit(candidate);
+            ring_write = (state == S_MERGE_WRITE);
+        end
+    end
+
+    function [4:0] plane_bit;
+        input [2:0] index;
+        begin
+            plane_bit = 5'd1 << index;
+        end
+    endfunction
+
+    // shared multiplier
+    wire        jacobi_busy;
+    wire        jacobi_done;
+    wire        jacobi_mac_valid;
+    wire [17:0] jacobi_mac_a;
+    wire [17:0] jacobi_mac_b;
+    wire        jacobi_mac_first;
+    wire        jacobi_mac_shift;
+    wire        jacobi_mac_last;
+    wire [3:0]  jacobi_mac_tag;
+
+    reg         own_valid;
+    reg  [17:0] own_a;
+    reg  [17:0] own_b;
+    reg         own_first;
+    reg         own_shift;
+    reg         own_negate;
+    reg         own_last;
+    reg  [3:0]  own_tag;
+
+    wire        mac_valid;
+    wire [3:0]  mac_tag;
+    wire [49:0] mac_value;
+
+    pse_mac u_mac (
+        .clk       (clk),
+        .reset     (reset),
+        .in_valid  (jacobi_busy ? jacobi_mac_valid : own_valid),
+        .in_a      (jacobi_busy ? jacobi_mac_a : own_a),
+        .in_b      (jacobi_busy ? jacobi_mac_b : own_b),
+        .in_first  (jacobi_busy ? jacobi_mac_first : own_first),
+        .in_shift  (jacobi_busy ? jacobi_mac_shift : own_shift),
+        .in_negate (~jacobi_busy & own_negate),
+        .in_last   (jacobi_busy ? jacobi_mac_last : own_last),
+        .in_tag    (jacobi_busy ? jacobi_mac_tag : own_tag),
+        .out_valid (mac_valid),
+        .out_tag   (mac_tag),
+        .out_value (mac_value)
+    );
+
+    wire own_result = mac_valid & ~jacobi_busy;
+
+    // covariance C_ab = N S_ab - S_a S_b, taken in six products of 17-bit
+    // pieces, high weights first. A first pass over the diagonal gives the
+    // exponent, because no |C_ab| exceeds the largest diagonal entry.
+    reg       cov_issuing;
+    reg       cov_second;
+    reg [2:0] cov_entry;
+    reg [2:0] cov_part;
+    reg [2:0] cov_written;
+
+    reg [1:0] axis_a;
+    reg [1:0] axis_b;
+
+    always @(*) begin
+        case (cov_entry)
+            3'd0: begin
+                axis_a = 2'd0;
+                axis_b = 2'd0;
+            end
+            3'd1: begin
+                axis_a = 2'd1;
+                axis_b = 2'd1;
+            end
+            3'd2: begin
+                axis_a = 2'd2;
+                axis_b = 2'd2;
+            end
+            3'd3: begin
+                axis_a = 2'd0;
+                axis_b = 2'd1;
+            end
+            3'd4: begin
+                axis_a = 2'd0;
+                axis_b = 2'd2;
+            end
+            default: begin
+                axis_a = 2'd1;
+                axis_b = 2'd2;
+            end
+        endcase
+    end
+
+    wire [23:0] sum_a = work_sum[axis_a];
+    wire [23:0] sum_b = work_sum[axis_b];
+    wire [34:0] square_ab = work_square[cov_entry];
+    wire [17:0] sum_a_high = {{11{sum_a[23]}}, sum_a[23:17]};
+    wire [17:0] sum_b_high = {{11{sum_b[23]}}, sum_b[23:17]};
+    wire [17:0] sum_a_low = {1'b0, sum_a[16:0]};
+    wire [17:0] sum_b_low = {1'b0, sum_b[16:0]};
+    wire [17:0] count_wide = {6'd0, work_count};
+
+    // normal, centroid and offset
+    reg signed [16:0] normal [0:2];
+    reg        [29:0] offset;
+    reg        [15:0] flat_mant;
+    reg        [4:0]  exponent;
+    reg        [19:0] high_bits;
+    reg        [1:0]  column;
+    reg        [1:0]  lead;
+    reg        [16:0] best;
+    reg        [16:0] magnitude;
+    reg               flip;
+    wire       [35:0] centroid;
+    wire              centroid_done;
+    reg               centroid_ready;
+
+    assign desc_normal = {normal[2], normal[1], normal[0]};
+    assign desc_offset = offset;
+    assign desc_flat_mant = flat_mant;
+    assign desc_flat_exp = exponent;
+    assign normal_select = candidate;
+    assign remap_value = candidate + 3'd1;
+
+    // merge test state
+    reg        [18:0] dot_magnitude;
+    reg               dot_positive;
+    reg               cos_pass;
+    reg        [30:0] offset_gap;
+
+    wire signed [16:0] other_normal0 = selected_normal[16:0];
+    wire signed [16:0] other_normal1 = selected_normal[33:17];
+    wire signed [16:0] other_normal2 = selected_normal[50:34];
+
+    always @(*) begin
+        own_valid = 1'b0;
+        own_a = 18'd0;
+        own_b = 18'd0;
+        own_first = 1'b0;
+        own_shift = 1'b0;
+        own_negate = 1'b0;
+        own_last = 1'b0;
+        own_tag = TAG_COVARIANCE;
+        if (cov_issuing) begin
+            own_valid = 1'b1;
+            own_tag = cov_second ? TAG_COVARIANCE : TAG_DIAGONAL;
+            case (cov_part)
+                3'd0: begin
+                    own_a = sum_a_high;
+                    own_b = sum_b_high;
+                    own_first = 1'b1;
+                    own_negate = 1'b1;
+                end
+                3'd1: begin
+                    own_a = count_wide;
+                    own_b = square_ab[34:17];
+                    own_shift = 1'b1;
+                end
+                3'd2: begin
+                    own_a = sum_a_low;
+                    own_b = sum_b_high;
+                    own_negate = 1'b1;
+                end
+                3'd3: begin
+                    own_a = sum_a_high;
+                    own_b = sum_b_low;
+                    own_negate = 1'b1;
+                end
+                3'd4: begin
+                    own_a = count_wide;
+                    own_b = {1'b0, square_ab[16:0]};
+                    own_shift = 1'b1;
+                end
+                default: begin
+                    own_a = sum_a_low;
+                    own_b = sum_b_low;
+                    own_negate = 1'b1;
+                    own_last = 1'b1;
+                end
+            endcase
+        end else if ((state == S_OFFSET) & centroid_ready & (step < 4'd3)) begin
+            own_valid = 1'b1;
+            own_tag = TAG_OFFSET;
+            own_a = {normal[step[1:0]][16], normal[step[1:0]]};
+            own_b = {6'd0, centroid[12*step[1:0] +: 12]};
+            own_first = (step == 4'd0);
+            own_negate = 1'b1;
+            own_last = (step == 4'd2);
+        end else if ((state == S_DOT) & (step < 4'd3)) begin
+            own_valid = 1'b1;
+            own_tag = TAG_DOT;
+            own_a = {normal[step[1:0]][16], normal[step[1:0]]};
+            case (step[1:0])
+                2'd0: own_b = {other_normal0[16], other_normal0};
+                2'd1: own_b = {other_normal1[16], other_normal1};
+                default: own_b = {other_normal2[16], other_normal2};
+            endcase
+            own_first = (step == 4'd0);
+            own_last = (step == 4'd2);
+        end
+    end
+
+    // normalization, truncating toward zero
+    wire signed [46:0] cov_value = mac_value[46:0];
+    wire        [57:0] shift_in = {{11{cov_value[46]}}, cov_value};
+    wire        [41:0] shift16 = exponent[4] ? shift_in[57:16] : shift_in[41:0];
+    wire        [33:0] shift8 = exponent[3] ? shift16[41:8] : shift16[33:0];
+    wire        [29:0] shift4 = exponent[2] ? shift8[33:4] : shift8[29:0];
+    wire        [27:0] shift2 = exponent[1] ? shift4[29:2] : shift4[27:0];
+    wire        [26:0] cov_shifted = exponent[0] ? shift2[27:1] : shift2[26:0];
+    wire        [19:0] cov_low_mask = ~(20'hfffff << exponent);
+    wire               cov_sticky = |(cov_value[19:0] & cov_low_mask);
+
+    reg               norm_valid;
+    reg        [26:0] norm_value;
+    reg               norm_round;
+
+    always @(posedge clk) begin
+        norm_value <= cov_shifted;
+        norm_round <= cov_value[46] & cov_sticky;
+    end
+
+    wire       jacobi_write = norm_valid;
+    wire [26:0] jacobi_data = norm_value + {26'd0, norm_round};
+
+    function [4:0] exponent_of;
+        input [19:0] bits;
+        integer k;
+        begin
+            exponent_of = 5'd0;
+            for (k = 0; k < 20; k = k + 1) begin
+                if (bits[k]) begin
+                    exponent_of = k[4:0] + 5'd1;
+                end
+            end
+        end
+    endfunction
+
+    // eigen solve
+    wire [101:0] diagonal;
+    wire [242:0] vectors;
+
+    pse_jacobi u_jacobi (
+        .clk            (clk),
+        .reset          (reset),
+        .clear          (clear),
+        .a_write        (jacobi_write),
+        .a_index        (cov_written),
+        .a_data         (jacobi_data),
+        .start          ((state == S_COV) & (cov_written == 3'd6)),
+        .busy           (jacobi_busy),
+        .done           (jacobi_done),
+        .mac_valid      (jacobi_mac_valid),
+        .mac_a          (jacobi_mac_a),
+        .mac_b          (jacobi_mac_b),
+        .mac_first      (jacobi_mac_first),
+        .mac_shift      (jacobi_mac_shift),
+        .mac_last       (jacobi_mac_last),
+        .mac_tag        (jacobi_mac_tag),
+        .mac_out_valid  (mac_valid),
+        .mac_out_tag    (mac_tag),
+        .mac_out_scaled (mac_value[49:16]),
+        .diagonal       (diagonal),
+        .vectors        (vectors)
+    );
+
+    wire signed [33:0] diag0 = diagonal[33:0];
+    wire signed [33:0] diag1 = diagonal[67:34];
+    wire signed [33:0] diag2 = diagonal[101:68];
+    wire signed [33:0] diag_column = (column == 2'd0) ? diag0 : ((column == 2'd1) ? diag1 : diag2);
+
+    // centroid
+    pse_centroid u_centroid (
+        .clk      (clk),
+        .reset    (reset),
+        .clear    (clear),
+        .start    (((state == S_LOAD) | (state == S_MERGE_ADD)) & (step == 4'd6)),
+        .sums     ({work_sum[2], work_sum[1], work_sum[0]}),
+        .count    (work_count),
+        .done     (centroid_done),
+        .centroid (centroid)
+    );
+
+    // adder for the result and merge steps
+    reg  signed [34:0] alu_a;
+    reg  signed [34:0] alu_b;
+    reg                alu_subtract;
+
+    reg [1:0] element;
+
+    always @(*) begin
+        case (step)
+            4'd3, 4'd6, 4'd7, 4'd12: element = 2'd1;
+            4'd4, 4'd8, 4'd9, 4'd13: element = 2'd2;
+            default: element = 2'd0;
+        endcase
+    end
+
+    wire [3:0]         vector_index = {1'b0, element, 1'b0} + {2'b0, element} + {2'b0, column};
+    wire signed [26:0] vector_k = vectors[27*vector_index +: 27];
+    wire signed [16:0] normal_step = normal[element];
+    wire               lead_negative = normal[lead][16];
+    wire signed [29:0] other_offset = selected_offset;
+
+    always @(*) begin
+        alu_a = 35'sd0;
+        alu_b = 35'sd0;
+        alu_subtract = 1'b0;
+        if (state == S_RESULT) begin
+            case (step)
+                4'd0: begin
+                    alu_a = {diag1[33], diag1};
+                    alu_b = {diag0[33], diag0};
+                    alu_subtract = 1'b1;
+                end
+                4'd1: begin
+                    alu_a = {diag2[33], diag2};
+                    alu_b = {diag_column[33], diag_column};
+                    alu_subtract = 1'b1;
+                end
+                4'd2, 4'd3, 4'd4: begin
+                    alu_a = {{8{vector_k[26]}}, vector_k};
+                    alu_b = 35'sd256;
+                end
+                4'd5, 4'd6, 4'd8: begin
+                    alu_b = {{18{normal_step[16]}}, normal_step};
+                    alu_subtract = normal_step[16];
+                end
+                4'd7, 4'd9: begin
+                    alu_a = {18'd0, best};
+                    alu_b = {18'd0, magnitude};
+                    alu_subtract = 1'b1;
+                end
+                default: begin
+                    alu_b = {{18{normal_step[16]}}, normal_step};
+                    alu_subtract = 1'b1;
+                end
+            endcase
+        end else begin
+            case (step)
+                4'd0: begin
+                    alu_b = {{2{mac_value[32]}}, mac_value[32:0]};
+                    alu_subtract = mac_value[32];
+                end
+                4'd1: begin
+                    alu_a = {16'd0, dot_magnitude};
+                    alu_b = {19'd0, merge_cos};
+                    alu_subtract = 1'b1;
+                end
+                4'd2: begin
+                    alu_a = {{5{offset[29]}}, offset};
+                    alu_b = {{5{other_offset[29]}}, other_offset};
+                    alu_subtract = dot_positive;
+                end
+                4'd3: begin
+                    alu_b = {{4{offset_gap[30]}}, offset_gap};
+                    alu_subtract = offset_gap[30];
+                end
+                default: begin
+                    alu_a = {8'd0, merge_dist, 11'd0};
+                    alu_b = {4'd0, offset_gap};
+                    alu_subtract = 1'b1;
+                end
+            endcase
+        end
+    end
+
+    // each step selects its operands in phase 0 and adds them in phase 1.
+    reg                phase;
+    reg  signed [34:0] alu_a_q;
+    reg  signed [34:0] alu_b_q;
+    reg                alu_subtract_q;
+
+    always @(posedge clk) begin
+        alu_a_q <= alu_a;
+        alu_b_q <= alu_b ^ {35{alu_subtract}};
+        alu_subtract_q <= alu_subtract;
+    end
+
+    wire signed [34:0] alu_result = alu_a_q + alu_b_q + {34'd0, alu_subtract_q};
+    wire               alu_negative = alu_result[34];
+
+    // result: column of the smallest diagonal entry, rounding, and the sign
+    // that makes the largest component positive
+    always @(posedge clk) begin
+        if ((state == S_RESULT) & phase) begin
+            case (step)
+                4'd0: column <= alu_negative ? 2'd1 : 2'd0;
+                4'd1: begin
+                    if (alu_negative) begin
+                        column <= 2'd2;
+                    end
+                end
+                4'd2, 4'd3, 4'd4: normal[element] <= alu_result[25:9];
+                4'd5: begin
+                    best <= alu_result[16:0];
+                    lead <= 2'd0;
+                    flat_mant <= diag_column[33] ? 16'd0 : ((diag_column[32:16] != 17'd0) ? 16'hffff : diag_column[15:0]);
+                end
+                4'd6, 4'd8: magnitude <= alu_result[16:0];
+                4'd7, 4'd9: begin
+                    if (alu_negative) begin
+                        best <= magnitude;
+                        lead <= element;
+                    end
+                end
+                4'd10: flip <= lead_negative;
+                default: begin
+                    if (flip) begin
+                        normal[element] <= alu_result[16:0];
+                    end
+                end
+            endcase
+        end
+
+        if (own_result & (mac_tag == TAG_OFFSET)) begin
+            offset <= mac_value[29:0];
+        end
+
+        if ((state == S_COMPARE) & phase) begin
+            case (step)
+                4'd0: begin
+                    dot_magnitude <= alu_result[33:15];
+                    dot_positive <= ~mac_value[32];
+                end
+                4'd1: cos_pass <= ~alu_negative;
+                4'd2, 4'd3: offset_gap <= alu_result[30:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // sequence
+    wire [2:0] first_pending = pending[0] ? 3'd0 : (pending[1] ? 3'd1 : (pending[2] ? 3'd2 : (pending[3] ? 3'd3 : 3'd4)));
+    wire       last_product = cov_second & (cov_entry == 3'd5) & (cov_part == 3'd5);
+
+    always @(posedge clk) begin
+        if (reset | clear) begin
+            state <= S_IDLE;
+            step <= 4'd0;
+            target <= 3'd0;
+            candidate <= 3'd0;
+            again <= 1'b0;
+            pending <= 5'd0;
+            phase <= 1'b0;
+            cov_issuing <= 1'b0;
+            cov_second <= 1'b0;
+            cov_entry <= 3'd0;
+            cov_part <= 3'd0;
+            cov_written <= 3'd0;
+            norm_valid <= 1'b0;
+            centroid_ready <= 1'b0;
+            desc_write <= 5'd0;
+            drop <= 5'd0;
+            remap_write <= 5'd0;
+        end else begin
+            desc_write <= 5'd0;
+            drop <= 5'd0;
+            remap_write <= 5'd0;
+            norm_valid <= own_result & (mac_tag == TAG_COVARIANCE);
+
+            if (moments_valid & (moments_step == 3'd5)) begin
+                pending <= pending | plane_bit(moments_plane - 3'd1);
+            end
+
+            if (centroid_done) begin
+                centroid_ready <= 1'b1;
+            end
+
+            if (cov_issuing) begin
+                if (cov_part == 3'd5) begin
+                    cov_part <= 3'd0;
+                    if (~cov_second & (cov_entry == 3'd2)) begin
+                        cov_second <= 1'b1;
+                        cov_entry <= 3'd0;
+                    end else begin
+                        cov_entry <= cov_entry + 3'd1;
+                    end
+                end else begin
+                    cov_part <= cov_part + 3'd1;
+                end
+                if (last_product) begin
+                    cov_issuing <= 1'b0;
+                end
+            end
+
+            if (own_result & (mac_tag == TAG_DIAGONAL)) begin
+                high_bits <= high_bits | mac_value[45:26];
+                exponent <= exponent_of(high_bits | mac_value[45:26]);
+            end
+
+            if (jacobi_write) begin
+                cov_written <= cov_written + 3'd1;
+            end
+
+            case (state)
+                S_IDLE: begin
+                    if ((pending != 5'd0) & stream_free) begin
+                        state <= S_LOAD;
+                        step <= 4'd0;
+                        target <= first_pending;
+                        pending <= pending & ~plane_bit(first_pending);
+                        again <= 1'b0;
+                    end
+                end
+                S_LOAD, S_MERGE_ADD: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd6) begin
+                        step <= 4'd0;
+                        state <= (state == S_LOAD) ? S_COV : S_MERGE_WRITE;
+                        centroid_ready <= 1'b0;
+                        if (state == S_LOAD) begin
+                            cov_issuing <= 1'b1;
+                            cov_second <= 1'b0;
+                            cov_entry <= 3'd0;
+                            cov_part <= 3'd0;
+                            cov_written <= 3'd0;
+                            high_bits <= 20'd0;
+                        end
+                    end
+                end
+                S_MERGE_WRITE: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd5) begin
+                        step <= 4'd0;
+                        state <= S_COV;
+                        drop <= plane_bit(target);
+                        remap_write <= plane_bit(target);
+                        target <= candidate;
+                        again <= 1'b1;
+                        cov_issuing <= 1'b1;
+                        cov_second <= 1'b0;
+                        cov_entry <= 3'd0;
+                        cov_part <= 3'd0;
+                        cov_written <= 3'd0;
+                        high_bits <= 20'd0;
+                    end
+                end
+                S_COV: begin
+                    if (cov_written == 3'd6) begin
+                        state <= S_JACOBI;
+                    end
+                end
+                S_JACOBI: begin
+                    if (jacobi_done) begin
+                        state <= S_RESULT;
+                        step <= 4'd0;
+                    end
+                end
+                S_RESULT: begin
+                    phase <= ~phase;
+                    if (phase) begin
+                        step <= step + 4'd1;
+                        if (step == 4'd13) begin
+                            step <= 4'd0;
+                            state <= S_OFFSET;
+                        end
+                    end
+                end
+                S_OFFSET: begin
+                    if (centroid_ready & (step < 4'd3)) begin
+                        step <= step + 4'd1;
+                    end
+                    if (own_result & (mac_tag == TAG_OFFSET)) begin
+                        state <= S_WRITE;
+                        step <= 4'd0;
+                    end
+                end
+                S_WRITE: begin
+                    desc_write <= plane_bit(target);
+                    candidate <= 3'd0;
+                    state <= again ? S_IDLE : S_TEST;
+                end
+                S_TEST: begin
+                    step <= 4'd0;
+                    if (candidate == target) begin
+                        state <= S_IDLE;
+                    end else if (entry_valid[candidate]) begin
+                        state <= S_DOT;
+                    end else begin
+                        candidate <= candidate + 3'd1;
+                    end
+                end
+                S_DOT: begin
+                    if (step < 4'd3) begin
+                        step <= step + 4'd1;
+                    end
+                    if (own_result & (mac_tag == TAG_DOT)) begin
+                        state <= S_COMPARE;
+                        step <= 4'd0;
+                    end
+                end
+                S_COMPARE: begin
+                    if (~phase) begin
+                        phase <= 1'b1;
+                    end else if (step == 4'd4) begin
+                        if (cos_pass & ~alu_negative) begin
+                            if (stream_free) begin
+                                state <= S_MERGE_ADD;
+                                step <= 4'd0;
+                                phase <= 1'b0;
+                            end
+                        end else begin
+                            state <= S_TEST;
+                            candidate <= candidate + 3'd1;
+                            phase <= 1'b0;
+                        end
+                    end else begin
+                        step <= step + 4'd1;
+                        phase <= 1'b0;
+                    end
+                end
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign idle = (state == S_IDLE) & (pending == 5'd0) & ~moments_active;
+
+endmodule

@@ -1,5 +1,5 @@
 module pse #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -270,3 +270,27 @@ Timing of the scoring datapath:
   ``unlabelled_total`` one cycle later, and raises ``decision_valid`` three
   cycles after ``result_valid``. ``best_*`` hold until the next
   ``plane_start`` or a better result.
+
+Core control
+------------
+
+``pse_control`` holds the buffer states, the tile, plane and hypothesis
+sequence, the pass engine with the read register, the hypothesis broadcast
+and the core's memory port. ``pse_bank_mux`` registers every SRAM input and
+returns read data to the unit that issued the read two cycles earlier, so a
+change of owner with a read in flight is safe. ``pse_label`` runs the label
+pass and feeds the lanes itself, two groups of points for each address, so
+it does not use the point buffer. The following timing holds between the
+units:
+
+* The ingest's buffer is routed to it while still EMPTY, so the ingest may
+  write in the cycle of ``fill_start``.
+* ``hyp_take`` and ``pass_start`` come in the same cycle, and the control
+  ignores ``stream_ready`` in that cycle.
+* The sampler drops ``hyp_valid`` and ``capture_req`` at ``plane_start``.
+  ``mem_grant`` follows ``mem_req`` by one cycle and stays high while
+  ``mem_req`` is high.
+* ``unlabelled`` and ``unlabelled_total`` settle within three cycles of
+  ``tile_start`` or of the last ``dec_valid``.
+* The point buffer sees ``in_ready`` in the cycle a read is issued, and
+  ``in_valid`` follows exactly three cycles later.

@@ -188,7 +188,7 @@ module pse_jacobi (
     reg                turn_clockwise;
 
     wire vector_load = (state == S_VLOAD) & offdiag_ready & prep_ready;
-    wire rotate_load = (state == S_RLOAD);
+    reg  rotate_load;
     wire dp0_enable = (state == S_VRUN) | (state == S_RRUN);
     wire dp1_enable = (state == S_RRUN);
 
@@ -400,8 +400,10 @@ module pse_jacobi (
             issue_count <= 5'd0;
             result_pair <= 2'd0;
             result_last <= 1'b0;
+            rotate_load <= 1'b0;
         end else begin
             done <= 1'b0;
+            rotate_load <= (state == S_VRUN) & (count == 6'd39);
 
             case (state)
                 S_IDLE: begin

@@ -18,7 +18,7 @@ module pse_refit (
     output reg  [34:0]  ring_square,
     output reg  [23:0]  ring_sum,
     output reg  [11:0]  ring_count,
-    output wire [2:0]   ring_select,
+    output reg  [2:0]   ring_select,
     input  wire [34:0]  head_square,
     input  wire [23:0]  head_sum,
     input  wire [11:0]  head_count,
@@ -103,8 +103,9 @@ module pse_refit (
     reg [23:0] work_sum [0:2];
     reg [34:0] work_square [0:5];
 
-    // the ring head is registered before it is added, so a load or merge
-    // writes field t in step t + 1 while the ring turns in steps 0 to 5.
+    // Ring commands are registered on their way to the table, and the head
+    // is registered on its way back, so field t of a load or merge arrives
+    // in step t + 2 while the commands go out in steps 0 to 5.
     reg  [34:0] head_square_q;
     reg  [23:0] head_sum_q;
     reg  [11:0] head_count_q;
@@ -118,20 +119,19 @@ module pse_refit (
     wire [2:0]  field = step[2:0];
     wire [34:0] field_square = work_square[field];
     wire [23:0] field_sum = (field < 3'd3) ? work_sum[field[1:0]] : 24'd0;
+    reg  [2:0]  read_field;
     reg  [2:0]  load_field;
-
-    always @(posedge clk) begin
-        load_field <= step[2:0];
-    end
-
-    wire        load_write = (step != 4'd0);
     reg  [34:0] load_square;
     reg  [23:0] load_sum;
 
     always @(posedge clk) begin
-        load_square <= field_square;
-        load_sum <= field_sum;
+        read_field <= field;
+        load_field <= read_field;
+        load_square <= work_square[read_field];
+        load_sum <= (read_field < 3'd3) ? work_sum[read_field[1:0]] : 24'd0;
     end
+
+    wire load_write = (step > 4'd1);
 
     always @(posedge clk) begin
         if ((state == S_LOAD) & load_write) begin
@@ -154,28 +154,47 @@ module pse_refit (
     end
 
     // moment rings of the plane table
-    assign ring_select = (state == S_LOAD) ? target : candidate;
+    reg [4:0]  rotate_next;
+    reg        write_next;
+    reg [2:0]  step_next;
+    reg [34:0] square_next;
+    reg [23:0] sum_next;
+    reg [11:0] count_next;
 
     always @(*) begin
-        ring_rotate = 5'd0;
-        ring_write = 1'b0;
-        ring_step = field;
-        ring_square = field_square;
-        ring_sum = field_sum;
-        ring_count = work_count;
+        rotate_next = 5'd0;
+        write_next = 1'b0;
+        step_next = field;
+        square_next = field_square;
+        sum_next = field_sum;
+        count_next = work_count;
         if (moments_valid) begin
-            ring_rotate = plane_bit(moments_plane - 3'd1);
-            ring_write = 1'b1;
-            ring_step = moments_step;
-            ring_square = moments_square;
-            ring_sum = moments_sum;
-            ring_count = moments_count;
-        end else if ((state == S_LOAD) & (step != 4'd6)) begin
-            ring_rotate = plane_bit(target);
-        end else if (((state == S_MERGE_ADD) & (step != 4'd6)) | (state == S_MERGE_WRITE)) begin
-            ring_rotate = plane_bit(candidate);
-            ring_write = (state == S_MERGE_WRITE);
+            rotate_next = plane_bit(moments_plane - 3'd1);
+            write_next = 1'b1;
+            step_next = moments_step;
+            square_next = moments_square;
+            sum_next = moments_sum;
+            count_next = moments_count;
+        end else if ((state == S_LOAD) & (step < 4'd6)) begin
+            rotate_next = plane_bit(target);
+        end else if (((state == S_MERGE_ADD) & (step < 4'd6)) | (state == S_MERGE_WRITE)) begin
+            rotate_next = plane_bit(candidate);
+            write_next = (state == S_MERGE_WRITE);
         end
+    end
+
+    always @(posedge clk) begin
+        if (reset | clear) begin
+            ring_rotate <= 5'd0;
+        end else begin
+            ring_rotate <= rotate_next;
+        end
+        ring_write <= write_next;
+        ring_step <= step_next;
+        ring_square <= square_next;
+        ring_sum <= sum_next;
+        ring_count <= count_next;
+        ring_select <= (state == S_LOAD) ? target : candidate;
     end
 
     function [4:0] plane_bit;
@@ -451,7 +470,7 @@ module pse_refit (
         .clk      (clk),
         .reset    (reset),
         .clear    (clear),
-        .start    (((state == S_LOAD) | (state == S_MERGE_ADD)) & (step == 4'd6)),
+        .start    (((state == S_LOAD) | (state == S_MERGE_ADD)) & (step == 4'd7)),
         .sums     ({work_sum[2], work_sum[1], work_sum[0]}),
         .count    (work_count),
         .done     (centroid_done),
@@ -683,7 +702,7 @@ module pse_refit (
                 end
                 S_LOAD, S_MERGE_ADD: begin
                     step <= step + 4'd1;
-                    if (step == 4'd6) begin
+                    if (step == 4'd7) begin
                         step <= 4'd0;
                         state <= (state == S_LOAD) ? S_COV : S_MERGE_WRITE;
                         centroid_ready <= 1'b0;

@@ -13,9 +13,17 @@ export PSE_BUILD := $(BUILD)
 export PSE_THREADS := $(THREADS)
 export PSE_NETLIST = $(NETLIST)
 
-.PHONY: ci flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow
+.PHONY: picture ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow
 
-ci: flow-ci
+ci: test-model signoff-function flow-ci
+
+# reference model and its cases
+test-model:
+	python3 -m pytest -q tests
+
+# testbench, coverage and mutants on the RTL
+signoff-function:
+	signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flow through placement with its own checks
 flow-ci: timing check-floorplan signoff-early
@@ -87,7 +95,11 @@ check-floorplan: $(PLACE)/pse.odb
 	PSE_CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
 signoff-early: $(PLACE)/pse.odb
-	signoff run signoff/pse.toml --early $<
+	signoff run signoff/pse.toml --early $< -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# layout picture of the placed database
+picture: $(PLACE)/pse.odb flow/picture.py
+	PSE_PICTURE_DB=$< PSE_PICTURE_PNG=runs/place_layout.png openroad -no_splash -python flow/picture.py

@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each fault below was
 shown with a failing case. A second reading of the plan added the cases
 C1 to C5. The column "covered by" names the testbench run (``+test=NAME``)
-or flow run that must show the fault absent, and the status is that of the
-latest run recorded in the README.
+or flow run that must show the fault absent, with its result on the RTL
+at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ latest run recorded in the README.
      - The output takes its own copy of the header, descriptors and remap
        when a tile ends. The next tile waits only if the output still holds
        an earlier copy.
-     - ``backpressure``
+     - ``backpressure`` (pass)
    * - R2
      - After plane 1 labels the whole best class, plane 2's subset holds no
        unlabelled point and rejection sampling never ends. Identical or
@@ -36,7 +36,7 @@ latest run recorded in the README.
        points, ranks drawn among unlabelled points, at most one capture pass
        a plane, every triple counted against the sixteen hypotheses, and the
        search ends below three unlabelled points.
-     - ``degenerate``
+     - ``degenerate`` (pass)
    * - R3
      - The next tile is classed with one threshold set and scored with
        another committed meanwhile, or a set is snapshotted between two
@@ -45,7 +45,7 @@ latest run recorded in the README.
      - Software commits a whole set with the COMMIT bit. The ingest copies
        the committed set into the fill buffer's own copy at the tile's first
        beat, and every step of the tile uses that copy.
-     - ``configs``
+     - ``configs`` (pass)
    * - R4
      - Moments of two coplanar patches taken about different anchors give a
        merged centroid at the first anchor and lose the between-centroid
@@ -53,33 +53,33 @@ latest run recorded in the README.
      - medium
      - Every plane's moments are taken about (2048, 2048, 2048) and the
        covariance is formed exactly in integers, so a merge is a sum.
-     - ``merge_axis``
+     - ``merge_axis`` (pass)
    * - R5
      - A Q1.15 normal cannot hold 1.0, so an exact unit component wraps to
        -1.0 and true inliers are lost.
      - medium
      - The normal is 17-bit Q2.15.
-     - ``merge_axis``
+     - ``merge_axis`` (pass)
    * - R6
      - A synchronizer on ``ahb_rst_n`` keeps the AHB logic in reset for two
        cycles after release, so the master's first transfer is lost.
      - medium
      - ``ahb_rst_n`` is released synchronously, as HRESETn is, and is used
        as a synchronous reset with no synchronizer.
-     - ``ahb_reset``, ``both_resets``
+     - ``ahb_reset``, ``both_resets`` (pass)
    * - R7
      - A clock gate passes no edge during reset, so gated flops keep their
        power-up state.
      - medium
      - Every clock gate is enabled while its domain's reset is asserted.
-     - gate-level simulation from random and all-ones starts
+     - gate-level simulation from random and all-ones starts (not run yet)
    * - R8
      - The fractional-drive rule strikes FILLERxp5, the only filler of one
        site.
      - medium
      - Physical-only cells (taps, fillers, decaps) have no drive and stay on
        the list.
-     - cell-list report and the audit of the routed database
+     - cell-list report and the audit (synthesized netlist: no off-list cell; routed database not yet)
    * - R9
      - Sign-off's utilization divides by the core's bounding box, and a
        floorplan sized to read 52% there leaves the south row of four SRAMs
@@ -88,21 +88,21 @@ latest run recorded in the README.
      - Utilization is taken over the L-shaped core by the project's own
        floorplan check. If the south row does not fit, the rows become three
        and seven.
-     - CI floorplan check
+     - CI floorplan check (placed database)
    * - R10
      - The SoC grid's drop adds to the block's, so a block that uses the
        whole 3% leaves the cells at 4% to 6%.
      - medium
      - Sign-off holds the block to 3% from its M9 pins, the block aims at
        1.5%, and the integration notes give the measured drop and current.
-     - first full sign-off run
+     - first full sign-off run (not run yet)
    * - R11
      - Counted as placed cells with hold buffers, every lane count exceeds
        50,000 and the rule always picks six lanes.
      - medium
      - The lane count is set from the first synthesis's logic cells,
        buffers and ties aside.
-     - synthesis runs at six, seven and eight lanes
+     - synthesis runs at six, seven and eight lanes (six chosen)
    * - N1
      - The cell ceiling of 100,000 is twice the 50,000 estimate.
      - none
@@ -117,7 +117,7 @@ latest run recorded in the README.
      - Only a long tile (1,024 beats without ``pts_tlast``) drops beats up
        to the next ``pts_tlast``. After an early ``pts_tlast`` the next beat
        is beat 0 of a new tile.
-     - ``length``, ``core_reset``
+     - ``length``, ``core_reset`` (pass)
    * - C2
      - With a toggle handshake, a reset of one domain alone creates or loses
        a configuration commit depending on how many commits came before.
@@ -125,13 +125,13 @@ latest run recorded in the README.
      - A four-phase request that is 0 in reset, and a transfer bank without
        reset that changes only while the handshake is idle. A core reset
        loads the reset values, and an AHB reset leaves the core's set alone.
-     - ``ahb_reset``, ``core_reset``, ``both_resets``
+     - ``ahb_reset``, ``core_reset``, ``both_resets`` (pass)
    * - C3
      - The plan's unit table takes moments about the hypothesis anchor while
        its text takes them about a fixed origin.
      - medium
      - The specification uses the fixed origin everywhere.
-     - ``merge_axis``
+     - ``merge_axis`` (pass)
    * - C4
      - The asynchronous assertion of the core reset reaches synchronous
        reset logic within its setup window, and ``pts_tready`` is still high
@@ -140,7 +140,7 @@ latest run recorded in the README.
      - The core reset is synchronized on assertion too, and
        ``pts_tready`` and ``dsc_tvalid`` are reset one cycle before the rest
        of the core.
-     - ``core_reset``
+     - ``core_reset`` (pass)
    * - C5
      - After a merge the labels have a gap, and a DSP that takes the n-th
        descriptor as label n gives a plane's descriptor to a label that no
@@ -148,4 +148,4 @@ latest run recorded in the README.
      - medium
      - Each descriptor carries its label, and the header counts the planes
        left after merging.
-     - ``merge_axis``
+     - ``merge_axis`` (pass)

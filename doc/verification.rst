@@ -77,18 +77,26 @@ case          tiles  coverage
 workload      4      Five planes of 320 to 400 points per tile plus outliers, with early
                      stopping disabled (CTRL = 1), so every tile runs five planes of
                      sixteen hypotheses. The throughput run uses it.
-scenes        6      One to five planes per tile with the reset configuration. Bits
+scenes        7      One to five planes per tile with the reset configuration. Bits
                      63:44 of every point carry random data, which must be ignored.
-merge         3      Two coplanar patches centred at x = 1000 and x = 3000 on one floor
+                     In tile 6 the third rank of the accepted hypothesis skips past
+                     the higher of the first two.
+merge         5      Two coplanar patches centred at x = 1000 and x = 3000 on one floor
                      are found as separate planes and merged, which checks the fixed
                      origin of the moments. In the third tile plane 2 merges into
                      plane 1, so the tile sends labels 1 and 3 with two descriptors.
-degenerate    6      A tile exactly on one plane (the search ends with no unlabelled
+                     Tiles 3 and 4 (one in each buffer) use set 1, whose cosine
+                     limit 0xFEB8 is above 1.0, so patch pairs that merge under the
+                     reset set stay apart.
+degenerate    8      A tile exactly on one plane (the search ends with no unlabelled
                      point), 2,048 identical points and 2,048 collinear points (sixteen
                      degenerate hypotheses and no plane), a plane that takes every point
                      of class 15 (plane 2 starts with a capture pass), only two points in
                      class 15 (the first subset reaches into class 14), and one plane
                      with ten points left over (a subset of 10, below the schedule).
+                     Tile 6 leaves 11 coplanar points after plane 1, with subsets of
+                     17 and 137, so the non-randomness bucket decides. Tile 7 is an
+                     exact plane under set 1 (``dist_thr`` 4, a limit of 0.25).
 axis          4      Planes of constant x, y or z, with and without noise, and planes
                      tilted by 1/400 from an axis. Hypothesis and refit normals reach a
                      component of exactly 32768.

@@ -17,6 +17,11 @@ if {![check_setup -unconstrained_endpoints -no_clock -loops]} {
 # signals stay on M2 to M7, so M8 and M9 are left to the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# tie cells
+# Synthesis leaves one tie cell for each module, so each load gets its own before placement.
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
+
 # global placement
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
@@ -25,8 +30,6 @@ report_worst_slack -max -digits 1
 # electrical repair
 buffer_ports
 repair_design
-repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # legal placement
 set_placement_padding -global -left 1 -right 1

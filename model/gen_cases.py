@@ -184,6 +184,32 @@ def two_in_best_class(result):
     return []
 
 
+def stop_edge_points(seed):
+    # plane 1 takes the exact plane, which leaves 11 coplanar points and 6 outliers in class 15
+    # and 120 outliers in class 14, so m is 17 for hypothesis 1 of plane 2 and 137 after it
+    rng = Rng(seed)
+    points = [(x, y, z, rng.between(240, 255)) for x, y, z, _ in exact_plane_points(rng, 1800)]
+    points += [(rng.between(200, 700), rng.between(3200, 3800), 3900, rng.between(240, 255))
+               for _ in range(11)]
+    points += outliers(rng, 6, scores=(240, 255))
+    points += outliers(rng, 120, scores=(224, 239))
+    points += outliers(rng, model.TILE_POINTS - len(points), scores=(0, 200))
+    rng.shuffle(points)
+    return points
+
+
+def small_plane_at_bucket_edge(result):
+    planes = result.trace["planes"]
+    if len(planes) < 2 or planes[1]["accepted"] != 1:
+        return ["plane 2 is not accepted at hypothesis 1"]
+    first, second = planes[1]["hypotheses"][:2]
+    if not (first["m"] < 128 <= second["m"]):
+        return ["m of plane 2 does not cross 128 after hypothesis 1"]
+    if not model.IMIN[0] <= first["in_subset"] < model.IMIN[1]:
+        return [f"plane 2 has {first['in_subset']} inliers in its subset"]
+    return []
+
+
 def degenerate_tiles():
     tiles = []
 
@@ -224,6 +250,9 @@ def degenerate_tiles():
     points += [(500 + 300 * i, 3500 - 250 * i, 200 + 350 * i, 255) for i in range(10)]
     rng.shuffle(points)
     tiles.append(Tile(points=points, expect_planes=1))
+
+    tiles.append(Tile(points=stop_edge_points(800), expect_planes=2,
+                      extra_check=small_plane_at_bucket_edge))
     return tiles
 
 
@@ -276,6 +305,8 @@ def case_scenes():
     for seed, planes in ((200, 1), (201, 2), (202, 3), (203, 4), (205, 5), (207, 3)):
         counts = [(1700, 900, 650, 480, 380)[planes - 1] - 25 * j for j in range(planes)]
         tiles.append(multi_plane(seed, planes, counts))
+    # the best hypothesis of plane 5 takes its third rank by skipping over the higher of the first two
+    tiles.append(multi_plane(282, 3, [900, 500, 400]))
     # reserved bits 63:44 carry noise, which the ingest must ignore
     rng = Rng(299)
     for tile in tiles:
@@ -283,15 +314,35 @@ def case_scenes():
     return Case("scenes", [model.RESET_CONFIG], [good(t) for t in tiles])
 
 
+def merges_under_reset(points):
+    def check(result):
+        if not model.process_tile(points).trace["merges"]:
+            return ["the patches do not merge under the reset set"]
+        return []
+    return check
+
+
 def case_merge():
     tiles = [floor_pair(301, expect_merge=True),
              floor_pair(307, extra_planes=2, expect_merge=True),
              floor_pair(309, extra_planes=1, expect_labels=(1, 3))]
-    return Case("merge", [model.RESET_CONFIG], [good(t) for t in tiles])
+    # set 1 has a cosine limit above 1.0, which keeps apart patches that merge under set 0,
+    # and it applies to one tile in each buffer
+    no_merge = model.Config(merge_cos=0xFEB8)
+    for seed in (303, 305):
+        tile = floor_pair(seed, expect_planes=2)
+        tile.extra_check = merges_under_reset(tile.points)
+        tiles.append(tile)
+    return Case("merge", [model.RESET_CONFIG, no_merge],
+                [good(t, 1 if i >= 3 else 0) for i, t in enumerate(tiles)])
 
 
 def case_degenerate():
-    return Case("degenerate", [model.RESET_CONFIG], [good(t) for t in degenerate_tiles()])
+    tiles = [good(t) for t in degenerate_tiles()]
+    # dist_thr = 4 sets bit 13 of the limit and puts every inlier of the exact plane within 0.5 of -T
+    rng = Rng(507)
+    tiles.append(good(Tile(points=exact_plane_points(rng, model.TILE_POINTS), expect_planes=1), 1))
+    return Case("degenerate", [model.RESET_CONFIG, model.Config(dist_thr=4)], tiles)
 
 
 def case_axis():

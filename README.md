@@ -20,8 +20,8 @@ sign-off run have not been run yet.
 
 ## Targets and results
 
-Figures are from commit `becbfac` and later commits of this checkout's
-history, as named per row.
+Figures are from the commits and runs named in each row; the RTL last changed
+at commit `becbfac` (lane count) and the refit timing commit after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,13 +29,14 @@ history, as named per row.
 | cycles per tile at 6 lanes | at most 44,000 | 38,740 | lanes_01, workload run |
 | cycles per tile at 8 lanes | at most 36,000 | 31,934 | signoff bench at 53bde6f |
 | logic cells, first synthesis | about 50,000 (estimate), at most 150,000 | 111,221 at 6 lanes | lanes_01 |
+| logic cells, synthesis with the refit unit flattened | about 50,000 (estimate) | 107,712 | synth_02 |
 | cells off the approved list | 0 | 0 | synth_01 |
 | SLVT share | at most 35% | 33.6% after synthesis (8 lanes) | synth_01 |
 | outline | 1.6:1 with a notch | 343.9 x 214.9 um, notch corner at (229.2, 129.1) | floorplan of place run |
 | placed WNS at SS, func | no worse than -55 ps | -64.7 ps (8 lanes, ideal clocks) | place run of 19:47 |
 | testbench | 12 runs pass | 12 of 12 (`signoff --only bench`) | 53bde6f |
 | coverage | 90% lines and branches | pass | signoff --only coverage |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30, control passed | signoff --only mutants |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | signoff --only mutants at 6b32546 |
 | setup, hold, skew, IR drop, DRC, LVS | sign-off | not run | |
 
 ## What is closed and what is open
@@ -53,7 +54,6 @@ Closed:
 Open (each stands in `signoff/pending` once the whole run exists):
 - Size: the design is about 2.2 times the planned 50,000 cells at six lanes.
   The refit unit is about four times its estimate.
-- Mutants: 24 of 30 caught, two short of the bar.
 - Placed WNS misses the -55 ps aim by about 10 ps at eight lanes. The six-lane
   RTL has not been placed yet.
 - Scan stitching, the scan shift simulation, clock trees, routing, GDS,

@@ -26,7 +26,7 @@ signoff-function:
 	signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flow through placement with its own checks
-flow-ci: timing check-floorplan signoff-early
+flow-ci: timing check-floorplan audit signoff-early
 
 # approved cell list
 CELLS := $(BUILD)/cells

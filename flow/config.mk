@@ -20,7 +20,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 # Only the lanes and the wrappers keep their hierarchy. Separate lanes keep synthesis from merging registers across
 # them, and the wrappers let the flow find synchronizer flops. Every other module is flattened so that constants
-# propagate across its ports, which saved a sixth of the cells on the first netlist.
+# propagate across its ports, which saved 15% of the cells on the first netlist.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 100000000
 export SYNTH_KEEP_MODULES = pse_lane pse_sync pse_reset_sync pse_clock_gate pse_sram

@@ -35,6 +35,7 @@ set a [expr {1.6 - 1.6 / 3.0 * 2.0 / 5.0}]
 set b [expr {-5.2 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+# The outline freezes with the RTL, and PSE_DIE_HEIGHT then holds it.
 if {[info exists env(PSE_DIE_HEIGHT)]} {
     set die_height $env(PSE_DIE_HEIGHT)
 }

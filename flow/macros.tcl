@@ -6,7 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_east [expr {double([$core xMax]) / $dbu}]
 set core_north [expr {double([$core yMax]) / $dbu}]
-set core_west [expr {double([$core xMin]) / $dbu}]
 
 # the notch is the core's blocked corner
 set blockage [lindex [$block getBlockages] 0]

@@ -1,2 +1,7 @@
 run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 synth_01,synthesis,,,,,,31652
+place_01,placement,-64.7,-4472,12.6,10.82%,,31804
+synth_02,synthesis,,,,,,29647
+place_02,placement,17.2,0,12.5,10.78%,,29984
+synth_03,synthesis,,,,,,29073
+place_03,placement,3.9,0,12.5,10.83%,,29391

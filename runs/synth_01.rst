@@ -1,11 +1,11 @@
 First synthesis of the full RTL
 ===============================
 
-The first RTL that elaborated with every unit present was synthesized by the
-ORFS Yosys script at the slow corner (``CORNER = WC``), with the approved list
-plus ``DFFHQx4`` as ``DONT_USE_CELLS``, ``ASAP7_USE_VT = LVT RVT SLVT``, an
-empty ``ADDER_MAP_FILE``, ``SYNTH_ARGS = -noabc``, ``SYNTH_HIERARCHICAL = 1``
-and ``SYNTH_MINIMUM_KEEP_SIZE = 0``. Yosys took 4 min 48 s.
+The first RTL that elaborated with every unit present, at eight lanes, was
+synthesized by the ORFS Yosys script at the slow corner (``CORNER = WC``), with
+the approved list plus ``DFFHQx4`` as ``DONT_USE_CELLS``, ``ASAP7_USE_VT = LVT
+RVT SLVT``, an empty ``ADDER_MAP_FILE``, ``SYNTH_ARGS = -noabc``,
+``SYNTH_HIERARCHICAL = 1`` and ``SYNTH_MINIMUM_KEEP_SIZE = 0``. Yosys took 4 min 48 s.
 
 Netlist reader
 --------------

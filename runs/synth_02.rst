@@ -13,7 +13,7 @@ The second run keeps only ``pse_lane``, ``pse_sync``, ``pse_reset_sync``,
 everything else (``SYNTH_MINIMUM_KEEP_SIZE = 100000000``). The lanes stay
 separate so that synthesis cannot merge their pipeline registers, and the
 wrappers stay so that the scan step finds synchronizer flops by module. The
-RTL and all other settings were those of the first run.
+RTL (eight lanes) and all other settings were those of the first run.
 
 ==========================  ===========  ===========
 figure                      synth_01     synth_02

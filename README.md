@@ -12,7 +12,7 @@ list at 900 MHz, with ten 256x128 SRAMs.
 
 ![placed layout](runs/place_layout.png)
 
-Placed layout at eight lanes (SRAMs blue, cells green, the notch in the northeast corner kept free, signal pins red), from the placement run of 19:47 recorded in runs/.
+Placed layout at six lanes (SRAMs blue, cells green, the notch in the northeast corner kept free, signal pins red), from run place_03.
 
 The design is not signed off. The RTL is complete and passes its testbench,
 and the flow reaches placed timing. Clock tree, routing, GDS and the whole
@@ -32,8 +32,9 @@ at commit `becbfac` (lane count) and the refit timing commit after it.
 | logic cells, synthesis with the refit unit flattened | about 50,000 (estimate) | 107,712 | synth_02 |
 | cells off the approved list | 0 | 0 | synth_01 |
 | SLVT share | at most 35% | 33.6% after synthesis (8 lanes) | synth_01 |
-| outline | 1.6:1 with a notch | 343.9 x 214.9 um, notch corner at (229.2, 129.1) | floorplan of place run |
-| placed WNS at SS, func | no worse than -55 ps | -64.7 ps (8 lanes, ideal clocks) | place run of 19:47 |
+| outline | 1.6:1 with a notch | 330.0 x 206.3 um | place_03 |
+| placed WNS / TNS at SS, func | no worse than -55 ps | +3.9 ps / 0 (6 lanes, ideal clocks) | place_03 |
+| utilization over the L-shaped core | 52% at the floorplan | 51.78% at the floorplan | place_03 |
 | testbench | 12 runs pass | 12 of 12 (`signoff --only bench`) | 53bde6f |
 | coverage | 90% lines and branches | pass | signoff --only coverage |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | signoff --only mutants at 6b32546 |
@@ -54,8 +55,9 @@ Closed:
 Open (each stands in `signoff/pending` once the whole run exists):
 - Size: the design is about 2.2 times the planned 50,000 cells at six lanes.
   The refit unit is about four times its estimate.
-- Placed WNS misses the -55 ps aim by about 10 ps at eight lanes. The six-lane
-  RTL has not been placed yet.
+- Placed timing meets with only 3.9 ps to spare. The worst path runs from
+  `dsc_tready` into the output's tile counter and needs a boundary register.
+  About 10.8% of placement tiles overflow, and global routing has not been run.
 - Scan stitching, the scan shift simulation, clock trees, routing, GDS,
   the four-state simulation script, the whole sign-off run and the IR-drop
   figure.

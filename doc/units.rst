@@ -96,7 +96,7 @@ busy               out  1 from ``take`` until the last label beat is taken
 hdr_seq, hdr_err   in   header fields, valid with ``take``
 tbl_*              in   plane table, valid with ``take``
 drain_done         out  pulse, the last label beat of the tile was taken
-tiles_sent[15:0]   out  tiles whose last label beat was taken since reset
+tiles_sent[15:0]   out  tiles whose last label beat was taken since reset, counted a cycle after ``drain_done``
 bank_ce            out  read of all four banks of the DRAINING buffer
 bank_addr          out  word address
 bank_rdata         in   read data

@@ -214,6 +214,7 @@ module pse_output (
     end
 
     // sequence state
+    // The tile counter counts the registered drain_done, so the port's ready reaches only single flops.
     wire port_take = dsc_tvalid & dsc_tready;
     wire tile_sent = port_take & dsc_tlast;
     wire beat_added = (up_take & (phase != PHASE_LABEL)) | read_first;
@@ -246,7 +247,7 @@ module pse_output (
             read_second <= read_first;
             occupancy <= occupancy + {1'b0, beat_added} - {1'b0, port_take};
             drain_done <= tile_sent;
-            if (tile_sent)
+            if (drain_done)
                 tiles_sent <= tiles_sent + 16'd1;
         end
 

@@ -81,22 +81,33 @@ scenes        7      One to five planes per tile with the reset configuration. B
                      63:44 of every point carry random data, which must be ignored.
                      In tile 6 the third rank of the accepted hypothesis skips past
                      the higher of the first two.
-merge         5      Two coplanar patches centred at x = 1000 and x = 3000 on one floor
+merge         6      Two coplanar patches centred at x = 1000 and x = 3000 on one floor
                      are found as separate planes and merged, which checks the fixed
                      origin of the moments. In the third tile plane 2 merges into
                      plane 1, so the tile sends labels 1 and 3 with two descriptors.
-                     Tiles 3 and 4 (one in each buffer) use set 1, whose cosine
+                     Tile 3 holds three wall patches of slightly different slope.
+                     Plane 3 merges into plane 2, and the re-solved plane 2 would
+                     pass the test against plane 1, which it must not be given.
+                     Tiles 4 and 5 (one in each buffer) use set 1, whose cosine
                      limit 0xFEB8 is above 1.0, so patch pairs that merge under the
                      reset set stay apart.
-degenerate    8      A tile exactly on one plane (the search ends with no unlabelled
+degenerate    9      A tile exactly on one plane (the search ends with no unlabelled
                      point), 2,048 identical points and 2,048 collinear points (sixteen
                      degenerate hypotheses and no plane), a plane that takes every point
                      of class 15 (plane 2 starts with a capture pass), only two points in
                      class 15 (the first subset reaches into class 14), and one plane
                      with ten points left over (a subset of 10, below the schedule).
                      Tile 6 leaves 11 coplanar points after plane 1, with subsets of
-                     17 and 137, so the non-randomness bucket decides. Tile 7 is an
+                     17 and 137, so the non-randomness bucket decides. Tile 7 has 20
+                     points in class 15 and every other point in class 0, so the
+                     subset of hypothesis 2 walks down fifteen empty classes while
+                     hypothesis 1 is formed and the next ranks are late. Tile 8 is an
                      exact plane under set 1 (``dist_thr`` 4, a limit of 0.25).
+banks         16     One exact plane in class 15, accepted at hypothesis 1 through the
+                     index, four times under each of the seeds 310, 39, 25 and 1. The
+                     three points of hypothesis 1 lie in bank 0, 1, 2 and 3 in turn.
+                     Every tile takes the same steps, so the degenerate run checks
+                     that they take the same time.
 axis          4      Planes of constant x, y or z, with and without noise, and planes
                      tilted by 1/400 from an axis. Hypothesis and refit normals reach a
                      component of exactly 32768.
@@ -152,3 +163,133 @@ workload case, CTRL = 1) it must be committed before the first beat. When a
 tile's set differs from the previous tile's, the set is written and committed
 after the previous tile's first beat has been accepted, and the tile's first
 beat waits until ``COMMIT.BUSY`` reads 0.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over the twelve runs
+of the testbench and draws the mutants from the RTL. ``make
+signoff-function`` runs the bench, coverage and mutant checks, and ``make
+ci`` includes that target, so each is judged on every landing.
+
+==================  ======================  =======
+figure              result                  bar
+==================  ======================  =======
+lines               99.4% (2,218 of 2,232)  90%
+branches            98.5% (1,149 of 1,166)  90%
+mutants, all        29 of 30                26
+mutants, control    19 of 20                14
+==================  ======================  =======
+
+The 14 lines and 17 branches left uncovered are the ``default`` arms of four
+state machines, which no input reaches, the refit's choice of a column other
+than 0 (see mutant 0 below) with one arm of its flatness clamp, a merge that
+waits for the moment stream, a hypothesis taken by the core in
+``S_DECIDE``, and the sampler's wait when its plane request meets a rank
+computation on the shared multiplier.
+
+The degenerate run ends with the banks case. The testbench records the
+cycles from the last point beat of each tile to its header beat, and the run
+fails when the sixteen tiles differ by more than 32 cycles. Plane 1 never
+meets a labelled point, so its hypothesis 1 never needs a capture pass, and
+a capture pass adds 260 cycles to a tile.
+
+These tests catch mutants that the earlier runs missed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - caught by
+   * - ``S_MERGE_WRITE`` no longer sets ``again`` (``pse_refit.v``, line
+       719)
+     - merge tile 3 (``merge_axis``), where the re-solved plane 2 then
+       merges into plane 1
+   * - ``draw`` stuck at 0 in ``S_DRAW`` (``pse_sampler.v``, line 346)
+     - degenerate tile 7, where the sampler then waits for ever
+   * - bank enables of hypothesis 1 outside fetch steps 3 to 5
+       (``pse_sampler.v``, line 313)
+     - the banks case, in which some tiles then take a capture pass
+
+The last of these enables the wrong bank, so the right bank returns an
+unknown word. The simulator's value for that word decides whether the point
+looks labelled, and the capture pass comes on some tiles and not on others.
+The check compares tiles rather than a fixed figure for this reason.
+
+Two mutants of the current draw survive and stand as known weaknesses of the
+testbench. Mutant 94 cannot be caught within the specification. Mutant 0 can
+only be caught by a merge of planes whose inliers lie along a line, and no
+scene of the cases gives one.
+
+* Mutant 0 (``pse_refit.v``, lines 795 to 799) sets ``phase`` to 1 in place
+  of 0 when a merge starts. The re-solve of the merged plane then enters
+  ``S_RESULT`` in phase 1, and step 0 (line 584) takes ``column`` from the
+  adder result of the cycle before. That result is the magnitude of
+  ``mac_value`` (lines 537 to 539), which is never negative, so ``column``
+  becomes 0. Every later step runs one cycle early with the right operands.
+  The correct design also chooses 0 unless ``diag1 < diag0``. Each Jacobi
+  rotation writes the smaller root of its pair to the lower index
+  (``pse_jacobi.v``, lines 562 to 574), so after the last sweep ``diag1`` is
+  below ``diag0`` only by rounding, when the two smallest eigenvalues are
+  equal within a unit. That needs inliers along a line. Every solve in the
+  cases has ``column`` 0, and scenes of two collinear strips either give one
+  plane or no merge in the model. The mutant also ends a merge one cycle
+  early, which the testbench does not time.
+* Mutant 94 (``pse_ingest.v``, line 230) removes the reset of
+  ``fill_done``. In the first cycle of a core reset the flop then takes
+  ``cmp_valid & cmp_done`` (line 244), and ``cmp_valid`` is cleared by the
+  same reset (lines 177 and 178), so ``fill_done`` can only be high in the
+  second cycle of the reset. In that cycle the flops that act on it with a
+  reset (``discard_seen`` at line 102, ``base_pass`` at line 285 and the
+  buffer states of ``pse_control.v`` at line 320) are still held in reset.
+  The flops without one (``base_class`` and ``base_sum`` at line 297,
+  ``entry_point`` at line 357 and ``last_valid`` at line 453) are loaded
+  again by the next tile's ``fill_done`` before they are read. The mutant is
+  therefore seen only after a synchronized reset of a single cycle, which is
+  far below the 36 ``core_clk`` cycles that the interface requires.
+
+Four-state simulation
+---------------------
+
+``tb/xcheck/run.sh`` simulates ``tb/xcheck/pse_xcheck_tb.sv`` with Icarus
+(``iverilog -g2012``) in four states, on the RTL of ``design.json`` or on a
+netlist. A netlist is simulated with the PDK's cell models, which the script
+renames from RVT to LVT and SLVT, and with ``tb/models/fakeram_256x128.v``
+and ``tb/models/ICGx1_ASAP7_75t_R.v``. Every flop and memory word starts
+unknown, and the simulator initializes nothing.
+
+==========================================  ================================
+command                                     design
+==========================================  ================================
+``tb/xcheck/run.sh rtl [OUT]``              the RTL files of ``design.json``
+``tb/xcheck/run.sh NETLIST [OUT]``          a gate-level netlist
+==========================================  ================================
+
+Both resets are held for 45 ns with every input idle and then released. From
+the first edge after the release, on every falling edge of ``core_clk``, the
+testbench checks that ``pts_tready``, ``dsc_tvalid``, ``dsc_tlast``,
+``dsc_tuser`` and ``scan_out`` are 0 or 1, and that ``dsc_tdata`` is known
+while ``dsc_tvalid`` is high. No whole tile is sent, so ``dsc_tvalid`` must
+also stay low. On every falling edge of ``ahb_clk`` it checks
+``ahb_hreadyout`` and ``ahb_hresp``. After 1,000 idle cycles it reads ID,
+writes THRESH0 and SEED, reads THRESH0 back, commits, polls COMMIT until
+BUSY clears and reads STATUS. It then sends a short tile of eight point
+beats, and DROPPED and ERROR must show it discarded. Read data must be
+known. The run ends after 4,000 ``core_clk`` cycles and prints ``XCHECK
+PASS``. The script fails on a missing netlist, a build error, an ``ERROR``
+line, a missing ``XCHECK PASS`` or a time-out (900 s, or
+``XCHECK_SECONDS``).
+
+======================================  ======  =====  ==========
+design                                  result  build  simulation
+======================================  ======  =====  ==========
+RTL                                     pass    1 s    1 s
+synthesized netlist                     pass    8 s    17 s
+synthesized netlist, one reset cut      fail    7 s    17 s
+======================================  ======  =====  ==========
+
+The last row shows the check failing. In a copy of the netlist the
+``OA21x2`` gate that clears the ``dsc_tvalid`` flop takes a constant 1 in
+place of ``core_rst_early_n``, and the run reports ``dsc_tvalid`` unknown
+from the first checked cycle.

@@ -158,6 +158,31 @@ def floor_pair(seed, extra_planes=0, **checks):
     return scene(seed, patches, **checks)
 
 
+def wall_patch(intercept, slope, x, scores):
+    # y = intercept + slope * x at z = 2000, so the offset at the origin is close to the intercept
+    return Patch((-slope, 1.0, 0.0), (x, intercept + slope * x, 2000), (300, 150), 400, scores)
+
+
+def second_merge_scene(seed):
+    patches = [wall_patch(1993, -0.004, 450, (240, 255)),
+               wall_patch(2000, 0.0, 1750, (208, 239)),
+               wall_patch(2000, 0.002, 3250, (176, 207))]
+    return scene(seed, patches, expect_merge=True, extra_check=merged_passes_below)
+
+
+def merged_passes_below(result):
+    # the re-solved plane must pass the test against a surviving plane below it, which it is not given
+    solved = {record["solved"].label: record["solved"]
+              for record in result.trace["planes"] if "solved" in record}
+    merged_away = {merge["plane"] for merge in result.trace["merges"]}
+    for merge in result.trace["merges"]:
+        for label, descriptor in solved.items():
+            if (label < merge["into"] and label not in merged_away
+                    and model.merge_passes(merge["result"], descriptor, model.RESET_CONFIG)):
+                return []
+    return ["no re-solved plane passes the merge test against a plane below it"]
+
+
 def exact_plane_points(rng, count, score_range=(150, 255)):
     # x - y + z = 3000 holds exactly, so no point lies off the plane
     points = []
@@ -253,7 +278,36 @@ def degenerate_tiles():
 
     tiles.append(Tile(points=stop_edge_points(800), expect_planes=2,
                       extra_check=small_plane_at_bucket_edge))
+
+    # 20 points in class 15 and the rest in class 0, so the subset of hypothesis 2 walks down
+    # fifteen empty classes while hypothesis 1 is formed
+    rng = Rng(508)
+    points = exact_plane_points(rng, 20, score_range=(240, 255))
+    points += exact_plane_points(rng, 1500, score_range=(0, 15))
+    points += outliers(rng, model.TILE_POINTS - len(points), scores=(0, 15))
+    rng.shuffle(points)
+    tiles.append(Tile(points=points, expect_planes=1, extra_check=long_subset_walk))
     return tiles
+
+
+def long_subset_walk(result):
+    unlabelled = result.trace["planes"][0]["unlabelled"]
+    if model.subset(unlabelled, 1)[0] != 15 or model.subset(unlabelled, 2)[0] != 0:
+        return ["the subsets of hypotheses 1 and 2 are not classes 15 and 0"]
+    return []
+
+
+# seeds whose first three ranks of a 2,048-point subset fall in bank 0, 1, 2 and 3
+BANK_SEEDS = (310, 39, 25, 1)
+
+
+def first_points_in_bank(bank):
+    def check(result):
+        points = result.trace["planes"][0]["hypotheses"][0]["points"]
+        if any((p >> 1) & 3 != bank for p in points):
+            return [f"the points of hypothesis 1 are not all in bank {bank}"]
+        return []
+    return check
 
 
 def axis_tiles():
@@ -325,7 +379,8 @@ def merges_under_reset(points):
 def case_merge():
     tiles = [floor_pair(301, expect_merge=True),
              floor_pair(307, extra_planes=2, expect_merge=True),
-             floor_pair(309, extra_planes=1, expect_labels=(1, 3))]
+             floor_pair(309, extra_planes=1, expect_labels=(1, 3)),
+             second_merge_scene(342)]
     # set 1 has a cosine limit above 1.0, which keeps apart patches that merge under set 0,
     # and it applies to one tile in each buffer
     no_merge = model.Config(merge_cos=0xFEB8)
@@ -333,8 +388,9 @@ def case_merge():
         tile = floor_pair(seed, expect_planes=2)
         tile.extra_check = merges_under_reset(tile.points)
         tiles.append(tile)
+    sets = [0, 0, 0, 0, 1, 1]
     return Case("merge", [model.RESET_CONFIG, no_merge],
-                [good(t, 1 if i >= 3 else 0) for i, t in enumerate(tiles)])
+                [good(t, sets[i]) for i, t in enumerate(tiles)])
 
 
 def case_degenerate():
@@ -343,6 +399,18 @@ def case_degenerate():
     rng = Rng(507)
     tiles.append(good(Tile(points=exact_plane_points(rng, model.TILE_POINTS), expect_planes=1), 1))
     return Case("degenerate", [model.RESET_CONFIG, model.Config(dist_thr=4)], tiles)
+
+
+def case_banks():
+    # one exact plane in class 15, found at hypothesis 1 through the index, four times under each seed
+    tiles = []
+    for bank in range(4):
+        for _ in range(4):
+            rng = Rng(509)
+            points = exact_plane_points(rng, model.TILE_POINTS, score_range=(240, 255))
+            tiles.append(good(Tile(points=points, expect_planes=1, expect_hypotheses=1,
+                                   extra_check=first_points_in_bank(bank)), bank))
+    return Case("banks", [model.Config(seed=seed) for seed in BANK_SEEDS], tiles)
 
 
 def case_axis():
@@ -386,7 +454,7 @@ def case_backpressure():
     return Case("backpressure", [model.RESET_CONFIG], [good(t) for t in tiles])
 
 
-CASES = (case_workload, case_scenes, case_merge, case_degenerate, case_axis,
+CASES = (case_workload, case_scenes, case_merge, case_degenerate, case_banks, case_axis,
          case_configs, case_length, case_backpressure)
 
 

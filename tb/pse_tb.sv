@@ -3,8 +3,8 @@
 module pse_tb;
 
   localparam int TILE_BEATS  = 1024;
-  localparam int MAX_POINTS  = 8192;
-  localparam int MAX_EXPECT  = 2048;
+  localparam int MAX_POINTS  = 16384;
+  localparam int MAX_EXPECT  = 4096;
   localparam int MAX_TILES   = 64;
   localparam int MAX_SETS    = 16;
   localparam int MAX_XFERS   = 128;
@@ -145,6 +145,7 @@ module pse_tb;
   int tile_first_point  [0:MAX_TILES-1];
   int tile_first_expect [0:MAX_TILES-1];
   int tile_expect_beats [0:MAX_TILES-1];
+  int tile_latency      [0:MAX_TILES-1];
 
   function automatic int tile_kind(input int tile);
     return int'(tiles_mem[tile][23:16]);
@@ -176,6 +177,8 @@ module pse_tb;
     $readmemh({folder, "/points.hex"}, points_mem);
     $readmemh({folder, "/expect.hex"}, expect_mem);
 
+    for (int t = 0; t < MAX_TILES; t++)
+      tile_latency[t] = -1;
     tile_count = int'(counts_mem[0][31:16]);
     expect_count = int'(counts_mem[0][15:0]);
     point_count = int'(counts_mem[1]);
@@ -365,6 +368,7 @@ module pse_tb;
   int queue_sequence [0:MAX_QUEUE-1];
   bit queue_error    [0:MAX_QUEUE-1];
   int queue_alt      [0:MAX_QUEUE-1];
+  int queue_framed   [0:MAX_QUEUE-1];
   int queue_head;
   int queue_tail;
   int queue_beat;
@@ -429,6 +433,7 @@ module pse_tb;
       queue_sequence[queue_tail % MAX_QUEUE] = frame_sequence;
       queue_error[queue_tail % MAX_QUEUE] = length_error_pending;
       queue_alt[queue_tail % MAX_QUEUE] = -1;
+      queue_framed[queue_tail % MAX_QUEUE] = core_cycle;
       if (frame_tile == alternative_for) begin
         queue_alt[queue_tail % MAX_QUEUE] = alternative_tile;
         alternative_for = -1;
@@ -520,6 +525,10 @@ module pse_tb;
         end
       end
       expected = expected_beat(tile, queue_beat, slot);
+      if (queue_beat == 0) begin
+        tile_latency[tile] = core_cycle - queue_framed[slot];
+        $display("header of case %s tile %0d, %0d cycles after its last point beat", case_name, tile, tile_latency[tile]);
+      end
       if (actual !== expected) begin
         tile_errors++;
         mismatch($sformatf("case %s tile %0d (sequence %0d) beat %0d (%s): expected tuser %b tlast %b data %016h, got tuser %b tlast %b data %016h",
@@ -1179,20 +1188,38 @@ module pse_tb;
     end_of_run();
   endtask
 
+  // The banks tiles run one plane at hypothesis 1 through the index, each with its points in
+  // another bank, so they take the same steps and a capture pass would show as a longer latency.
   task automatic test_degenerate();
     int budget;
     int worst;
+    int shortest;
+    int longest;
     load_case("degenerate");
-    set_deadline(60000 * (tile_count + 2));
+    set_deadline(60000 * (tile_count + 6));
     ready_mode = 1;
     read_lanes();
     budget = 12000 + 192000 / (lanes > 0 ? lanes : 8);
+    stream_case(0);
+    wait_output();
+    load_case("banks");
     stream_case(0);
     end_of_run();
     worst = largest_tile_interval();
     $display("largest tile interval %0d core cycles against a limit of %0d", worst, budget);
     if (worst > budget)
       fail($sformatf("a tile took %0d core cycles, over the limit of %0d", worst, budget));
+    shortest = tile_latency[0];
+    longest = tile_latency[0];
+    for (int t = 1; t < tile_count; t++) begin
+      shortest = tile_latency[t] < shortest ? tile_latency[t] : shortest;
+      longest = tile_latency[t] > longest ? tile_latency[t] : longest;
+    end
+    $display("banks tiles leave their headers %0d to %0d cycles after their last point beat", shortest, longest);
+    if (shortest < 0)
+      fail("a tile of the banks case left no header");
+    else if (longest - shortest > 32)
+      fail($sformatf("tiles that take the same steps differ by %0d cycles in latency", longest - shortest));
   endtask
 
   task automatic test_merge_axis();

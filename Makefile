@@ -1,4 +1,7 @@
 THREADS ?= 8
+# Detailed routing is most of the run and has the machine to itself.
+ROUTE_THREADS ?= 14
+PYTHON_EXE ?= python3
 BUILD := $(CURDIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 export RTL_FILES
@@ -13,7 +16,9 @@ export PSE_BUILD := $(BUILD)
 export PSE_THREADS := $(THREADS)
 export PSE_NETLIST = $(NETLIST)
 
-.PHONY: picture ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow
+.PHONY: signoff own-checks audit-final xcheck scan-sim utilization clocks ir-aim congestion layout-picture \
+	picture ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow \
+	stitch cts route final gds
 
 ci: test-model signoff-function flow-ci
 
@@ -87,6 +92,51 @@ $(PLACE)/timing.rpt: flow/timing.tcl $(PLACE)/pse.odb
 	$(OPENROAD) $< 2>&1 | grep -v '^\[INFO ORD' > $@
 	grep -A3 'worst slack\|^tns' $@ | head -20
 
+# scan chains, clock trees and repair at both corners
+STITCH := $(BUILD)/stitch
+CTS := $(BUILD)/cts
+stitch: $(STITCH)/pse.odb
+$(STITCH)/pse.odb: flow/stitch.tcl flow/synchronizers.tcl flow/libraries.tcl constraints/pse_func.sdc \
+		constraints/pse_flow.sdc $(PLACE)/pse.odb
+	$(RUN)
+$(STITCH)/chains.txt: $(STITCH)/pse.odb
+
+cts: $(CTS)/pse.odb
+$(CTS)/tree.odb: flow/cts.tcl flow/corners.tcl constraints/pse_flow.sdc $(STITCH)/pse.odb
+	$(RUN)
+$(CTS)/pse.odb: flow/cts_repair.tcl $(CTS)/tree.odb
+	$(RUN)
+
+# global and detailed routing
+ROUTE := $(BUILD)/route
+route: $(ROUTE)/pse.odb
+$(ROUTE)/global.odb: flow/global_route.tcl $(CTS)/pse.odb
+	$(RUN)
+$(ROUTE)/pse.odb: THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb: export PSE_THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb: flow/detail_route.tcl $(ROUTE)/global.odb
+	$(RUN)
+
+# fill, final views and GDS
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+final: $(FINAL)/pse.odb
+$(FINAL)/pse.odb: flow/finish.tcl $(ROUTE)/pse.odb
+	$(RUN)
+
+# The memories have no layout in the platform, so their cells stay empty in the GDS.
+gds: $(FINAL)/pse.gds
+$(FINAL)/klayout.lyt: $(FINAL)/pse.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --reference-dir $(FINAL) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+$(FINAL)/pse.gds: $(FINAL)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=pse -rd in_def=$(FINAL)/pse.def \
+		-rd in_files="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$< -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FINAL)/gds.log 2>&1 || (tail -20 $(FINAL)/gds.log; false)
+
 # checks on the placed database
 audit: $(PLACE)/pse.odb
 	PSE_AUDIT_DB=$< $(OPENROAD) flow/audit.tcl
@@ -95,7 +145,55 @@ check-floorplan: $(PLACE)/pse.odb
 	PSE_CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
 signoff-early: $(PLACE)/pse.odb
-	signoff run signoff/pse.toml --early $< -j $(THREADS)
+	signoff run signoff/pse.toml --early $< -j $(THREADS) --out build/signoff/early
+
+# whole sign-off
+# The run goes on to the project's own checks when sign-off fails, and fails at the end if either did.
+SIGNOFF_OUT := build/signoff/pse
+OWN := $(BUILD)/own
+signoff: $(FINAL)/pse.gds $(STITCH)/chains.txt
+	status=0; \
+	signoff run signoff/pse.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: audit-final xcheck scan-sim utilization clocks ir-aim
+
+# every routed instance against the approved list, with the Vt mix
+audit-final: $(FINAL)/pse.odb
+	PSE_AUDIT_DB=$< $(OPENROAD) flow/audit.tcl
+
+# four-state simulation, no control output unknown after reset
+xcheck: $(FINAL)/pse.v
+	tb/xcheck/run.sh rtl $(OWN)/xcheck/rtl
+	tb/xcheck/run.sh $(FINAL)/pse.v $(OWN)/xcheck/final
+
+# a pattern through every chain of the final netlist
+scan-sim: $(FINAL)/pse.v $(STITCH)/chains.txt
+	tb/scan/run.sh $(FINAL)/pse.v $(STITCH)/chains.txt $(OWN)/scan_sim
+
+# utilization over the L-shaped core
+utilization: $(FINAL)/pse.odb
+	PSE_UTILIZATION_DB=$< $(OPENROAD) flow/utilization.tcl
+
+# skew and insertion delay at SS and FF, one corner a session
+clocks: $(FINAL)/pse.odb
+	mkdir -p $(OWN)
+	for corner in SS FF; do \
+		PSE_CLOCK_DB=$< PSE_CLOCK_CORNER=$$corner $(OPENROAD) flow/clocks.tcl > $(OWN)/clocks_$$corner.rpt \
+			|| { tail -5 $(OWN)/clocks_$$corner.rpt; exit 1; }; \
+		grep '^CLOCK\|^SKEW\|^AIM' $(OWN)/clocks_$$corner.rpt; \
+	done
+
+# static drop of each rail against the block's aim
+ir-aim:
+	python3 tools/ir_aim.py $(SIGNOFF_OUT)/report.json
+
+# pictures: congestion at global route, and the routed layout
+congestion: $(CTS)/pse.odb flow/congestion.tcl
+	PSE_PICTURE_PNG=runs/route_congestion.png xvfb-run -a openroad -no_splash -gui flow/congestion.tcl
+layout-picture: $(FINAL)/pse.odb flow/layout.tcl
+	PSE_PICTURE_DB=$< PSE_PICTURE_PNG=runs/route_layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

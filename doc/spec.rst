@@ -446,3 +446,89 @@ total                                                                    32,400
 
 Ingest and indexing of the next tile (about 5,200 cycles) and the output of
 the previous one (139 beats) run on the other buffer at the same time.
+
+Physical design
+---------------
+
+The block is closed flat as one hard macro. Its timing is the flat timing of
+the routed layout, so no partition views or budgets between levels exist.
+
+Outline
+~~~~~~~
+
+The die is a 1.6:1 rectangle with its northeast corner notched for the front
+end. The notch is a third of the width and two fifths of the height. The die
+stays a rectangle for every tool, with a hard placement blockage over the
+core's notch and a routing obstruction on every layer over the die's, so the
+notch holds no cell, wire, strap or pin shape. The core is inset 2.16 um from
+the die on every side. Utilization is taken over the L-shaped core as
+standard cells, taps and macros over its area, and the floorplan sizes the
+die for 52% at the start.
+
+The outline was frozen with the RTL at 52% starting utilization:
+
+=====================================  ===================
+figure                                 frozen value
+=====================================  ===================
+width W                                330.048 um
+height H                               206.280 um
+notch (width x height)                 109.998 x 82.620 um
+notch inner corner                     (220.050, 123.660) um
+die area of the bounding box           68,082.3 um2
+die area of the L shape                58,994.3 um2
+=====================================  ===================
+
+``flow/floorplan.tcl`` computes H from the synthesized areas, and at the
+freeze it takes H as the fixed value above, so a later netlist cannot move
+the outline.
+
+Memories and pins
+~~~~~~~~~~~~~~~~~
+
+Four SRAMs (banks a0, b0, a1, b1) stand in a row under the notch against the
+east edge, in R0 with their pins facing west toward the lanes. Six (banks
+a2, a3, b2, b3 and both index memories) stand in a row west of the notch
+against the north edge, mirrored (MY) so that their pins face east. The
+channels between memories are 6 um, with a 1 um halo. The point stream pins
+lie on the notch's east-facing inner edge on M4, the descriptor stream,
+``core_clk`` and ``core_rst_n`` on the south edge, and the AHB-Lite, scan and
+``ahb_clk`` pins on the west edge.
+
+Power grid
+~~~~~~~~~~
+
+==========  =========  ==========  =========  ==================================
+layer       width      spacing     pitch      role
+==========  =========  ==========  =========  ==================================
+M1, M2      0.018 um   rails       0.27 um    follow the rows
+M5          0.12 um    0.072 um    2.7 um     reach every rail, SRAM M4 pins
+M6          0.288 um   0.096 um    5.4 um     straps
+M7          0.544 um   0.128 um    21.6 um    straps
+M8, M9      1.6 um     0.32 um     21.6 um    straps, block pins on M9
+==========  =========  ==========  =========  ==================================
+
+The M5 pitch puts a strap of each net on every rail of a channel between two
+memories. The V6 and V8 via arrays are given a cut pitch (0.078 um and
+0.114 um), because the default arrays break the cut spacing rules. Signals
+route on M2 to M7 and the clock trees on M4 to M7.
+
+Clock trees and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Both trees are built from LVT buffers of the approved list (BUFx4, BUFx8 and
+BUFx12, with a BUFx16f root), on M5 wires. ``core_clk`` enters on the south
+edge and ``ahb_clk`` on the west edge. The SRAM clock pins are taken off the
+clock net before the tree is built. Each SRAM then gets a BUFx12 of its own
+next to its clock pin, fed from the tree net three buffer levels above the
+leaves nearest to it, so the SRAMs are clocked about 45 ps ahead of the
+registers that launch into them and their 50 ps input hold needs few
+buffers. The constraints are read again once the tree exists, so that the
+port budgets count from the registers' mean clock arrival, and setup and
+hold are repaired at SS and FF together.
+
+Scan flops replace every flop at the floorplan except the synchronizer and
+reset-synchronizer flops. After placement the flops are stitched by location
+into eight chains: the ``core_clk`` flops are cut by height into seven strips
+of equal count (chains 0 to 6), ordered in bands so that each chain starts and
+ends on the west edge, and the ``ahb_clk`` flops form chain 7. SDFHx flops
+have only QN, so every stage inverts the shifted data.

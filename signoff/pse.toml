@@ -1,9 +1,12 @@
 include = "signoff/pse.limits.toml"
 design = "design.json"
+# The whole run reads a flat 110,000-cell layout and simulates its netlists, so every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/flow/synth/pse.v"
-odb = "build/flow/place/pse.odb"
+odb = "build/flow/final/pse.odb"
+gds = "build/flow/final/pse.gds"
 
 [[mode]]
 name = "func"

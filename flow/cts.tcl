@@ -1,0 +1,102 @@
+source $env(PSE_ROOT)/flow/setup.tcl
+read_db $build/stitch/pse.odb
+source $env(PSE_ROOT)/flow/corners.tcl
+read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# memories off the tree
+# Left on the clock net, the memories get a macro tree of their own with a different latency, so their clock pins
+# are disconnected here and joined to the register tree once it is built.
+set memory_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    dict set memory_nets [$inst getName] [$pin getNet]
+    $pin disconnect
+}
+
+# tree
+# The tree runs on M5, whose resistance is well under the platform's estimate for clock wires.
+set_wire_rc -clock -layer M5
+# Dummy loads are left out, because the tree builder stops on them with CTS-0118 in this session.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# memories onto the register tree
+# A memory's inputs need 50 ps of hold, so each memory takes its clock three buffer levels above the leaves,
+# through a buffer of its own next to its clock pin (25 fF), and it arrives before the clock of the registers that
+# launch into it. Its input paths have several hundred ps of setup to spare. The walk follows tree buffers only,
+# so a memory never lands behind a clock gate.
+proc tree_heights {net heights_name} {
+    upvar 1 $heights_name heights
+    set height 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {![string match BUFx*_ASAP7_75t_L [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} {
+            continue
+        }
+        set below [tree_heights [[$inst findITerm Y] getNet] heights]
+        set height [expr {max($height, $below + 1)}]
+    }
+    dict set heights $net $height
+    return $height
+}
+
+set memory_level 3
+set taps [dict create]
+dict for {name net} $memory_nets {
+    set heights [dict create]
+    tree_heights $net heights
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    dict for {tap height} $heights {
+        if {$height != $memory_level} {
+            continue
+        }
+        lassign [[$tap getFirstOutput] getAvgXY] found tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 10 "no net $memory_level levels above the leaves of [$net getName] for $name"
+    }
+    dict set taps $name $best
+}
+
+# one buffer for each memory
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {name tap} $taps {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "memory $name through clkbuf_memory_$index on [$tap getName]"
+    incr index
+}
+global_connect
+
+# legalize the tree buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts/tree.odb

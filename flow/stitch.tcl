@@ -1,0 +1,284 @@
+source $env(PSE_ROOT)/flow/setup.tcl
+read_db $build/place/pse.odb
+source $env(PSE_ROOT)/flow/libraries.tcl
+read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan flops
+# Synchronizer flops keep their plain flops, and every other flop must have become a scan flop.
+source $env(PSE_ROOT)/flow/synchronizers.tcl
+set synchronizers [synchronizer_prefixes $env(PSE_NETLIST)]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set synchronizer [in_synchronizer [$inst getName] $synchronizers]
+    if {[string match SDFHx* $master]} {
+        if {$synchronizer} {
+            utl::error FLW 21 "[$inst getName] is a synchronizer flop with a scan twin"
+        }
+        lappend scan_flops $inst
+    } elseif {[string match DFF* $master] && !$synchronizer} {
+        utl::error FLW 31 "[$inst getName] ($master) has no scan twin"
+    }
+}
+if {![llength $scan_flops]} {
+    utl::error FLW 20 "the database holds no scan flop"
+}
+
+# clock domain of each scan flop
+# The timing engine traces each clock through the tree and the clock gates, so flops behind pse_clock_gate count
+# with their root clock.
+set domains [dict create]
+foreach clock {core_clk ahb_clk} {
+    foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        dict lappend domains [[sta::sta_to_db_inst $register] getName] $clock
+    }
+}
+
+set core_flops {}
+set fabric_flops {}
+foreach inst $scan_flops {
+    set name [$inst getName]
+    set clocks [expr {[dict exists $domains $name] ? [dict get $domains $name] : {}}]
+    if {[llength $clocks] != 1} {
+        utl::error FLW 22 "$name is clocked by [expr {[llength $clocks] ? [join $clocks { and }] : {no clock}}]"
+    }
+    set box [$inst getBBox]
+    set flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    if {$clocks eq "core_clk"} {
+        lappend core_flops $flop
+    } else {
+        lappend fabric_flops $flop
+    }
+}
+puts "scan flops: [llength $scan_flops], core_clk [llength $core_flops], ahb_clk [llength $fabric_flops]"
+
+# scan port positions
+proc pin_centre {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders flops along bands of equal height, west to east in the first band and back in the next. The band count is
+# even, so a chain starts and ends at the west edge, next to its ports. The band height that gives the shortest
+# chain is about the square root of three times the area per flop.
+proc serpentine {flops from_top} {
+    if {![llength $flops]} {
+        return {}
+    }
+    set ys [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+    set xs [lsort -integer [lmap flop $flops {lindex $flop 0}]]
+    set bottom [lindex $ys 0]
+    set height [expr {max(1, [lindex $ys end] - $bottom + 1)}]
+    set width [expr {max(1, [lindex $xs end] - [lindex $xs 0] + 1)}]
+    set band_height [expr {sqrt(3.0 * $width * $height / [llength $flops])}]
+    set bands [expr {max(2, 2 * round($height / $band_height / 2.0))}]
+
+    set rows [lrepeat $bands {}]
+    foreach flop $flops {
+        set band [expr {min($bands - 1, ([lindex $flop 1] - $bottom) * $bands / $height)}]
+        if {$from_top} {
+            set band [expr {$bands - 1 - $band}]
+        }
+        lset rows $band [linsert [lindex $rows $band] end $flop]
+    }
+
+    set order {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+        foreach flop [lsort -integer $direction -index 0 [lindex $rows $band]] {
+            lappend order [lindex $flop 2]
+        }
+    }
+    return $order
+}
+
+# core chains
+# The core flops are cut by height into seven strips of equal count. The strips go to chains 0 to 6 in the order
+# of their ports along the west edge, so no two chains cross.
+set core_chains 7
+set ports {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set in [pin_centre $block "scan_in\[$chain\]"]
+    set out [pin_centre $block "scan_out\[$chain\]"]
+    set middle [expr {([lindex $in 1] + [lindex $out 1]) / 2}]
+    lappend ports [list $chain $middle [expr {[lindex $in 1] > [lindex $out 1]}]]
+}
+set ports [lsort -integer -index 1 $ports]
+
+set core_flops [lsort -integer -index 1 $core_flops]
+set count [llength $core_flops]
+set chains [dict create]
+for {set strip 0} {$strip < $core_chains} {incr strip} {
+    lassign [lindex $ports $strip] chain - from_top
+    set first [expr {$strip * $count / $core_chains}]
+    set last [expr {($strip + 1) * $count / $core_chains - 1}]
+    dict set chains $chain [serpentine [lrange $core_flops $first $last] $from_top]
+}
+
+# fabric chain
+set in [pin_centre $block "scan_in\[7\]"]
+set out [pin_centre $block "scan_out\[7\]"]
+dict set chains 7 [serpentine $fabric_flops [expr {[lindex $in 1] > [lindex $out 1]}]]
+
+# port buffers
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set channel [open $build/cells/approved.txt]
+set approved [split [string trim [read $channel]]]
+close $channel
+if {[lsearch -exact $approved [$buffer_master getName]] < 0} {
+    utl::error FLW 23 "[$buffer_master getName] is not on the approved list"
+}
+
+set core [$block getCoreArea]
+proc place_near_port {inst block core name} {
+    lassign [pin_centre $block $name] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# stitching
+# Synthesis left each scan_out tied low, and the flow buffered the tie. The tie and its buffers are removed, so
+# that the port buffer is the only driver.
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [dict get $chains $chain]
+    if {![llength $flops]} {
+        utl::error FLW 24 "chain $chain is empty"
+    }
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $port_net
+    }
+    if {[llength [$port_net getITerms]]} {
+        utl::error FLW 25 "scan_in\[$chain\] already has loads"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in${chain}_buffer"]
+    place_near_port $buffer $block $core "scan_in\[$chain\]"
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in${chain}_buffered"]
+    [$buffer findITerm Y] connect $previous
+
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set net $port_net
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set input_net [[$driver findITerm A] getNet]
+        } elseif {[string match TIELO* $master]} {
+            set input_net ""
+        } else {
+            utl::error FLW 27 "scan_out\[$chain\] is driven by [$driver getName] ($master), not by a tie"
+        }
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$net ne $port_net && $loads > 0 && $input_net eq ""} {
+            break
+        }
+        if {$loads != ($net eq $port_net)} {
+            utl::error FLW 26 "scan_out\[$chain\] shares [$net getName] with other loads"
+        }
+        puts "scan_out\[$chain\]: removed [$driver getName] ($master)"
+        odb::dbInst_destroy $driver
+        if {$net ne $port_net} {
+            odb::dbNet_destroy $net
+        }
+        if {$input_net eq ""} {
+            break
+        }
+        set net $input_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
+    place_near_port $buffer $block $core "scan_out\[$chain\]"
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+}
+global_connect
+
+# checks
+set stitched 0
+dict for {chain flops} $chains {
+    incr stitched [llength $flops]
+}
+if {$stitched != [llength $scan_flops]} {
+    utl::error FLW 29 "[expr {[llength $scan_flops] - $stitched}] scan flops are left off the chains"
+}
+foreach inst $scan_flops {
+    if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+        utl::error FLW 30 "[$inst getName] still shifts from its own output"
+    }
+}
+
+# electrical repair
+# The scan ports were placed before the chains existed, so some port nets cross half the block and need buffers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+# The legalizer resets cell orientation, so mirroring is optimized again as in placement.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# chain report
+file mkdir $build/stitch
+set channel [open $build/stitch/chains.txt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [dict get $chains $chain]
+    set clock [expr {$chain < $core_chains ? "core_clk" : "ahb_clk"}]
+    puts $channel "chain $chain length [llength $flops] clock $clock"
+    set position 0
+    foreach inst $flops {
+        puts $channel "$chain $position [$inst getName]"
+        incr position
+    }
+
+    set points [list [pin_centre $block "scan_in\[$chain\]"]]
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lappend points [pin_centre $block "scan_out\[$chain\]"]
+    set lengths {}
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        lappend lengths [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    }
+    puts [format "chain %d: %d flops on %s, %.0f um between flops, %.0f um from scan_in, %.0f um to scan_out" \
+        $chain [llength $flops] $clock [tcl::mathop::+ {*}[lrange $lengths 1 end-1]] [lindex $lengths 0] \
+        [lindex $lengths end]]
+}
+close $channel
+
+write_db $build/stitch/pse.odb
+write_verilog $build/stitch/pse.v

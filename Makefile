@@ -1,6 +1,6 @@
 THREADS ?= 8
-# Detailed routing is most of the run and has the machine to itself.
-ROUTE_THREADS ?= 14
+# Detailed routing has the machine to itself. At 14 threads it held 43 GB of the 47, so it runs at 10.
+ROUTE_THREADS ?= 10
 PYTHON_EXE ?= python3
 BUILD := $(CURDIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
@@ -9,16 +9,28 @@ export RTL_FILES
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
+# content stamps
+# A source's stamp changes only when its content does, so a stage runs again when an input's content changes and
+# not when only its date does.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(patsubst $(CURDIR)/%,%,$(1)))
+source = $(patsubst $(STAMPS)/%.sha,%,$(1))
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+FORCE:
+
 OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
-RUN = mkdir -p $(@D) && $(OPENROAD) $< > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; false)
+RUN = mkdir -p $(@D) && $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; false)
 export PSE_ROOT := $(CURDIR)
 export PSE_BUILD := $(BUILD)
 export PSE_THREADS := $(THREADS)
 export PSE_NETLIST = $(NETLIST)
 
-.PHONY: signoff own-checks audit-final xcheck scan-sim utilization clocks ir-aim congestion layout-picture \
+.PHONY: views signoff own-checks audit-final xcheck scan-sim utilization clocks ir-aim congestion layout-picture \
 	picture ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow \
-	stitch cts route final gds
+	stitch cts route eco final gds
 
 ci: test-model signoff-function flow-ci
 
@@ -36,7 +48,7 @@ flow-ci: timing check-floorplan audit signoff-early
 # approved cell list
 CELLS := $(BUILD)/cells
 cells: $(CELLS)/approved.txt
-$(CELLS)/approved.txt: flow/cells.tcl
+$(CELLS)/approved.txt: $(call stamp,flow/cells.tcl)
 	tclsh flow/cells.tcl $(CELLS)
 
 # synthesis
@@ -50,7 +62,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(SYNTH) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 synth: $(SYNTH)/synth.rpt
-$(YOSYS_NETLIST): $(RTL_FILES) constraints/pse_func.sdc flow/config.mk $(CELLS)/approved.txt
+$(YOSYS_NETLIST): $(call stamp,$(RTL_FILES)) $(call stamp,constraints/pse_func.sdc) $(call stamp,flow/config.mk) $(CELLS)/approved.txt
 	$(ORFS) clean_synth
 	$(ORFS) $@
 
@@ -59,9 +71,9 @@ $(YOSYS_NETLIST): $(RTL_FILES) constraints/pse_func.sdc flow/config.mk $(CELLS)/
 $(NETLIST): $(YOSYS_NETLIST)
 	sed -E 's/^(\s*(input|output|inout|wire)) signed /\1 /' $< > $@
 
-$(SYNTH)/pse.odb: flow/netlist.tcl $(NETLIST)
+$(SYNTH)/pse.odb: $(call stamp,flow/netlist.tcl) $(NETLIST)
 	$(RUN)
-$(SYNTH)/synth.rpt: $(SYNTH)/pse.odb flow/audit.tcl
+$(SYNTH)/synth.rpt: $(SYNTH)/pse.odb $(call stamp,flow/audit.tcl)
 	PSE_AUDIT_DB=$< PSE_AUDIT_SLVT_LIMIT=none $(OPENROAD) flow/audit.tcl > $@
 	cat $@
 
@@ -70,58 +82,74 @@ $(SYNTH)/synth.rpt: $(SYNTH)/pse.odb flow/audit.tcl
 FLOORPLAN := $(BUILD)/floorplan
 
 floorplan: $(FLOORPLAN)/scan.odb
-$(FLOORPLAN)/outline.odb: flow/floorplan.tcl flow/setup.tcl $(SYNTH)/pse.odb
+$(FLOORPLAN)/outline.odb: $(call stamp,flow/floorplan.tcl) $(call stamp,flow/setup.tcl) $(SYNTH)/pse.odb
 	$(RUN)
-$(FLOORPLAN)/macros.odb: flow/macros.tcl $(FLOORPLAN)/outline.odb
+$(FLOORPLAN)/macros.odb: $(call stamp,flow/macros.tcl) $(FLOORPLAN)/outline.odb
 	$(RUN)
-$(FLOORPLAN)/pins.odb: flow/pins.tcl $(FLOORPLAN)/macros.odb
+$(FLOORPLAN)/pins.odb: $(call stamp,flow/pins.tcl) $(FLOORPLAN)/macros.odb
 	$(RUN)
-$(FLOORPLAN)/power.odb: flow/power.tcl $(FLOORPLAN)/pins.odb
+$(FLOORPLAN)/power.odb: $(call stamp,flow/power.tcl) $(FLOORPLAN)/pins.odb
 	$(RUN)
-$(FLOORPLAN)/scan.odb: flow/scan.tcl $(FLOORPLAN)/power.odb
+$(FLOORPLAN)/scan.odb: $(call stamp,flow/scan.tcl) $(FLOORPLAN)/power.odb
 	$(RUN)
 
 # placement and placed timing
 PLACE := $(BUILD)/place
 place: $(PLACE)/pse.odb
-$(PLACE)/pse.odb: flow/place.tcl flow/libraries.tcl constraints/pse_func.sdc constraints/pse_flow.sdc $(FLOORPLAN)/scan.odb
+$(PLACE)/pse.odb: $(call stamp,flow/place.tcl flow/libraries.tcl constraints/pse_func.sdc constraints/pse_flow.sdc) \
+		$(FLOORPLAN)/scan.odb
 	$(RUN)
 
 timing: $(PLACE)/timing.rpt
-$(PLACE)/timing.rpt: flow/timing.tcl $(PLACE)/pse.odb
-	$(OPENROAD) $< 2>&1 | grep -v '^\[INFO ORD' > $@
+$(PLACE)/timing.rpt: $(call stamp,flow/timing.tcl) $(PLACE)/pse.odb
+	$(OPENROAD) $(call source,$<) 2>&1 | grep -v '^\[INFO ORD' > $@
 	grep -A3 'worst slack\|^tns' $@ | head -20
 
 # scan chains, clock trees and repair at both corners
 STITCH := $(BUILD)/stitch
 CTS := $(BUILD)/cts
 stitch: $(STITCH)/pse.odb
-$(STITCH)/pse.odb: flow/stitch.tcl flow/synchronizers.tcl flow/libraries.tcl constraints/pse_func.sdc \
-		constraints/pse_flow.sdc $(PLACE)/pse.odb
+$(STITCH)/pse.odb: $(call stamp,flow/stitch.tcl flow/synchronizers.tcl flow/libraries.tcl constraints/pse_func.sdc \
+		constraints/pse_flow.sdc) $(PLACE)/pse.odb
 	$(RUN)
 $(STITCH)/chains.txt: $(STITCH)/pse.odb
 
 cts: $(CTS)/pse.odb
-$(CTS)/tree.odb: flow/cts.tcl flow/corners.tcl constraints/pse_flow.sdc $(STITCH)/pse.odb
+$(CTS)/tree.odb: $(call stamp,flow/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,constraints/pse_flow.sdc) $(STITCH)/pse.odb
 	$(RUN)
-$(CTS)/pse.odb: flow/cts_repair.tcl $(CTS)/tree.odb
+$(CTS)/pse.odb: $(call stamp,flow/cts_repair.tcl) $(CTS)/tree.odb
 	$(RUN)
 
 # global and detailed routing
 ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
 route: $(ROUTE)/pse.odb
-$(ROUTE)/global.odb: flow/global_route.tcl $(CTS)/pse.odb
+$(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl) $(CTS)/pse.odb
 	$(RUN)
-$(ROUTE)/pse.odb: THREADS = $(ROUTE_THREADS)
-$(ROUTE)/pse.odb: export PSE_THREADS = $(ROUTE_THREADS)
-$(ROUTE)/pse.odb: flow/detail_route.tcl $(ROUTE)/global.odb
+$(ROUTE)/pse.odb $(ECO)/pse.odb: THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb $(ECO)/pse.odb: export PSE_THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
+$(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
+$(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
+	$(RUN)
+
+# ECO on the routed database: timing edits, then the router again in a session of its own
+eco: $(ECO)/pse.odb
+$(ECO)/edited.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/corners.tcl) $(ROUTE)/pse.odb
+	$(RUN)
+$(ECO)/pse.odb: export PSE_ROUTE_IN = $(ECO)/edited.odb
+$(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
+$(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
 	$(RUN)
 
 # fill, final views and GDS
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# The ECO stage is written but not yet in the chain, so the routed database goes straight to fill.
+FINISH_IN := $(ROUTE)/pse.odb
 final: $(FINAL)/pse.odb
-$(FINAL)/pse.odb: flow/finish.tcl $(ROUTE)/pse.odb
+$(FINAL)/pse.odb: export PSE_FINISH_IN = $(FINISH_IN)
+$(FINAL)/pse.odb: $(call stamp,flow/finish.tcl) $(FINISH_IN)
 	$(RUN)
 
 # The memories have no layout in the platform, so their cells stay empty in the GDS.
@@ -146,6 +174,11 @@ check-floorplan: $(PLACE)/pse.odb
 
 signoff-early: $(PLACE)/pse.odb
 	signoff run signoff/pse.toml --early $< -j $(THREADS) --out build/signoff/early
+
+# hand-off views: abstract, timing models and parasitics at SS and FF, constraints
+views: $(FINAL)/pse.gds $(FINAL)/pse_SS.lib $(FINAL)/pse_FF.lib
+$(FINAL)/pse_%.lib: $(call stamp,flow/views.tcl) $(FINAL)/pse.odb
+	PSE_VIEW_CORNER=$* $(OPENROAD) $(call source,$<) > $(FINAL)/views_$*.log 2>&1 || (tail -20 $(FINAL)/views_$*.log; false)
 
 # whole sign-off
 # The run goes on to the project's own checks when sign-off fails, and fails at the end if either did.
@@ -190,14 +223,14 @@ ir-aim:
 	python3 tools/ir_aim.py $(SIGNOFF_OUT)/report.json
 
 # pictures: congestion at global route, and the routed layout
-congestion: $(CTS)/pse.odb flow/congestion.tcl
+congestion: $(CTS)/pse.odb $(call stamp,flow/congestion.tcl)
 	PSE_PICTURE_PNG=runs/route_congestion.png xvfb-run -a openroad -no_splash -gui flow/congestion.tcl
-layout-picture: $(FINAL)/pse.odb flow/layout.tcl
+layout-picture: $(FINAL)/pse.odb $(call stamp,flow/layout.tcl)
 	PSE_PICTURE_DB=$< PSE_PICTURE_PNG=runs/route_layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # layout picture of the placed database
-picture: $(PLACE)/pse.odb flow/picture.py
+picture: $(PLACE)/pse.odb $(call stamp,flow/picture.py)
 	PSE_PICTURE_DB=$< PSE_PICTURE_PNG=runs/place_layout.png openroad -no_splash -python flow/picture.py

@@ -35,10 +35,10 @@ set a [expr {1.6 - 1.6 / 3.0 * 2.0 / 5.0}]
 set b [expr {-5.2 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-# The outline freezes with the RTL, and PSE_DIE_HEIGHT then holds it.
-if {[info exists env(PSE_DIE_HEIGHT)]} {
-    set die_height $env(PSE_DIE_HEIGHT)
-}
+# The outline froze with the RTL at this height. The computed one is printed beside it, so that a netlist that has
+# grown or shrunk shows in the log.
+puts [format "height at 52%%   %.3f um" $die_height]
+set die_height 206.280
 set die_height [expr {4 * $row_height * round($die_height / (4 * $row_height))}]
 set die_width [expr {2 * $site_width * round(1.6 * $die_height / (2 * $site_width))}]
 set notch_x [expr {$margin + $site_width * round((2.0 * $die_width / 3.0 - $margin) / $site_width)}]

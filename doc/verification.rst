@@ -287,9 +287,47 @@ design                                  result  build  simulation
 RTL                                     pass    1 s    1 s
 synthesized netlist                     pass    8 s    17 s
 synthesized netlist, one reset cut      fail    7 s    17 s
+stitched netlist (run route_01)         fail    13 s   59 s
 ======================================  ======  =====  ==========
 
 The last row shows the check failing. In a copy of the netlist the
 ``OA21x2`` gate that clears the ``dsc_tvalid`` flop takes a constant 1 in
 place of ``core_rst_early_n``, and the run reports ``dsc_tvalid`` unknown
 from the first checked cycle.
+
+The stitched netlist fails because chains 3 to 6 end on flops without reset,
+so ``scan_out[6:3]`` is unknown after reset while ``scan_en`` is low. This
+is a listed miss until the scan outputs are gated by the scan enable.
+
+Scan shift simulation
+---------------------
+
+``tb/scan/run.sh NETLIST CHAINS [WORK]`` shifts patterns through every chain
+of a gate-level netlist with Verilator. ``CHAINS`` is the chain report that
+the stitching stage writes (``build/flow/stitch/chains.txt``), one header and
+one line per flop. The cell models are built from the SS Liberty with Yosys,
+because the platform's Verilog models race behind gated clocks in Verilator.
+Taps, fillers and decaps become empty modules, and any other cell without a
+model fails the run.
+
+With ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns, the
+testbench flushes every chain with zeros, then sends 24 ones, 24 zeros and a
+PRBS-15 sequence as long as the longest chain plus 256 bits. Every bit at
+``scan_out`` is compared with the bit sent one chain length earlier,
+inverted once for each stage, since SDFHx flops have only QN. The length of
+each chain is measured from the first 1 and must equal the report's. The
+run prints one line per chain and fails on any bit error, a length mismatch
+or a malformed chain report.
+
+==========================================  ======  ================================
+netlist                                     result  detail
+==========================================  ======  ================================
+stitched (run route_01)                     pass    8 chains, 0 errors
+chain 3, flop 1000 shifting its own QN      fail    measured length 1, 2,139 errors
+chain 5, flop 700 skipped                   fail    measured 1,941 of 1,942
+chain report with one line deleted          fail    chain 2 position 101 out of order
+==========================================  ======  ================================
+
+The three failing rows were made by reconnecting one SI pin in a copy of the
+stitched database, or by editing a copy of the report. Verilator builds the
+stitched netlist in about 90 s and shifts in under 1 s.

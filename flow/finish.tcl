@@ -2,8 +2,14 @@ source $env(PSE_ROOT)/flow/setup.tcl
 read_db $env(PSE_FINISH_IN)
 
 # fill, then supplies for the new cells
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A gap takes a filler of the flavour (implant) of its neighbours, so every flavour is offered.
+set fillers {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each fault below was
 shown with a failing case. A second reading of the plan added the cases
 C1 to C5. The column "covered by" names the testbench run (``+test=NAME``)
-or flow run that must show the fault absent, with its result on the RTL
-at the commit named in the README.
+or flow run that must show the fault absent, with its result on the frozen
+RTL (commit ``de1d341``). Testbench runs were last run in the whole sign-off
+run route_01.
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +73,16 @@ at the commit named in the README.
        power-up state.
      - medium
      - Every clock gate is enabled while its domain's reset is asserted.
-     - gate-level simulation from random and all-ones starts (not run yet)
+     - sign-off ``gatesim``: the twelve runs on the synthesized and final
+       netlists from three random starts and all ones (pass, run route_01)
    * - R8
      - The fractional-drive rule strikes FILLERxp5, the only filler of one
        site.
      - medium
      - Physical-only cells (taps, fillers, decaps) have no drive and stay on
        the list.
-     - cell-list report and the audit (synthesized netlist: no off-list cell; routed database not yet)
+     - ``make audit-final`` on every routed instance, fillers included
+       (pass, 0 of 356,035 off the list, run route_01)
    * - R9
      - Sign-off's utilization divides by the core's bounding box, and a
        floorplan sized to read 52% there leaves the south row of four SRAMs
@@ -88,21 +91,23 @@ at the commit named in the README.
      - Utilization is taken over the L-shaped core by the project's own
        floorplan check. If the south row does not fit, the rows become three
        and seven.
-     - CI floorplan check (placed database)
+     - CI floorplan check on the placed database (pass) and ``make
+       utilization`` on the routed one (53.43%, run route_01)
    * - R10
      - The SoC grid's drop adds to the block's, so a block that uses the
        whole 3% leaves the cells at 4% to 6%.
      - medium
      - Sign-off holds the block to 3% from its M9 pins, the block aims at
        1.5%, and the integration notes give the measured drop and current.
-     - first full sign-off run (not run yet)
+     - sign-off ``ir`` (pass at 3%) and ``make ir-aim``: VDD 1.41% met,
+       VSS 1.51% missed by 0.005 points (run route_01, listed as pending)
    * - R11
      - Counted as placed cells with hold buffers, every lane count exceeds
        50,000 and the rule always picks six lanes.
      - medium
      - The lane count is set from the first synthesis's logic cells,
        buffers and ties aside.
-     - synthesis runs at six, seven and eight lanes (six chosen)
+     - synthesis runs at six, seven and eight lanes (six chosen, pass)
    * - N1
      - The cell ceiling of 100,000 is twice the 50,000 estimate.
      - none

@@ -6,9 +6,9 @@ read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Parasitics are estimated from the placement. The stage's own extraction gave slews of half the sign-off figure
+# on the scan enable nets, and the global-route estimate misses the pins of a routed database (EST-0026).
+estimate_parasitics -placement
 
 puts "routed, before the ECO"
 report_worst_slack -max -digits 1
@@ -60,15 +60,63 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 global_connect
 
+# clock leaves far from their registers
+# Some leaf buffers were legalized up to 50 um from their registers, and the long leaf wires break the 60 ps
+# clock slew limit at the typical corner. Each leaf whose registers see over 75 ps at SS gets its buffer moved to
+# the middle of its registers and at least a BUFx12.
+set slow [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 75.0} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set slow [$net getName] $net
+    }
+}
+set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {name net} $slow {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads [$net getITerms]
+    foreach pin $loads {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $loads] - 1}]
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    $driver setLocation [expr {($sum_x - $x) / $count}] [expr {($sum_y - $y) / $count}]
+    if {[regexp {^BUFx[48]_} [[$driver getMaster] getName]]} {
+        $driver swapMaster $strong
+    }
+    puts "clock leaf $name: [$driver getName] moved to its [expr {$count}] registers"
+}
+estimate_parasitics -placement
+
 # timing edits
 # Timing repair after the global route loads the scan enable tree without a slew repair after it, so electrical
-# repair comes first, then hold with a small margin and setup.
-repair_design
-repair_timing -hold -hold_margin 5
+# repair comes first, with a margin for the gap to sign-off's extraction, then hold and setup.
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 0
 
+# Cells that the edits left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $state} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net with a new, moved or resized pin are removed, so the router connects them again
@@ -93,6 +141,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+# The router below settles the little overflow that rerouting around the new cells leaves.
+global_route -end_incremental -allow_congestion
 
 write_db $build/eco/edited.odb

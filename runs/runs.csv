@@ -5,3 +5,4 @@ synth_02,synthesis,,,,,,29647
 place_02,placement,17.2,0,12.5,10.78%,,29984
 synth_03,synthesis,,,,,,29073
 place_03,placement,3.9,0,12.5,10.83%,,29391
+route_01,sign-off (GDS),14.8,0,-5.4,0,0,30007

@@ -20,6 +20,24 @@ sdc = ["constraints/pse_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# specified constant and ignored ports
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the AHB-Lite slave has no wait states and no error response; the interface fixes HREADYOUT at 1 and HRESP at OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]", "pts_tdata[44]",
+         "pts_tdata[45]", "pts_tdata[46]", "pts_tdata[47]", "pts_tdata[48]", "pts_tdata[49]", "pts_tdata[50]",
+         "pts_tdata[51]", "pts_tdata[52]", "pts_tdata[53]", "pts_tdata[54]", "pts_tdata[55]", "pts_tdata[56]",
+         "pts_tdata[57]", "pts_tdata[58]", "pts_tdata[59]", "pts_tdata[60]", "pts_tdata[61]", "pts_tdata[62]",
+         "pts_tdata[63]", "pts_tdata[108]", "pts_tdata[109]", "pts_tdata[110]", "pts_tdata[111]", "pts_tdata[112]",
+         "pts_tdata[113]", "pts_tdata[114]", "pts_tdata[115]", "pts_tdata[116]", "pts_tdata[117]", "pts_tdata[118]",
+         "pts_tdata[119]", "pts_tdata[120]", "pts_tdata[121]", "pts_tdata[122]", "pts_tdata[123]", "pts_tdata[124]",
+         "pts_tdata[125]", "pts_tdata[126]", "pts_tdata[127]"]
+reason = "the interface ignores HSIZE, HBURST, HPROT, HTRANS[0] and the byte address, and bits 63:44 of each point"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,6 @@
 THREADS ?= 8
-# Detailed routing has the machine to itself. At 14 threads it held 43 GB of the 47, so it runs at 10.
+# Detailed routing and the ECO have the machine to themselves. At 14 threads the router held 43 GB of the 47,
+# so they run at 10.
 ROUTE_THREADS ?= 10
 PYTHON_EXE ?= python3
 BUILD := $(CURDIR)/build/flow
@@ -126,8 +127,9 @@ ECO := $(BUILD)/eco
 route: $(ROUTE)/pse.odb
 $(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl) $(CTS)/pse.odb
 	$(RUN)
-$(ROUTE)/pse.odb $(ECO)/pse.odb: THREADS = $(ROUTE_THREADS)
-$(ROUTE)/pse.odb $(ECO)/pse.odb: export PSE_THREADS = $(ROUTE_THREADS)
+# The thread count is private to these targets, so the stages before them keep THREADS.
+$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private export PSE_THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
 $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
@@ -146,7 +148,7 @@ $(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # The ECO stage is written but not yet in the chain, so the routed database goes straight to fill.
-FINISH_IN := $(ROUTE)/pse.odb
+FINISH_IN := $(ECO)/pse.odb
 final: $(FINAL)/pse.odb
 $(FINAL)/pse.odb: export PSE_FINISH_IN = $(FINISH_IN)
 $(FINAL)/pse.odb: $(call stamp,flow/finish.tcl) $(FINISH_IN)

@@ -264,5 +264,7 @@ Scan
 ``scan_mode`` is 0 in functional mode. In scan shift (``scan_mode`` and
 ``scan_en`` high) the reset synchronizers are held released, the SRAM
 enables are held low and every clock gate is enabled. Chains 0 to 6 hold the
-``core_clk`` flops and chain 7 the ``ahb_clk`` flops. Until the chains are
-stitched after synthesis, ``scan_out`` is 0.
+``core_clk`` flops and chain 7 the ``ahb_clk`` flops. Each ``scan_out`` bit
+is the last flop of its chain gated by ``scan_en``, so it is 0 whenever
+``scan_en`` is low. In the RTL, before the chains are stitched, ``scan_out``
+is 0.

@@ -119,28 +119,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of every net with a new, moved or resized pin are removed, so the router connects them again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+# wires
+# An incremental detailed route after the edits stopped on a pin without an access point (DRT-1231), so every
+# signal wire is removed and the router rebuilds the block from the guides. The nets that the edits touched are
+# counted for the record.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    foreach pin [$net getITerms] {
+        set name [[$pin getInst] getName]
+        set inst [$pin getInst]
+        if {![dict exists $before $name] ||
+                [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+            incr touched
+            break
         }
     }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+puts "ECO: $touched nets touched, every signal wire removed"
 # The router below settles the little overflow that rerouting around the new cells leaves.
 global_route -end_incremental -allow_congestion
 

@@ -288,6 +288,8 @@ RTL                                     pass    1 s    1 s
 synthesized netlist                     pass    8 s    17 s
 synthesized netlist, one reset cut      fail    7 s    17 s
 stitched netlist (run route_01)         fail    13 s   59 s
+final netlist (run route_01)            fail    10 s   53 s
+final netlist after the ECO (route_02)  pass    15 s   80 s
 ======================================  ======  =====  ==========
 
 The last row shows the check failing. In a copy of the netlist the
@@ -296,8 +298,9 @@ place of ``core_rst_early_n``, and the run reports ``dsc_tvalid`` unknown
 from the first checked cycle.
 
 The stitched netlist fails because chains 3 to 6 end on flops without reset,
-so ``scan_out[6:3]`` is unknown after reset while ``scan_en`` is low. This
-is a listed miss until the scan outputs are gated by the scan enable.
+so ``scan_out[6:3]`` is unknown after reset while ``scan_en`` is low. The
+ECO stage gates each ``scan_out`` with the scan enable, and the final
+netlist of run route_02 passes.
 
 Scan shift simulation
 ---------------------
@@ -323,6 +326,7 @@ or a malformed chain report.
 netlist                                     result  detail
 ==========================================  ======  ================================
 stitched (run route_01)                     pass    8 chains, 0 errors
+final, after the ECO (run route_02)         pass    8 chains, 0 errors
 chain 3, flop 1000 shifting its own QN      fail    measured length 1, 2,139 errors
 chain 5, flop 700 skipped                   fail    measured 1,941 of 1,942
 chain report with one line deleted          fail    chain 2 position 101 out of order

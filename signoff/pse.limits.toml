@@ -76,3 +76,9 @@ max = 8
 figure = "tile_cycles_over_budget"
 value = "bench_tile_cycles - (12000 + 192000 / bench_lanes)"
 max = 0
+
+# The outline frozen with the RTL: 330.048 x 206.280 um, a 1.6:1 rectangle with its northeast notch, from 52%
+# starting utilization over the L-shaped core.
+[[goal]]
+figure = "die_area_um2"
+max = 68082.31

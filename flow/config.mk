@@ -24,3 +24,5 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 100000000
 export SYNTH_KEEP_MODULES = pse_lane pse_sync pse_reset_sync pse_clock_gate pse_sram
+# Registers are kept one to one with the RTL for the register-by-register comparison.
+export SYNTH_CANONICALIZE_TCL = $(PSE_ROOT)/flow/synth_registers.tcl

@@ -111,6 +111,13 @@ banks         16     One exact plane in class 15, accepted at hypothesis 1 throu
 axis          4      Planes of constant x, y or z, with and without noise, and planes
                      tilted by 1/400 from an axis. Hypothesis and refit normals reach a
                      component of exactly 32768.
+crossing      2      Two planes of 1,024 exact points that cross along a line, each the
+                     mirror image of the other across it, under a set whose cosine
+                     limit is 0. The perpendicular planes merge on their common
+                     offset, and the merged moments have a diagonal covariance with
+                     two equal entries, so the re-solve takes column 1. The line runs
+                     along z in tile 0 and along x in tile 1. The ``merge_axis`` run
+                     streams this case after the axis case.
 configs       5      Sets 0, 1, 1, 2 and 0 in turn, given below.
 length        5      Good, short (``pts_tlast`` on beat 500), good, long (1,024 beats
                      without ``pts_tlast``, then 20 more with it on the last), good. The
@@ -172,21 +179,26 @@ of the testbench and draws the mutants from the RTL. ``make
 signoff-function`` runs the bench, coverage and mutant checks, and ``make
 ci`` includes that target, so each is judged on every landing.
 
+The figures below come from these three checks on the RTL of commit
+``de1d341`` with the crossing case in the ``merge_axis`` run.
+
 ==================  ======================  =======
 figure              result                  bar
 ==================  ======================  =======
 lines               99.4% (2,218 of 2,232)  90%
-branches            98.5% (1,149 of 1,166)  90%
-mutants, all        29 of 30                26
+branches            98.9% (1,153 of 1,166)  90%
+mutants, all        30 of 30                26
 mutants, control    19 of 20                14
 ==================  ======================  =======
 
-The 14 lines and 17 branches left uncovered are the ``default`` arms of four
-state machines, which no input reaches, the refit's choice of a column other
-than 0 (see mutant 0 below) with one arm of its flatness clamp, a merge that
-waits for the moment stream, a hypothesis taken by the core in
+The 14 lines and 13 branches left uncovered are the ``default`` arms of four
+state machines, which no input reaches, the refit's choice of column 2, a
+merge that waits for the moment stream, a hypothesis taken by the core in
 ``S_DECIDE``, and the sampler's wait when its plane request meets a rank
-computation on the shared multiplier.
+computation on the shared multiplier. Column 2 needs ``diag2`` below
+``diag1`` after the last sweep, which no input reaches, because the last
+rotation writes ``(sum - R) >> 1`` to index 1 and ``(sum + R) >> 1`` to index
+2 with ``R`` never negative.
 
 The degenerate run ends with the banks case. The testbench records the
 cycles from the last point beat of each tile to its header beat, and the run
@@ -211,43 +223,63 @@ These tests catch mutants that the earlier runs missed:
    * - bank enables of hypothesis 1 outside fetch steps 3 to 5
        (``pse_sampler.v``, line 313)
      - the banks case, in which some tiles then take a capture pass
+   * - ``phase`` set to 1 when a merge starts (``pse_refit.v``, line 795)
+     - crossing tile 0 (``merge_axis``), whose merged plane leaves with the
+       normal of column 0 in place of column 1
 
 The last of these enables the wrong bank, so the right bank returns an
 unknown word. The simulator's value for that word decides whether the point
 looks labelled, and the capture pass comes on some tiles and not on others.
 The check compares tiles rather than a fixed figure for this reason.
 
-Two mutants of the current draw survive and stand as known weaknesses of the
-testbench. Mutant 94 cannot be caught within the specification. Mutant 0 can
-only be caught by a merge of planes whose inliers lie along a line, and no
-scene of the cases gives one.
+Mutant 0 (``pse_refit.v``, line 795) sets ``phase`` to 1 in place of 0 when
+a merge starts. The re-solve of the merged plane then enters ``S_RESULT`` in
+phase 1, and step 0 (line 584) takes ``column`` from the adder result of the
+cycle before. That result is the magnitude of ``mac_value`` (lines 537 to
+539), which is never negative, so ``column`` becomes 0, and every later step
+runs one cycle early with the right operands. The mutant is therefore seen
+only when the merged plane's column is 1, that is when ``diag1`` ends below
+``diag0``. Each Jacobi rotation writes the smaller root of its pair to the
+lower index (``pse_jacobi.v``, lines 562 to 574), so that happens only by
+rounding, when the two smallest eigenvalues of the merged covariance are
+equal within a unit or two. Inliers along a line would give it, but the
+strips of one line are mostly taken by a single plane, and the two small
+eigenvalues of a line are only as equal as its noise is round. The crossing
+case makes them exactly equal instead, and its seeds are those for which the
+rounding of the solve puts the smaller one at index 1. The generator checks this for every tile of the
+case and stops on a tile where the merged plane does not take column 1.
 
-* Mutant 0 (``pse_refit.v``, lines 795 to 799) sets ``phase`` to 1 in place
-  of 0 when a merge starts. The re-solve of the merged plane then enters
-  ``S_RESULT`` in phase 1, and step 0 (line 584) takes ``column`` from the
-  adder result of the cycle before. That result is the magnitude of
-  ``mac_value`` (lines 537 to 539), which is never negative, so ``column``
-  becomes 0. Every later step runs one cycle early with the right operands.
-  The correct design also chooses 0 unless ``diag1 < diag0``. Each Jacobi
-  rotation writes the smaller root of its pair to the lower index
-  (``pse_jacobi.v``, lines 562 to 574), so after the last sweep ``diag1`` is
-  below ``diag0`` only by rounding, when the two smallest eigenvalues are
-  equal within a unit. That needs inliers along a line. Every solve in the
-  cases has ``column`` 0, and scenes of two collinear strips either give one
-  plane or no merge in the model. The mutant also ends a merge one cycle
-  early, which the testbench does not time.
-* Mutant 94 (``pse_ingest.v``, line 230) removes the reset of
-  ``fill_done``. In the first cycle of a core reset the flop then takes
-  ``cmp_valid & cmp_done`` (line 244), and ``cmp_valid`` is cleared by the
-  same reset (lines 177 and 178), so ``fill_done`` can only be high in the
-  second cycle of the reset. In that cycle the flops that act on it with a
-  reset (``discard_seen`` at line 102, ``base_pass`` at line 285 and the
-  buffer states of ``pse_control.v`` at line 320) are still held in reset.
-  The flops without one (``base_class`` and ``base_sum`` at line 297,
-  ``entry_point`` at line 357 and ``last_valid`` at line 453) are loaded
-  again by the next tile's ``fill_done`` before they are read. The mutant is
-  therefore seen only after a synchronized reset of a single cycle, which is
-  far below the 36 ``core_clk`` cycles that the interface requires.
+One mutant of the current draw survives. Mutant 94 (``pse_ingest.v``, line
+230) takes the core reset as released in the logic of ``fill_done`` alone,
+which removes the reset of that flop. No input sequence that the interface
+allows can observe it:
+
+* The first edge of a core reset loads ``fill_done`` with ``cmp_valid &
+  cmp_done`` (line 244) in place of 0, which is 1 only when the last beat of
+  a good tile is in the compare stage as the reset arrives. The same edge
+  clears ``cmp_valid`` (lines 177 and 178), so from the second edge on the
+  mutant loads 0 as the design does. The difference is a pulse in the cycle
+  after the first reset edge, and only a flop that samples ``fill_done`` at
+  the second edge can see it.
+* The flops with a reset that sample it (``discard_seen`` at line 102,
+  ``base_pass`` at line 285 and the buffer states of ``pse_control.v`` at
+  line 320) take their reset value at that edge, provided that
+  ``core_reset`` is still high there.
+* The flops without a reset (``base_class`` and ``base_sum`` at line 297,
+  ``entry_point`` at line 357 and ``last_valid`` at line 453) take the
+  values that every ``fill_done`` gives them. They are read only by the base
+  and index passes, which start from ``base_pass`` and so only after the
+  next tile's ``fill_done``, and that loads them again.
+* The interface requires ``core_rst_n`` to be low for at least 36
+  ``core_clk`` cycles, and ``pse_reset_sync`` passes its fall and its rise
+  through the same three flops, so ``core_reset`` is high for at least 36
+  cycles. ``scan_mode``, which holds the synchronized reset released, is 0
+  in functional mode.
+
+Only a synchronized reset of a single cycle lets the pulse act: ``base_pass``
+is then set after the reset and an index pass runs on a buffer that holds no
+tile. The mutation proof of sign-off does not know the minimum reset length,
+so it leaves the mutant undecided, and it is counted as a survivor.
 
 Four-state simulation
 ---------------------

@@ -332,6 +332,39 @@ def axis_tiles():
     return tiles
 
 
+def crossing_planes(seed, axis, center, along, half):
+    # Two planes through one line, each the mirror image of the other across it. Their merged
+    # covariance is diagonal with two equal entries, so only the rounding of the solve orders them.
+    rng = Rng(seed)
+    first, second = [a for a in range(3) if a != axis]
+    plane_a = []
+    plane_b = []
+    for _ in range(model.TILE_POINTS // 4):
+        s = rng.between(*along)
+        t = rng.between(1, half)
+        for offset in (t, -t):
+            q = [center] * 3
+            q[axis] = s
+            q[second] = center + offset
+            plane_a.append(tuple(q))
+            q[second] = center
+            q[first] = center + offset
+            plane_b.append(tuple(q))
+    points = [q + (rng.between(240, 255),) for q in plane_a]
+    points += [q + (rng.between(208, 239),) for q in plane_b]
+    rng.shuffle(points)
+    return Tile(points=points, expect_merge=True, expect_planes=1, extra_check=merged_column_one)
+
+
+def merged_column_one(result):
+    last = result.trace["merges"][-1]["result"] if result.trace["merges"] else None
+    if last is None or last.column != 1:
+        return ["the re-solve after the merge does not take column 1"]
+    if result.surviving != [last]:
+        return ["the merged plane is not the surviving descriptor"]
+    return []
+
+
 # cases
 
 @dataclass
@@ -417,6 +450,13 @@ def case_axis():
     return Case("axis", [model.RESET_CONFIG], [good(t) for t in axis_tiles()])
 
 
+def case_crossing():
+    # set 0 passes every angle, so the perpendicular planes merge on their common offset
+    tiles = [crossing_planes(935, 2, 2000, (800, 3300), 300),
+             crossing_planes(901, 0, 1500, (600, 3500), 200)]
+    return Case("crossing", [model.Config(merge_cos=0)], [good(t) for t in tiles])
+
+
 def case_configs():
     thresholds = tuple(12 * i + 40 for i in range(1, 16))
     swapped = list(8 * i + 120 for i in range(1, 16))
@@ -455,7 +495,7 @@ def case_backpressure():
 
 
 CASES = (case_workload, case_scenes, case_merge, case_degenerate, case_banks, case_axis,
-         case_configs, case_length, case_backpressure)
+         case_crossing, case_configs, case_length, case_backpressure)
 
 
 # point stream of a case

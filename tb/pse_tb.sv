@@ -1232,6 +1232,9 @@ module pse_tb;
     wait_output();
     load_case("axis");
     stream_case(0);
+    wait_output();
+    load_case("crossing");
+    stream_case(0);
     end_of_run();
   endtask
 

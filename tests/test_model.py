@@ -307,6 +307,20 @@ def test_merge_leaves_label_gap():
     assert 2 not in result.output_labels()
 
 
+def test_crossing_merge_takes_column_one():
+    tile = gen_cases.crossing_planes(935, 2, 2000, (800, 3300), 300)
+    result = model.process_tile(tile.points, model.Config(merge_cos=0))
+    merged = result.trace["merges"][-1]["result"]
+    cov = merged.covariance
+    assert cov[0][1] == cov[0][2] == cov[1][2] == 0 and cov[0][0] == cov[1][1]
+    assert merged.column == 1 and merged.diagonal[1] < merged.diagonal[0]
+
+    # a re-solve that never looks past column 0 sends another normal
+    _, vectors = model.jacobi(model.normalize(cov)[0])
+    column_0 = [(vectors[i][0] + 256) >> 9 for i in range(3)]
+    assert {tuple(column_0), tuple(-n for n in column_0)}.isdisjoint({merged.normal})
+
+
 def test_identical_points_finish():
     result = model.process_tile([(2048, 2048, 2048, 200)] * model.TILE_POINTS)
     assert result.trace["hypotheses"] == 16

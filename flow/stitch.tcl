@@ -129,8 +129,10 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set channel [open $build/cells/approved.txt]
 set approved [split [string trim [read $channel]]]
 close $channel
-if {[lsearch -exact $approved [$buffer_master getName]] < 0} {
-    utl::error FLW 23 "[$buffer_master getName] is not on the approved list"
+foreach master {BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+    if {[lsearch -exact $approved $master] < 0} {
+        utl::error FLW 23 "$master is not on the approved list"
+    }
 }
 
 set core [$block getCoreArea]
@@ -143,6 +145,8 @@ proc place_near_port {inst block core name} {
 }
 
 # stitching
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 # Synthesis left each scan_out tied low, and the flow buffered the tie. The tie and its buffers are removed, so
 # that the port buffer is the only driver.
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -215,9 +219,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         set net $input_net
     }
+
+    # A chain can end on a flop without reset, which leaves scan_out unknown after reset in functional mode, so
+    # the chain's end is gated by the scan enable ahead of the port buffer.
+    set gate [odb::dbInst_create $block $gate_master "scan_out${chain}_gate"]
+    place_near_port $gate $block $core "scan_out\[$chain\]"
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out${chain}_gated"]
+    [$gate findITerm Y] connect $gated
     set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
     place_near_port $buffer $block $core "scan_out\[$chain\]"
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $port_net
 }
 global_connect
@@ -235,6 +248,100 @@ foreach inst $scan_flops {
         utl::error FLW 30 "[$inst getName] still shifts from its own output"
     }
 }
+
+# scan enable tree
+# The scan enable reaches every scan flop. Its buffers from placement follow fanout, not geometry, and left long
+# leaf wires, so they are removed and the tree is built again by region: sinks are split at the median of the
+# longer side until a group has at most 32 of them, each group gets a buffer at its centre, and the buffers are
+# grouped again by twelve until one level fits under the root buffer next to the port.
+proc split_groups {nodes fanout} {
+    if {[llength $nodes] <= $fanout} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+        [split_groups [lrange $sorted $half end] $fanout]]
+}
+
+set scan_enable_port [$block findBTerm scan_en]
+set sinks {}
+set old_buffers {}
+set pending [list [$scan_enable_port getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {[string match BUFx* [[$inst getMaster] getName]]} {
+            lappend old_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } else {
+            lassign [$pin getAvgXY] found x y
+            lappend sinks [list $x $y $pin]
+        }
+    }
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "scan enable: [llength $sinks] sinks, [llength $old_buffers] buffers removed"
+
+set nodes $sinks
+set level 0
+set fanout 32
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_R]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_R]
+while {[llength $nodes] > 12} {
+    set groups [split_groups $nodes $fanout]
+    set next {}
+    set index 0
+    foreach group $groups {
+        set master [expr {$level ? $branch_master : $leaf_master}]
+        set inst [odb::dbInst_create $block $master "scan_en_buffer_l${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_l${level}_$index"]
+        [$inst findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach node $group {
+            lassign $node x y pin
+            $pin disconnect
+            $pin connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {min(max($sum_x / [llength $group], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($sum_y / [llength $group], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend next [list $x $y [$inst findITerm A]]
+        incr index
+    }
+    puts "scan enable level $level: [llength $groups] buffers ([$master getName])"
+    set nodes $next
+    set fanout 12
+    incr level
+}
+set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] scan_en_root_buffer]
+place_near_port $root $block $core scan_en
+[$root findITerm A] connect [$scan_enable_port getNet]
+set root_net [odb::dbNet_create $block scan_en_root]
+[$root findITerm Y] connect $root_net
+foreach node $nodes {
+    set pin [lindex $node 2]
+    $pin disconnect
+    $pin connect $root_net
+}
+global_connect
 
 # electrical repair
 # The scan ports were placed before the chains existed, so some port nets cross half the block and need buffers.

@@ -35,29 +35,37 @@ read_sdc $env(PSE_ROOT)/constraints/pse_func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Without a SPEF the wires are estimated from the global route where the database keeps its guides, else from the
-# placement, with clock wires on M5 as the tree stage builds them.
+# Without a SPEF a routed database is extracted, one with guides is estimated from the global route, and a placed
+# one from the placement, with clock wires on M5 as the tree stage builds them.
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set routed 0
+set guided 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+    if {[llength [$net getGuides]]} {
+        set guided 1
+    }
+}
 if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted, $spef"
+} elseif {$routed} {
+    source $env(PSE_ROOT)/flow/extraction.tcl
+    file mkdir $build/own
+    set spef $build/own/clocks_$corner.spef
+    extract_routed $spef {}
+    set parasitics "extracted from the routed database"
+} elseif {$guided} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route"
 } else {
-    set guided 0
-    foreach net [$block getNets] {
-        if {[llength [$net getGuides]]} {
-            set guided 1
-            break
-        }
-    }
-    if {$guided} {
-        estimate_parasitics -global_routing
-        set parasitics "estimated from the global route"
-    } else {
-        set_wire_rc -clock -layer M5
-        estimate_parasitics -placement
-        set parasitics "estimated from the placement"
-    }
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
 }
 puts "database    $env(PSE_CLOCK_DB)"
 puts "corner      $corner"

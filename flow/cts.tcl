@@ -20,18 +20,22 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# The tree runs on M5, whose resistance is well under the platform's estimate for clock wires.
-set_wire_rc -clock -layer M5
+# The tree runs on M5, whose resistance is well under the platform's estimate for clock wires. Sinks are clustered
+# by 24 within 24 um. At 0.25 flops per um2 of core a cluster of 24 spans about 11 um, so the size binds in the
+# dense datapath and the diameter in the sparse control logic, and each leaf wire stays short enough for the 45 ps
+# slew target of the flow constraints. The trunk uses BUFx12 and BUFx16f under a BUFx24 root at the south-edge pin.
 # Dummy loads are left out, because the tree builder stops on them with CTS-0118 in this session.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 24 \
+    -repair_clock_nets -dont_use_dummy_load
 
 # memories onto the register tree
 # A memory's inputs need 50 ps of hold, so each memory takes its clock three buffer levels above the leaves,
 # through a buffer of its own next to its clock pin (25 fF), and it arrives before the clock of the registers that
-# launch into it. Its input paths have several hundred ps of setup to spare. The walk follows tree buffers only,
-# so a memory never lands behind a clock gate.
+# launch into it. Its input paths have several hundred ps of setup to spare. The walk follows buffers only, so a
+# memory never lands behind a clock gate.
 proc tree_heights {net heights_name} {
     upvar 1 $heights_name heights
     set height 0
@@ -40,7 +44,7 @@ proc tree_heights {net heights_name} {
             continue
         }
         set inst [$pin getInst]
-        if {![string match BUFx*_ASAP7_75t_L [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} {
+        if {![string match BUFx* [[$inst getMaster] getName]]} {
             continue
         }
         set below [tree_heights [[$inst findITerm Y] getNet] heights]

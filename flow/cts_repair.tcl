@@ -18,11 +18,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# setup, then hold at both corners
-# Hold gets 15 ps over the SDC's uncertainty to allow for the gap between the placement estimate and extraction.
+# setup, then hold at both corners and in both modes
+# Setup keeps 20 ps and hold 15 ps over the SDC's uncertainty for the gap between the placement estimate and the
+# routed block, where the worst setup path moved by 16.5 ps in one re-route.
+source $env(PSE_ROOT)/flow/modes.tcl
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_hold_in_both_modes 15
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -30,9 +30,10 @@ puts "global route, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+source $env(PSE_ROOT)/flow/modes.tcl
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_hold_in_both_modes 15
 
 # Repair moves and adds cells, so they are legalized and their nets routed again.
 set_placement_padding -global -left 1 -right 1

@@ -24,6 +24,8 @@ FORCE:
 
 OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
 RUN = mkdir -p $(@D) && $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; false)
+ROUTE_RUN = mkdir -p $(@D) && /usr/bin/time -v -o $(basename $@).time $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 \
+	|| (tail -20 $(basename $@).log; false)
 export PSE_ROOT := $(CURDIR)
 export PSE_BUILD := $(BUILD)
 export PSE_THREADS := $(THREADS)
@@ -63,7 +65,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(SYNTH) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 synth: $(SYNTH)/synth.rpt
-$(YOSYS_NETLIST): $(call stamp,$(RTL_FILES)) $(call stamp,constraints/pse_func.sdc) $(call stamp,flow/config.mk) $(CELLS)/approved.txt
+$(YOSYS_NETLIST): $(call stamp,$(RTL_FILES)) $(call stamp,constraints/pse_func.sdc) $(call stamp,flow/config.mk) \
+		$(call stamp,flow/synth_registers.tcl) $(CELLS)/approved.txt
 	$(ORFS) clean_synth
 	$(ORFS) $@
 
@@ -118,36 +121,39 @@ $(STITCH)/chains.txt: $(STITCH)/pse.odb
 cts: $(CTS)/pse.odb
 $(CTS)/tree.odb: $(call stamp,flow/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,constraints/pse_flow.sdc) $(STITCH)/pse.odb
 	$(RUN)
-$(CTS)/pse.odb: $(call stamp,flow/cts_repair.tcl) $(CTS)/tree.odb
+$(CTS)/pse.odb: $(call stamp,flow/cts_repair.tcl flow/modes.tcl constraints/pse_flow.sdc constraints/pse_shift.sdc) \
+		$(CTS)/tree.odb
 	$(RUN)
 
 # global and detailed routing
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 route: $(ROUTE)/pse.odb
-$(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl) $(CTS)/pse.odb
+$(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/modes.tcl constraints/pse_flow.sdc \
+		constraints/pse_shift.sdc) $(CTS)/pse.odb
 	$(RUN)
-# The thread count is private to these targets, so the stages before them keep THREADS.
+# The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
+# goes to a .time file beside its log.
 $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private export PSE_THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
 $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
-	$(RUN)
+	$(ROUTE_RUN)
 
 # ECO on the routed database: timing edits, then the router again in a session of its own
 eco: $(ECO)/pse.odb
-$(ECO)/edited.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/corners.tcl) $(ROUTE)/pse.odb
+$(ECO)/edited.odb: $(call stamp,flow/eco.tcl flow/corners.tcl flow/modes.tcl flow/extraction.tcl constraints/pse_flow.sdc \
+		constraints/pse_shift.sdc) $(ROUTE)/pse.odb
 	$(RUN)
 $(ECO)/pse.odb: export PSE_ROUTE_IN = $(ECO)/edited.odb
 $(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
-	$(RUN)
+	$(ROUTE_RUN)
 
 # fill, final views and GDS
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-# The ECO stage is written but not yet in the chain, so the routed database goes straight to fill.
 FINISH_IN := $(ECO)/pse.odb
 final: $(FINAL)/pse.odb
 $(FINAL)/pse.odb: export PSE_FINISH_IN = $(FINISH_IN)
@@ -177,10 +183,8 @@ check-floorplan: $(PLACE)/pse.odb
 signoff-early: $(PLACE)/pse.odb
 	signoff run signoff/pse.toml --early $< -j $(THREADS) --out build/signoff/early
 
-# hand-off views: abstract, timing models and parasitics at SS and FF, constraints
-views: $(FINAL)/pse.gds $(FINAL)/pse_SS.lib $(FINAL)/pse_FF.lib
-$(FINAL)/pse_%.lib: $(call stamp,flow/views.tcl) $(FINAL)/pse.odb
-	PSE_VIEW_CORNER=$* $(OPENROAD) $(call source,$<) > $(FINAL)/views_$*.log 2>&1 || (tail -20 $(FINAL)/views_$*.log; false)
+# hand-off views and their integration check
+include flow/views.mk
 
 # whole sign-off
 # The run goes on to the project's own checks when sign-off fails, and fails at the end if either did.

@@ -78,16 +78,16 @@ Configuration set
 The core uses one configuration set per tile (see the interface
 specification for how software commits it). Its fields:
 
-=====================  ======  =========================================
-field                  bits    meaning
-=====================  ======  =========================================
-``th[1..15]``          8 each  class thresholds
-``dist_thr``           16      inlier distance, in 1/16 coordinate units
-``seed``               32      sampler LFSR seed for every tile
-``merge_cos``          16      merge angle limit, cosine in Q1.15
-``merge_dist``         16      merge offset limit, in 1/16 coordinate units
-``early_stop_disable`` 1       1 runs all sixteen hypotheses of every plane
-=====================  ======  =========================================
+======================  ======  =========================================
+field                   bits    meaning
+======================  ======  =========================================
+``th[1..15]``           8 each  class thresholds
+``dist_thr``            16      inlier distance, in 1/16 coordinate units
+``seed``                32      sampler LFSR seed for every tile
+``merge_cos``           16      merge angle limit, cosine in Q1.15
+``merge_dist``          16      merge offset limit, in 1/16 coordinate units
+``early_stop_disable``  1       1 runs all sixteen hypotheses of every plane
+======================  ======  =========================================
 
 Inside the RTL the set is one vector ``cfg[200:0]``: ``th[i]`` at bits
 ``8i-1 : 8i-8``, ``dist_thr`` at 135:120, ``seed`` at 167:136, ``merge_cos``
@@ -447,6 +447,126 @@ total                                                                    32,400
 Ingest and indexing of the next tile (about 5,200 cycles) and the output of
 the previous one (139 beats) run on the other buffer at the same time.
 
+Planned size
+------------
+
+The requirements estimate about 50,000 placed cells. The first synthesis of
+the full RTL gave 111,221 logic cells at six lanes (standard cells less
+buffers and ties, run lanes_01), so the planned size is corrected to about
+111,000 logic cells, 2.2 times the estimate. Six lanes is the lane count
+that comes nearest to the estimate, and the design is neither padded nor cut
+toward it. Hold buffers, the clock trees and repair come on top of this
+figure.
+
+The split by unit comes from run size_01, which synthesizes the frozen RTL
+with the flow's settings but keeps every module, so that each unit is counted
+on its own (``tools/unit_cells.py``). It totals 116,331 logic cells. The
+flow's own synthesis flattens all modules except the lanes and the wrappers,
+which lets constants cross module ports, and gives 103,103 (run route_02).
+The estimates are those of the plan, with the lanes scaled to six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 7 57
+
+   * - unit
+     - estimate
+     - logic cells
+     - flops
+     - reason for the excess
+   * - ingest
+     - 3,500
+     - 8,037
+     - 1,691
+     - A configuration copy of 201 bits for each buffer, a two-stage input
+       pipeline, three 128-bit words for the read-modify-write of the index,
+       and sixteen 12-bit class counts and quality-order positions.
+   * - sampler
+     - 4,500
+     - 12,673
+     - 1,218
+     - Plane formation has its own 17 x 13 multiplier, square root and three
+       radix-4 dividers (7,315 cells), and the capture follows three ranks
+       over eight slots a cycle (2,141).
+   * - scoring lanes (six)
+     - 15,000
+     - 21,936
+     - 912
+     - Each lane (3,655) adds 36 partial-product rows and the offset in a
+       carry-save tree whose rows carry the full 31-bit sign extension, and
+       tests each end of the window with a 30-bit compare of its own.
+   * - point buffer
+     - none
+     - 3,219
+     - 388
+     - Not in the estimate. It exists below eight lanes and realigns eight
+       points a read to six a cycle.
+   * - score and stop
+     - 2,500
+     - 1,490
+     - 172
+     - Within the estimate.
+   * - label
+     - 1,000
+     - 2,751
+     - 548
+     - The eight points of an address (416 bits) are held between read and
+       write-back, each slot's label field is set from its inlier bit, and
+       two points a cycle are fed to the moments.
+   * - refit
+     - 11,000
+     - 36,229
+     - 3,608
+     - Moments of two points a cycle take 13,966 cells (fifteen carry-save
+       trees and twelve squaring rows into nine running sums), the Jacobi
+       solve with two CORDIC datapaths and the A and V matrices 9,497, the
+       sequencing with its 35-bit adder, normalization shifter and working
+       copy of the moments 7,293, the multiply-accumulate of the exact
+       covariance 4,866 and the centroid 606.
+   * - plane table
+     - 3,300
+     - 10,568
+     - 2,205
+     - Five entries of moments (294 bits each) sit in rings that hold, turn
+       or take a write, beside five descriptors and sixteen 12-bit
+       unlabelled counts that fall by up to two a cycle.
+   * - output
+     - 2,200
+     - 4,088
+     - 849
+     - The output's own copy of the finished tile, the beat sequence with a
+       skid register, and the remap of sixteen labels a beat.
+   * - control and bank multiplexer
+     - 3,000
+     - 11,064
+     - 2,082
+     - The bank multiplexer (7,816) registers every SRAM input, 1,024 bits
+       of bank write data among them, and returns a 512-bit read bus to each
+       of three units. The control holds the 512-bit read register of the
+       pass and the hypothesis broadcast.
+   * - registers and crossing
+     - 2,500
+     - 3,465
+     - 737
+     - The shadow set, the held transfer bank and the core's committed copy
+       are 201 bits each.
+   * - top level
+     - none
+     - 811
+     - 3
+     - Glue between the units, the reset synchronizer and the SRAM wrappers.
+   * - total
+     - 48,500
+     - 116,331
+     - 14,413
+     -
+
+Two causes run through every unit. The estimates count few of the registers
+that the plan itself asks for (copies of the configuration set, the output's
+own table, registered SRAM inputs), and the 14,413 flops alone are 29% of the
+50,000. The library has no flop with an enable or a synchronous reset, so
+each such register bit takes a gate or two in front of its flop.
+
 Physical design
 ---------------
 
@@ -515,16 +635,29 @@ route on M2 to M7 and the clock trees on M4 to M7.
 Clock trees and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-Both trees are built from LVT buffers of the approved list (BUFx4, BUFx8 and
-BUFx12, with a BUFx16f root), on M5 wires. ``core_clk`` enters on the south
-edge and ``ahb_clk`` on the west edge. The SRAM clock pins are taken off the
-clock net before the tree is built. Each SRAM then gets a BUFx12 of its own
-next to its clock pin, fed from the tree net three buffer levels above the
-leaves nearest to it, so the SRAMs are clocked about 45 ps ahead of the
-registers that launch into them and their 50 ps input hold needs few
-buffers. The constraints are read again once the tree exists, so that the
-port budgets count from the registers' mean clock arrival, and setup and
-hold are repaired at SS and FF together.
+Both trees are built from LVT buffers of the approved list (BUFx8, BUFx12
+and BUFx16f, with a BUFx24 root), on M5 wires. ``core_clk`` enters on the
+south edge and ``ahb_clk`` on the west edge. Sinks are clustered by at most
+24 within a diameter of 24 um. At about 0.25 flops per um2 a cluster of 24
+spans some 11 um, so the count binds in the datapath and the diameter in the
+sparse control logic, and every leaf wire stays short. The flow constraints
+ask for 45 ps of clock slew at SS, which leaves room under the 60 ps limit at
+TT for extraction. Registers behind the seven clock gates (six lanes and the
+refit) get subtrees of their own, which the tree builder balances against
+the ungated registers with delay buffers.
+
+The SRAM clock pins are taken off the clock net before the tree is built.
+Each SRAM then gets a BUFx12 of its own next to its clock pin, fed from the
+tree net three buffer levels above the leaves nearest to it, so the SRAMs are
+clocked about 45 ps ahead of the registers that launch into them and their
+50 ps input hold needs few buffers. The constraints are read again once the
+tree exists, so that the port budgets count from the registers' mean clock
+arrival. Setup and hold are repaired at SS and FF together, hold in both
+modes (the functional constraints with the scan enable free, then the shift
+constraints). The repair sees the minimum input delays 25 ps below the budget,
+because a capture register late in the tree loses hold at an input by its
+distance from the mean arrival, which moves between the placement estimate
+and extraction.
 
 Scan flops replace every flop at the floorplan except the synchronizer and
 reset-synchronizer flops. After placement the flops are stitched by location
@@ -532,3 +665,89 @@ into eight chains: the ``core_clk`` flops are cut by height into seven strips
 of equal count (chains 0 to 6), ordered in bands so that each chain starts and
 ends on the west edge, and the ``ahb_clk`` flops form chain 7. SDFHx flops
 have only QN, so every stage inverts the shifted data.
+
+Each chain ends in an AND2 with the scan enable and a BUFx2 at its
+``scan_out`` port, so that ``scan_out`` is 0 outside shift even where a chain
+ends on a flop without reset. The scan enable reaches some 14,200 pins (scan
+flops, clock gate test inputs and the output gates). Its tree is built by
+region at stitching: the sinks are split at the median of the longer side
+until a group holds at most 32, each group gets a BUFx8 (RVT) at its centre,
+the buffers are grouped again by twelve under BUFx12, and the top level hangs
+from a BUFx16f next to the ``scan_en`` pin. The routed block's slew is then
+repaired against extracted wires in the ECO.
+
+Wire demand at the notch's inner corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two memory rows meet at the notch's inner corner, and every lane reads
+from both, so the wires of the block converge on the logic just south-west of
+that corner. The demand there is estimated from Rent's rule with the cut-net
+formula of "Improved Cut Sequences for Partitioning Based Placement" (Yildiz
+and Madden, DAC 2001, section 3, Estimation of Cut Sizes and Wire Lengths)
+and compared with the wires that the global route puts across the same
+boundary. ``flow/wire_demand.tcl`` (``make wire-demand``) computes both from
+the routed database. The figures below come from the final database of run
+route_02.
+
+The region is a square of 60 um side whose north-east corner is the point
+where the west face of the memory row south of the notch meets the south face
+of the row west of it, at (243.008, 120.096) um. The script finds that point
+from the placed memories. The square holds 12,943 of the block's 121,056
+cells (taps, fillers and decaps aside) and no memory. Only 3,054 of the
+23,253 lane cells lie in it, because the placer put the six lanes south and
+south-west of it, lanes 2 and 3 under the south memory row near the south
+edge.
+
+The Rent parameters are fitted to the placed design. For fifteen nested
+squares from the same corner, of 5 to 110 um side, the cells C and the nets
+with pins both inside and outside T are counted, a memory pin or a port
+counting as outside, and log T is fitted to log C by least squares. This
+gives k = 6.03 and p = 0.628 (r\ :sup:`2` = 0.980). For comparison, the
+average number of pins per cell, which the paper takes as k, is 3.44.
+
+With the region as C1 = 12,943 cells and the rest of the block as
+C2 = 108,113 cells (C0 = 121,056), each T = k C\ :sup:`p` and the cut is
+(T1 + T2 - T0) / 2:
+
+=====================================================  ==============
+figure                                                 run route_02
+=====================================================  ==============
+T0, T1, T2 from Rent's rule                            9,431, 2,314,
+                                                       8,784
+cut nets, estimate                                     834
+nets with pins on both sides of the boundary (placed)  2,634
+global-route crossings of the boundary                 4,285
+nets among them                                        3,065
+routing tracks across the boundary (M2 to M7)          15,412
+share of those tracks in use                           27.8%
+=====================================================  ==============
+
+A crossing is a global-route guide, on a layer that runs across a boundary
+line, that spans the line. Tracks are counted on the layers that run across
+each line, from M2 to M7.
+
+======  =========  ======  =====  ===============================================
+side    crossings  tracks  use    by layer (crossings / tracks)
+======  =========  ======  =====  ===============================================
+west    1,717      3,853   44.6%  M2 1,108 / 1,666, M4 458 / 1,250, M6 151 / 937
+east    670        3,853   17.4%  M2 40 / 1,666, M4 220 / 1,250, M6 410 / 937
+south   879        3,853   22.8%  M3 691 / 1,666, M5 181 / 1,250, M7 7 / 937
+north   1,019      3,853   26.4%  M3 669 / 1,666, M5 303 / 1,250, M7 47 / 937
+======  =========  ======  =====  ===============================================
+
+The estimate comes out at a third of the nets that the placement actually
+cuts. The formula takes the rest of the block as a Rent region of its own,
+but a block with a small hole has about the terminals of the whole block, so
+T2 - T0 is small and negative and the cut falls to about T1 / 2. The formula
+fits a bisection better. For the region and the square of the same size west
+of it (12,497 cells), it gives 520 nets, where 862 nets of the placement join
+the two. For the square south of it (11,799 cells) it gives 510, where 471
+join them. The west line still carries 1,717 crossings, because the wires from
+the west part of the block to the south memory row and to the point pins pass
+through the region.
+
+The boundary uses 27.8% of the tracks that cross it, and its busiest side,
+the west one, 44.6%, with 67% of its M2 tracks. The detailed route of run
+route_02 finished with no violation. A change that moves logic toward the
+corner, or more lanes, should be judged against the west side's M2 and M4 use
+first.

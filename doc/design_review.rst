@@ -154,3 +154,70 @@ run route_01.
      - Each descriptor carries its label, and the header counts the planes
        left after merging.
      - ``merge_axis`` (pass)
+
+Implementation findings
+-----------------------
+
+The first whole sign-off runs (route_01 and route_02) showed faults in the
+implementation rather than in the plan. Each has its fix in the flow and the
+run that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - shown by
+   * - P1
+     - The ``core_clk`` tree had nine to ten buffer levels with a fanout-2
+       BUFx12 trunk, 143 ps of skew and up to 470 ps of insertion at SS,
+       and long leaf wires left 51 clock pins over the 60 ps slew limit at
+       TT. Registers at the same depth spread over 90 ps through leaf wires.
+     - high
+     - Sinks clustered by 24 within 24 um, a BUFx8 to BUFx16f tree under a
+       BUFx24 root, a 45 ps clock slew target at SS in the flow constraints,
+       and leaf buffers checked on extracted wires in the ECO.
+     - route_03: clock slew 56.1 ps at TT (pass); skew 109.9 ps and
+       insertion 293 to 403 ps at SS against the 40 ps and 300 ps aims
+       (open)
+   * - P2
+     - Hold was repaired with the functional constraints only, so a scan
+       shift path in lane 3 missed hold at FF, and an input port missed hold
+       at SS where its capture register sits late in the tree.
+     - medium
+     - Hold is repaired in both modes at every repair step, and the inputs
+       carry 25 ps of hold margin in the flow constraints.
+     - route_03: input ports pass; one scan path -8.0 ps at FF after the
+       re-route (open)
+   * - P3
+     - The ECO removed every signal wire and routed the block again from its
+       guides, because an incremental route stopped on a pin without an
+       access point (DRT-1231).
+     - medium
+     - The ECO reads parasitics extracted from the routed database at both
+       corners. An incremental route that also rerouted the neighbours of
+       every changed cell did not converge (1.3 million violations at 30% of
+       its first pass, 45 GB), so the block is still routed again from its
+       guides.
+     - route_03: open (full re-route, 40 minutes, 42.3 GB)
+   * - P4
+     - ``scan_en`` reached about 14,000 pins through buffers placed by
+       fanout, and 19 pins were over the 320 ps slew limit at SS. The
+       ``scan_out`` gates drove the ports without a buffer.
+     - medium
+     - A scan enable tree by region at stitching (32 sinks a leaf, then
+       twelve a level), and the output gates with their port buffers added
+       at stitching.
+     - route_03: port buffers pass; two pins at 325.8 and 320.2 ps
+       over 320 ps (open)
+   * - P5
+     - Synthesis merged 98 registers that the RTL duplicates (bank addresses
+       and enables, pipeline copies) and recoded the refit state machine,
+       so 3,779 next states could not be proved against the RTL.
+     - medium
+     - Every register is kept through synthesis and FSM recoding is off.
+     - route_03: 76 next states differ, all through 26 registers of the
+       final netlist without a partner; SRAM inputs pass (open)

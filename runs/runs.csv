@@ -7,3 +7,4 @@ synth_03,synthesis,,,,,,29073
 place_03,placement,3.9,0,12.5,10.83%,,29391
 route_01,sign-off (GDS),14.8,0,-5.4,0,0,30007
 route_02,sign-off (GDS after ECO),-1.7,-1.7,-4.4,0,0,30281
+route_03,sign-off (GDS after ECO),13.6,0,-8.0,0,0,29969

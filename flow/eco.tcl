@@ -64,10 +64,12 @@ dict for {name net} $slow {
 }
 
 # electrical repair, hold in both modes, then setup
-repair_design -slew_margin 10
+# The block is routed again after the edits, which moved slew by up to 16 ps and hold by up to 16 ps against this
+# extraction in run route_03, so the margins cover that.
+repair_design -slew_margin 25
 source $env(PSE_ROOT)/flow/modes.tcl
-repair_hold_in_both_modes 8
-repair_timing -setup -setup_margin 5
+repair_hold_in_both_modes 20
+repair_timing -setup -setup_margin 10
 
 # Cells that the edits left alone are locked, so that only new and resized cells move.
 set locked {}

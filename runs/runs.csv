@@ -8,3 +8,4 @@ place_03,placement,3.9,0,12.5,10.83%,,29391
 route_01,sign-off (GDS),14.8,0,-5.4,0,0,30007
 route_02,sign-off (GDS after ECO),-1.7,-1.7,-4.4,0,0,30281
 route_03,sign-off (GDS after ECO),13.6,0,-8.0,0,0,29969
+route_04,sign-off (GDS after ECO),18.4,0,4.9,0,0,30425

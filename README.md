@@ -17,20 +17,20 @@ notch in the northeast corner kept free), from run route_03.
 
 The design is not signed off. The RTL is frozen at commit `de1d341`, and
 the frozen outline is 330.048 x 206.280 um (specification, Physical design).
-The whole sign-off run on the layout of commit `ba75962` (run route_03,
-record in `runs/route_03.rst`) gave SIGNOFF FAIL with 24 checks passed,
-among them DRC, LVS, routing, placement, grid, IR drop, power, equivalence,
-crossings, gate-level simulation, bench, coverage, mutants and the goals.
-Setup passes at every corner (+13.6 ps at SS) and clock slew passes (56.1 ps
-at TT). Open are one scan path 8.0 ps short of hold at FF, two data pins up
-to 5.8 ps over the slew limit, and the register comparison with the RTL (76
-next states through 26 registers without a partner). Each miss stands in
-`signoff/pending` with its figure.
+The whole sign-off run on the layout of the commit that adds this paragraph
+(run route_04, the ECO with wider margins) gave SIGNOFF FAIL with 25 checks
+passed. Setup, hold, slew, clock slew and every other timing and electrical
+item pass at SS, TT and FF in both modes; slack and electrical were marked
+failed only because two pending rows had nothing left under them, and those
+rows are removed. Open are the register comparison with the RTL (`rtl`, 76
+next states through 26 registers without a partner) and the aims in
+`signoff/pending`. Run route_03 (`runs/route_03.rst`) is recorded beside it.
 
 ## Targets and results
 
 The RTL of every row is that of commit `de1d341`. Figures come from `make
-signoff` (the sign-off run and the project's own checks) of run route_03.
+signoff` (the sign-off run and the project's own checks) of run route_04,
+except rows that name another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,24 +38,24 @@ signoff` (the sign-off run and the project's own checks) of run route_03.
 | cycles per tile at 6 lanes | at most 44,000 | 38,740 | route_03 (workload run) |
 | die area | at most 68,082.31 um2 | 68,082.30 um2 | route_03 |
 | logic cells after synthesis | about 50,000 (estimate), at most 150,000 | 102,895 | route_03 |
-| placed standard cells | about 50,000 (estimate) | 117,475 | route_03 |
+| placed standard cells | about 50,000 (estimate) | 123,681 (6,159 hold buffers from the ECO) | route_04 |
 | cells off the approved list (routed) | 0 | 0 of 356,571 instances | route_03 (`make audit-final`) |
-| SLVT share of standard cells (routed) | at most 35% | 9.6% | route_03 (`make audit-final`) |
+| SLVT share of standard cells (routed) | at most 35% | 9.2% | route_04 (`make audit-final`) |
 | outline | 1.6:1 with a notch | 330.048 x 206.280 um, notch 109.998 x 82.620 um | route_03 |
-| utilization over the L-shaped core | 52% at the floorplan | 53.36% routed | route_03 (`make utilization`) |
-| setup slack, func, SS / TT / FF | at least 0 | +13.6 / +169.7 / +250.4 ps | route_03 |
-| hold slack, func, SS / TT / FF | at least 0 | +6.2 / -3.8 / -8.0 ps (one scan path) | route_03 |
+| utilization over the L-shaped core | 52% at the floorplan | 54.16% routed | route_04 (`make utilization`) |
+| setup slack, func, SS / TT / FF | at least 0 | +18.4 / +170.9 / +253.9 ps | route_04 |
+| hold slack, func and shift, SS / TT / FF | at least 0 | +31.0 / +21.1 / +4.9 ps | route_04 |
 | setup slack, shift, SS | at least 0 | +4.26 ns | route_03 |
-| clock pin slew at TT | at most 60 ps | 56.1 ps | route_03 |
-| data slew at SS | at most 320 ps | 325.8 ps (2 pins over) | route_03 |
-| core_clk skew at SS / FF (aim) | 40 ps | 109.9 / 82.6 ps (extracted) | route_03 (`make clocks`) |
-| core_clk insertion delay at SS (aim) | 300 ps | 293 to 403 ps, mean 342 ps | route_03 (`make clocks`) |
+| clock pin slew at TT | at most 60 ps | 59.6 ps | route_04 |
+| data slew at SS | at most 320 ps | 262.2 ps | route_04 |
+| core_clk skew at SS / FF (aim) | 40 ps | 108.2 / 81.0 ps (extracted) | route_04 (`make clocks`) |
+| core_clk insertion delay at SS (aim) | 300 ps | 293 to 401 ps, mean 342 ps | route_04 (`make clocks`) |
 | ahb_clk skew at SS / FF | 40 ps | 7.3 / 6.8 ps | route_03 (`make clocks`) |
-| static drop VDD / VSS | 3% (block aim 1.5%) | 1.41% / 1.505% | route_03 (`make ir-aim`) |
+| static drop VDD / VSS | 3% (block aim 1.5%) | 1.41% / 1.506% | route_04 (`make ir-aim`) |
 | global route overflow | 0 | 0 | route_03 |
 | router and DRC violations | 0 | 0 / 0 | route_03 |
 | LVS | clean | clean | route_03 |
-| power at TT, workload | none | 85.6 mW (55.7 mW in the SRAMs) | route_03 |
+| power at TT, workload | none | 85.7 mW (55.7 mW in the SRAMs) | route_04 |
 | scan shift, eight chains | every bit | 8 of 8 chains pass | route_03 (`make scan-sim`) |
 | four-state simulation | no unknown control output | pass on the RTL and the final netlist | route_03 (`make xcheck`) |
 | testbench on RTL, synthesized and final netlists | 12 runs pass | 12 of 12 on each | route_03 |
@@ -86,9 +86,9 @@ Closed:
   wire-demand estimate (specification, Physical design).
 
 Open (each is a row of `signoff/pending`):
-- Hold: one scan path -8.0 ps at FF and -3.8 ps at TT, and slew: two pins
-  over 320 ps at SS. The ECO judged them on the extraction before its full
-  re-route, which moved them by about 16 ps.
+- Hold and slew, open in route_03, pass in route_04 after the ECO's margins
+  were raised to 20 ps (hold) and 25 ps (slew); the ECO then added 6,159 hold
+  buffers. The ECO's new margins are not yet written up in a run record.
 - `rtl`: 76 next states differ, all through 26 registers of the final
   netlist without a partner (`u_sampler.hyp_m[6:0]`,
   `u_control.result_m[6:0]` and 12 unnamed flops). Equivalence of the
@@ -101,8 +101,9 @@ Open (each is a row of `signoff/pending`):
   routing takes 40 minutes and 42.3 GB at 10 threads.
 - Size: 117,475 placed cells against the 50,000 estimate (specification,
   Planned size).
-- The hand-off views and the integration check were run on the database of
-  route_02 only; `doc/integration.rst` carries route_02 figures.
+- The hand-off views and the integration check were built from route_04
+  (`make views integration` pass, both faulty views fail); release 1.0 is not
+  made, and some figures of `doc/integration.rst` may still name older runs.
 - Run route_03 reused placement, stitching and the tree across constraint
   changes that do not reach them; a sign-off run from an empty build folder
   has not been made.

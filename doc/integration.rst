@@ -8,9 +8,8 @@ notch's inner edge. The descriptor stream, the core clock and the core reset
 are on the south edge, and the AHB-Lite port, the fabric clock and scan on
 the west edge (in the block's own orientation).
 
-The figures in these notes come from run route_02, the routed and filled
-database of commit ``4b04c1b`` after its ECO stage, unless another run is
-named. They will be replaced by those of the final run. The block is not
+The figures in these notes come from run route_04, the routed and filled
+database after its ECO stage, unless another run is named. The block is not
 signed off, and its open items stand in ``signoff/pending``.
 
 Outline
@@ -72,7 +71,7 @@ point stream pins 0.240 um. They lie inside the obstruction of their layer,
 as ``write_abstract_lef`` writes them, and are reached from the edge. The
 clock pins are marked ``USE CLOCK``.
 
-The tables are generated from the final database of run route_02 by
+The tables are generated from the final database of run route_04 by
 ``flow/pin_table.tcl`` (``make pin-table``).
 
 .. include:: pins.rst
@@ -91,10 +90,10 @@ the same net, at least 1.6 um wide, and connect to them by overlap. M9
 between the block's straps is free.
 
 ==================================================  =========================
-figure (run route_02, TT, 0.70 V)                   value
+figure (run route_04, TT, 0.70 V)                   value
 ==================================================  =========================
-power on the workload                               86.8 mW
-current into VDD, and out of VSS                    124 mA (8.3 mA a strap)
+power on the workload                               85.7 mW
+current into VDD, and out of VSS                    122 mA (8.2 mA a strap)
 static drop from the M9 pins, VDD                   1.41% (9.9 mV)
 static drop from the M9 pins, VSS                   1.51% (10.5 mV)
 worst place                                         ``u_bank_b1``
@@ -106,8 +105,8 @@ own share as its total limit less these figures.
 
 The workload is the testbench's sustained run: tiles back to back with early
 stopping off, ``core_clk`` at 900 MHz and ``ahb_clk`` at 400 MHz, with
-activity from a simulation without cell delays. Of the 86.8 mW, 55.7 mW are
-the ten SRAMs, 11.9 mW the flops, 9.9 mW the clock trees and 9.3 mW the
+activity from a simulation without cell delays. Of the 85.7 mW, 55.7 mW are
+the ten SRAMs, 12.0 mW the flops, 9.1 mW the clock trees and 9.0 mW the
 other logic. The SRAM figure, and with it the total and the drop, is an
 estimate, because the SRAM model has no power of its own beyond what its
 Liberty and the 3 mW per SRAM of the locked limits give.
@@ -116,7 +115,7 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and ``ahb_clk`` on the west edge, with
-pin capacitances of 16.7 fF and 5.9 fF at SS (timing models). The insertion
+pin capacitances of 12.3 fF and 5.8 fF at SS (timing models). The insertion
 delay below is the latency from a sharp edge at the clock pin to each sink,
 taken midway between the early and late arrival so that the derates cancel.
 The sinks of ``core_clk`` include the ten SRAM clock pins, which are clocked
@@ -126,21 +125,21 @@ about 45 ps ahead of the registers by design, so its minimum is an SRAM.
 clock     corner  minimum (ps)  mean (ps)  maximum     skew
                                            (ps)        (ps)
 ========  ======  ============  =========  ==========  ========
-core_clk  SS      254.5         303.2      395.6       141.1
-core_clk  TT      197.5         232.6      314.4       116.9
-core_clk  FF      164.4         192.2      267.2       102.8
-ahb_clk   SS      82.3          84.8       87.9        5.6
-ahb_clk   TT      63.0          64.9       67.9        4.9
-ahb_clk   FF      52.1          53.9       56.8        4.7
+core_clk  SS      261.9         310.6      370.1       108.2
+core_clk  TT      207.4         242.2      297.6       90.2
+core_clk  FF      176.0         204.0      257.0       81.0
+ahb_clk   SS      88.3          92.2       95.9        7.7
+ahb_clk   TT      68.1          71.8       75.3        7.2
+ahb_clk   FF      56.9          60.7       64.1        7.1
 ========  ======  ============  =========  ==========  ========
 
 These come from the views (``pse_CORNER.clocks``) with extracted parasitics,
-run route_02. Sign-off and the flow's own clock report drive the clock pins
-through the BUFx4 of the constraints, which adds 34 ps to ``core_clk`` and
-19 ps to ``ahb_clk`` at SS (sign-off gives means of 337 and 104 ps). The flow's report (``make clocks``, run route_02)
-also estimates the wires from the global route and gives more: ``core_clk``
-327.5 to 470.4 ps (mean 383.1, skew 143.0) at SS and 200.2 to 301.4 ps (mean
-230.4, skew 101.2) at FF, ``ahb_clk`` skew 5.6 and 4.4 ps. The port budgets
+run route_04. Sign-off and the flow's own clock report drive the clock pins
+through the BUFx4 of the constraints, which adds 31 ps to ``core_clk`` and
+19 ps to ``ahb_clk`` at SS (sign-off gives means of 342 and 111 ps, run
+route_04). The flow's report (``make clocks``, run route_04) gives
+``core_clk`` 293.1 to 401.2 ps (mean 341.6, skew 108.2) at SS and 186.9 to
+267.9 ps (mean 214.8, skew 81.0) at FF, and ``ahb_clk`` skew 7.7 and 7.1 ps. The port budgets
 count from the registers' mean arrival, and the timing models carry the trees
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins,
 so that a top-level tree can balance against them.
@@ -172,9 +171,9 @@ The block was closed to these budgets in its functional mode
 (``constraints/pse_func.sdc``, ``signoff/pse.limits.toml``). Every input is
 driven by ``BUFx4_ASAP7_75t_R``. Delays count from the mean clock arrival at
 the block's own registers, not from the clock pin. At SS that arrival is
-303 ps after the edge at the ``core_clk`` pin and 85 ps after the edge at
-the ``ahb_clk`` pin (table above), and the hand-off SDC names the register
-nearest the mean as ``-reference_pin``.
+311 ps after the edge at the ``core_clk`` pin and 92 ps after the edge at
+the ``ahb_clk`` pin (table above, run route_04), and the hand-off SDC
+names the register nearest the mean as ``-reference_pin``.
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +240,10 @@ edge. Every flop is a scan flop except the synchronizer and
 reset-synchronizer flops, and no chain changes clock.
 
 =======  ========  ======================
-chains   clock     flops (run route_02)
+chains   clock     flops (run route_04)
 =======  ========  ======================
-0 to 6   core_clk  1,943 (0, 2, 4, 6) and
-                   1,942 (1, 3, 5)
+0 to 6   core_clk  1,954 (0) and
+                   1,953 (1 to 6)
 7        ahb_clk   493
 =======  ========  ======================
 
@@ -263,8 +262,8 @@ Fill and density
 ----------------
 
 Every gap in the rows holds a filler or a decap of its neighbours' flavour.
-Run route_02 has 112,307 decaps, 119,334 fillers and 9,706 taps. The
-standard cells, taps and macros fill 53.9% of the L-shaped core (``make
+Run route_04 has 244,469 decaps, fillers and taps. The
+standard cells, taps and macros fill 54.2% of the L-shaped core (``make
 utilization``). No metal fill was added, because the platform's DRC deck has
 no density rule. Metal fill at the top level must keep out of the L on M1 to
 M8 and off the M9 straps.
@@ -278,8 +277,8 @@ ASAP7 platform into ``build/flow/cells``: it takes the 636 cells of the L, R
 and SL libraries, removes 207 of fractional drive (``p`` in the drive
 name), 66 three-group AND-OR and OR-AND cells and 37 SLVT flops, latches,
 clock gates and clock buffers, and keeps 30 physical-only cells and 296
-logic cells, 326 in all. The audit of run route_02 (``make audit-final``)
-found none of the 362,413 instances off the list, with 12.2% SLVT.
+logic cells, 326 in all. The audit of run route_04 (``make audit-final``)
+found none of the 368,160 instances off the list, with 9.2% SLVT.
 
 Views
 -----
@@ -321,7 +320,7 @@ count the clock port's driver into every arc. Note the following about them:
   load. The generator rebuilds the last stage from the port driver's table,
   which makes the arc late by up to that stage's delay (11 ps on
   ``pts_tready`` and 27 ps on the descriptor and AHB-Lite outputs at SS,
-  run route_02). The earliest clock-to-output, which hold at a receiver
+  run route_04). The earliest clock-to-output, which hold at a receiver
   needs, is not in the model and is given below, for the worst port of each
   group.
 
@@ -361,9 +360,9 @@ block's own timing at the same corner. OpenSTA times the final netlist with
 the SPEF of that corner, under the same budgets and without derates, as the
 model is written. The model must agree to 1 ps on an input's setup and hold,
 and may be late on an output by no more than the delay of its last stage
-(the port driver and its wire, 32 to 56 ps at SS), and never early by more
-than 1 ps. The bound follows from how the generator works: it keeps the
-block's own arrival at the port driver's input and rebuilds only that stage
+(the port driver and its wire, 31 to 55 ps at SS in run route_04), and
+never early by more than 1 ps. The bound follows from how the generator
+works: it keeps the block's own arrival at the port driver's input and rebuilds only that stage
 from the driver's table, so any error larger than the stage means a wrong
 arc. Hold at an output is reported and not judged, because the model has no
 earliest clock-to-output.
@@ -372,10 +371,10 @@ The check must also fail on two faulty copies of the views that
 ``flow/view_faults.py`` makes in the build folder, an abstract with an M4
 obstruction over the notch and a model whose ``pts_tvalid`` setup arc is
 20 ps longer, and the target fails unless both do, with the expected
-finding. Run route_02 gave:
+finding. Run route_04 gave:
 
 ================================  =========  =========  =========
-result (run route_02)             SS         TT         FF
+result (run route_04)             SS         TT         FF
 ================================  =========  =========  =========
 engines in ``R0`` and ``MY``      pass       pass       pass
 engines in ``MX`` and ``R180``    pass       -          -
@@ -386,17 +385,18 @@ output lateness, other outputs    27.1 ps    17.7 ps    12.5 ps
 
 On the faulty abstract the check reports the M4 obstruction in the notch of
 both engines, and on the faulty model a ``pts_tvalid`` setup slack of
-506.07 ps from the model against 526.07 ps in the block, and fails both
+517.80 ps from the model against 537.80 ps in the block, and fails both
 times.
 
 The worst setup path of each port group at SS, timed from the clock edge at
-the block's pin, is 526.1 ps on the point stream inputs, -7.3 ps on
-``pts_tready`` from the model (3.9 ps in the block), 492.1 ps on
-``dsc_tready``, -94.3 ps on the descriptor outputs (-67.7 ps in the block),
-692.8 ps on the AHB-Lite inputs and 1,050.1 ps on its outputs. The negative
+the block's pin (run route_04), is 537.8 ps on the point stream inputs,
+-7.6 ps on ``pts_tready`` from the model (3.7 ps in the block), 425.3 ps on
+``dsc_tready``, -29.8 ps on the descriptor outputs (-3.0 ps in the block),
+624.3 ps on the AHB-Lite inputs and 1,035.3 ps on its outputs (1,062.4 ps
+in the block). The negative
 figures come from counting the output budget from the clock pin rather than
 from the registers' mean arrival. With the sign-off constraints the
-descriptor outputs keep 226 ps at SS (``dsc_tlast``).
+descriptor outputs kept 226 ps at SS (``dsc_tlast``) in run route_02.
 
 Sign-off coverage
 -----------------

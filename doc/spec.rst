@@ -687,14 +687,14 @@ and Madden, DAC 2001, section 3, Estimation of Cut Sizes and Wire Lengths)
 and compared with the wires that the global route puts across the same
 boundary. ``flow/wire_demand.tcl`` (``make wire-demand``) computes both from
 the routed database. The figures below come from the final database of run
-route_02.
+route_04.
 
 The region is a square of 60 um side whose north-east corner is the point
 where the west face of the memory row south of the notch meets the south face
 of the row west of it, at (243.008, 120.096) um. The script finds that point
-from the placed memories. The square holds 12,943 of the block's 121,056
-cells (taps, fillers and decaps aside) and no memory. Only 3,054 of the
-23,253 lane cells lie in it, because the placer put the six lanes south and
+from the placed memories. The square holds 13,082 of the block's 123,681
+cells (taps, fillers and decaps aside) and no memory. Only 3,304 of the
+23,111 lane cells lie in it, because the placer put the six lanes south and
 south-west of it, lanes 2 and 3 under the south memory row near the south
 edge.
 
@@ -702,24 +702,24 @@ The Rent parameters are fitted to the placed design. For fifteen nested
 squares from the same corner, of 5 to 110 um side, the cells C and the nets
 with pins both inside and outside T are counted, a memory pin or a port
 counting as outside, and log T is fitted to log C by least squares. This
-gives k = 6.03 and p = 0.628 (r\ :sup:`2` = 0.980). For comparison, the
-average number of pins per cell, which the paper takes as k, is 3.44.
+gives k = 5.53 and p = 0.631 (r\ :sup:`2` = 0.974). For comparison, the
+average number of pins per cell, which the paper takes as k, is 3.41.
 
-With the region as C1 = 12,943 cells and the rest of the block as
-C2 = 108,113 cells (C0 = 121,056), each T = k C\ :sup:`p` and the cut is
+With the region as C1 = 13,082 cells and the rest of the block as
+C2 = 110,599 cells (C0 = 123,681), each T = k C\ :sup:`p` and the cut is
 (T1 + T2 - T0) / 2:
 
 =====================================================  ==============
-figure                                                 run route_02
+figure                                                 run route_04
 =====================================================  ==============
-T0, T1, T2 from Rent's rule                            9,431, 2,314,
-                                                       8,784
-cut nets, estimate                                     834
-nets with pins on both sides of the boundary (placed)  2,634
-global-route crossings of the boundary                 4,285
-nets among them                                        3,065
+T0, T1, T2 from Rent's rule                            9,003, 2,183,
+                                                       8,390
+cut nets, estimate                                     785
+nets with pins on both sides of the boundary (placed)  2,480
+global-route crossings of the boundary                 3,975
+nets among them                                        2,866
 routing tracks across the boundary (M2 to M7)          15,412
-share of those tracks in use                           27.8%
+share of those tracks in use                           25.8%
 =====================================================  ==============
 
 A crossing is a global-route guide, on a layer that runs across a boundary
@@ -729,10 +729,10 @@ each line, from M2 to M7.
 ======  =========  ======  =====  ===============================================
 side    crossings  tracks  use    by layer (crossings / tracks)
 ======  =========  ======  =====  ===============================================
-west    1,717      3,853   44.6%  M2 1,108 / 1,666, M4 458 / 1,250, M6 151 / 937
-east    670        3,853   17.4%  M2 40 / 1,666, M4 220 / 1,250, M6 410 / 937
-south   879        3,853   22.8%  M3 691 / 1,666, M5 181 / 1,250, M7 7 / 937
-north   1,019      3,853   26.4%  M3 669 / 1,666, M5 303 / 1,250, M7 47 / 937
+west    1,658      3,853   43.0%  M2 1,121 / 1,666, M4 412 / 1,250, M6 125 / 937
+east    655        3,853   17.0%  M2 24 / 1,666, M4 197 / 1,250, M6 434 / 937
+south   730        3,853   18.9%  M3 617 / 1,666, M5 113 / 1,250, M7 0 / 937
+north   932        3,853   24.2%  M3 633 / 1,666, M5 263 / 1,250, M7 36 / 937
 ======  =========  ======  =====  ===============================================
 
 The estimate comes out at a third of the nets that the placement actually
@@ -740,14 +740,14 @@ cuts. The formula takes the rest of the block as a Rent region of its own,
 but a block with a small hole has about the terminals of the whole block, so
 T2 - T0 is small and negative and the cut falls to about T1 / 2. The formula
 fits a bisection better. For the region and the square of the same size west
-of it (12,497 cells), it gives 520 nets, where 862 nets of the placement join
-the two. For the square south of it (11,799 cells) it gives 510, where 471
-join them. The west line still carries 1,717 crossings, because the wires from
+of it (12,658 cells), it gives 488 nets, where 742 nets of the placement join
+the two. For the square south of it (11,797 cells) it gives 477, where 450
+join them. The west line still carries 1,658 crossings, because the wires from
 the west part of the block to the south memory row and to the point pins pass
 through the region.
 
-The boundary uses 27.8% of the tracks that cross it, and its busiest side,
-the west one, 44.6%, with 67% of its M2 tracks. The detailed route of run
-route_02 finished with no violation. A change that moves logic toward the
+The boundary uses 25.8% of the tracks that cross it, and its busiest side,
+the west one, 43.0%, with 67% of its M2 tracks. The detailed route of run
+route_04 finished with no violation. A change that moves logic toward the
 corner, or more lanes, should be judged against the west side's M2 and M4 use
 first.

@@ -31,6 +31,118 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 24 \
     -repair_clock_nets -dont_use_dummy_load
 
+# bottom of the register tree
+# Run route_04 read 108 ps of skew at SS, and the register arrivals at the placement estimate show why: the gated
+# subtrees of the lanes and the refit sit within 10 ps of the ungated registers' median, but the ungated tail runs
+# 40 to 60 ps late, from two causes. The branch buffers of the last trunk level stand west of the memories on the
+# east side, so the nets to the leaf buffers among those memories are long, and the net repair put a buffer on each
+# (wire*), a level that no other branch has. And the two branch buffers that drive 15 and 16 leaf buffers switch
+# late under that load, where the others drive 4 to 12.
+proc pse_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+proc pse_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+# A repair buffer behind a branch buffer that drives nothing else: the branch buffer moves to its place and takes
+# its loads, so that the long net is the single one above the branch buffer and the level count stays that of the
+# other branches.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set driver [pse_driver $in_net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength [pse_loads $in_net]] != 1} {
+        continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    set loads [pse_loads $out_net]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $in_net
+    }
+    puts "tree: [$driver getName] takes the place and [llength $loads] loads of [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+}
+
+# A branch buffer over 10 leaf buffers is split in two along the longer side of its loads' spread, the new half
+# driven from the same net, so that every branch buffer of the level drives at most 10.
+set most_leaves 10
+set split_index 0
+foreach inst $tree_buffers {
+    set out_net [[$inst findITerm Y] getNet]
+    set loads [pse_loads $out_net]
+    if {[llength $loads] <= $most_leaves} {
+        continue
+    }
+    set leaves 1
+    set points {}
+    foreach pin $loads {
+        if {![string match clkbuf_leaf_* [[$pin getInst] getName]]} {
+            set leaves 0
+            break
+        }
+        lassign [[$pin getInst] getLocation] x y
+        lappend points [list $x $y $pin]
+    }
+    if {!$leaves} {
+        continue
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+    set clone [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_index]
+    set clone_net [odb::dbNet_create $block clknet_split_$split_index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach point $second {
+        set pin [lindex $point 2]
+        $pin disconnect
+        $pin connect $clone_net
+    }
+    foreach {target group} [list $inst $first $clone $second] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $target setPlacementStatus PLACED
+    }
+    puts "tree: [$inst getName] split, [llength $first] leaf buffers kept and [llength $second] to clkbuf_split_$split_index"
+    incr split_index
+}
+global_connect
+
 # memories onto the register tree
 # A memory's inputs need 50 ps of hold, so each memory takes its clock three buffer levels above the leaves,
 # through a buffer of its own next to its clock pin (25 fF), and it arrives before the clock of the registers that

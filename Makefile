@@ -23,9 +23,10 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
-RUN = mkdir -p $(@D) && $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; false)
-ROUTE_RUN = mkdir -p $(@D) && /usr/bin/time -v -o $(basename $@).time $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 \
+# Each stage's wall time and peak memory go to a .time file beside its log.
+RUN = mkdir -p $(@D) && /usr/bin/time -v -o $(basename $@).time $(OPENROAD) $(call source,$<) > $(basename $@).log 2>&1 \
 	|| (tail -20 $(basename $@).log; false)
+ROUTE_RUN = $(RUN)
 export PSE_ROOT := $(CURDIR)
 export PSE_BUILD := $(BUILD)
 export PSE_THREADS := $(THREADS)

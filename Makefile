@@ -201,7 +201,7 @@ own-checks: audit-final xcheck scan-sim utilization clocks ir-aim
 
 # every routed instance against the approved list, with the Vt mix
 audit-final: $(FINAL)/pse.odb
-	PSE_AUDIT_DB=$< $(OPENROAD) flow/audit.tcl
+	PSE_AUDIT_DB=$< PSE_AUDIT_OUT=$(OWN)/audit $(OPENROAD) flow/audit.tcl
 
 # four-state simulation, no control output unknown after reset
 xcheck: $(FINAL)/pse.v

@@ -1,5 +1,8 @@
-# usage: PSE_AUDIT_DB=X.odb [PSE_AUDIT_LIST=approved.txt] [PSE_AUDIT_SLVT_LIMIT=35|none] openroad -exit flow/audit.tcl
-# Holds every instance of a database to the approved cell list and reports the Vt mix.
+# usage: PSE_AUDIT_DB=X.odb [PSE_AUDIT_LIST=approved.txt] [PSE_AUDIT_SLVT_LIMIT=35|none] [PSE_AUDIT_OUT=folder]
+#        openroad -exit flow/audit.tcl
+# Holds every instance of a database to the approved cell list and reports the Vt mix. With PSE_AUDIT_OUT, it also
+# writes the two reports of the hand-off: audit.rpt (every instance against the list, each one off it named) and
+# vt_mix.rpt (the Vt mix by Vt and by cell group).
 
 set db_path $env(PSE_AUDIT_DB)
 set list_path $env(PSE_BUILD)/cells/approved.txt
@@ -31,6 +34,28 @@ foreach key {instances macros physical standard logic buffers ties L R SL} {
     set count($key) 0
 }
 set off_list {}
+# cell groups of the platform's libraries, by master name: sequential, inverters and buffers, AND-OR, OR-AND, ties,
+# and the simple gates (the rest)
+set groups {sequential inverters_buffers and_or or_and ties simple}
+foreach group $groups {
+    foreach flavour {L R SL} {
+        set mix($group,$flavour) 0
+    }
+}
+proc cell_group {name} {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $name]} {
+        return sequential
+    } elseif {[regexp {^(INV|BUF|HB|CKINV)} $name]} {
+        return inverters_buffers
+    } elseif {[regexp {^(AO|A2O|AOI)} $name]} {
+        return and_or
+    } elseif {[regexp {^(OA|O2A|OAI)} $name]} {
+        return or_and
+    } elseif {[regexp {^TIE} $name]} {
+        return ties
+    }
+    return simple
+}
 foreach inst [[ord::get_db_block] getInsts] {
     incr count(instances)
     set master [$inst getMaster]
@@ -61,6 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
         incr count($flavour)
+        incr mix([cell_group $name],$flavour)
+    } else {
+        lappend off_list "[$inst getName] $name (no Vt flavour in its name)"
     }
 }
 
@@ -82,6 +110,37 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
 puts [format "%-24s %8d" "off the list" [llength $off_list]]
 foreach entry [lrange $off_list 0 19] {
     puts "  $entry"
+}
+
+# the two reports
+if {[info exists env(PSE_AUDIT_OUT)]} {
+    file mkdir $env(PSE_AUDIT_OUT)
+    set channel [open $env(PSE_AUDIT_OUT)/audit.rpt w]
+    puts $channel "# cell-list audit: every instance of the database against the approved list (flow/audit.tcl)"
+    puts $channel "database        $db_path"
+    puts $channel "approved list   $list_path"
+    foreach {key label} {instances instances macros macros physical "taps, fillers, decaps" standard "standard cells"} {
+        puts $channel [format "%-24s %8d" $label $count($key)]
+    }
+    puts $channel [format "%-24s %8d" "off the list" [llength $off_list]]
+    foreach entry $off_list {
+        puts $channel "  $entry"
+    }
+    close $channel
+
+    set channel [open $env(PSE_AUDIT_OUT)/vt_mix.rpt w]
+    puts $channel "# Vt mix of the standard cells by Vt and by cell group (flow/audit.tcl)"
+    puts $channel "database        $db_path"
+    puts $channel [format "%-20s %8s %8s %8s %8s %7s" group LVT RVT SLVT all SLVT%]
+    foreach group $groups {
+        set all [expr {$mix($group,L) + $mix($group,R) + $mix($group,SL)}]
+        set percent [expr {$all ? 100.0 * $mix($group,SL) / $all : 0.0}]
+        puts $channel [format "%-20s %8d %8d %8d %8d %6.1f%%" $group $mix($group,L) $mix($group,R) $mix($group,SL) \
+            $all $percent]
+    }
+    puts $channel [format "%-20s %8d %8d %8d %8d %6.1f%%" all $count(L) $count(R) $count(SL) $count(standard) $share]
+    close $channel
+    puts "reports         $env(PSE_AUDIT_OUT)/audit.rpt $env(PSE_AUDIT_OUT)/vt_mix.rpt"
 }
 
 set failed 0

@@ -1,0 +1,67 @@
+Attempts at the core_clk aims
+=============================
+
+The block aims at 40 ps of core_clk skew and 300 ps of insertion delay at
+SS (specification, Clocks). Each attempt below names the cause it addressed
+and its figures. Skew and insertion here count every clock sink, the ten
+memories included, as ``make clocks`` reports them.
+
+Attempt 1: tree from the sink distribution (runs route_03, route_04)
+--------------------------------------------------------------------
+
+Cause: the stock tree of run route_02 had nine to ten levels with a BUFx12
+trunk at fanout 2, 143 ps of skew and up to 470 ps of insertion at SS (global
+route estimate), and 51 clock pins over the 60 ps slew bar at TT.
+
+Change: sinks clustered by 24 within 24 um, BUFx8 to BUFx16f under a BUFx24
+root at the south-edge pin, a 45 ps clock slew target in the flow
+constraints, the memories disconnected during the tree build and tapped three
+levels above the leaves for their input hold.
+
+Result, extracted from the routed database (``make clocks``, run route_04):
+skew 108.2 ps at SS and 81.0 ps at FF; insertion 293 to 401 ps at SS
+(registers alone 318 to 401 ps); clock slew 59.6 ps at TT.
+
+Attempt 2: the bottom of the register tree (release run)
+--------------------------------------------------------
+
+Cause, read from the register arrivals of the route_04 tree at the placement
+estimate (SS, ``set_wire_rc -clock -layer M5``): the gated subtrees of the
+six lanes and the refit have means of 364 to 374 ps, within 10 ps of the
+ungated registers' median of 373 ps, so the gates are balanced. The spread is
+an ungated tail (95th percentile 415.5 ps, latest 436.8 ps) of two kinds:
+
+- 229 registers in the channels between the east memories sit one level
+  deeper (11 against 10): the last trunk level's buffers stand west of those
+  memories, and the net repair put a buffer on each long leaf net;
+- 526 registers hang under the two branch buffers that drive 15 and 16 leaf
+  buffers, where the others drive 4 to 12.
+
+Change (flow/cts.tcl): a repair buffer behind a branch buffer that drives
+nothing else is folded into it (the branch buffer takes its place and
+loads); a branch buffer over 10 leaf buffers is split in two along the
+longer side of its loads' spread.
+
+Result at the placement estimate, same netlist and placement as route_04:
+
+=================================  ==============  ==============
+figure at SS                       route_04 tree   attempt 2
+=================================  ==============  ==============
+levels of the ungated registers    10 and 11       10
+ungated, 95th percentile           415.5 ps        400.1 ps
+ungated, latest                    436.8 ps        426.5 ps
+skew, memories included            103.1 ps        100.9 ps
+worst clock slew (TT)              101 ps          83 ps
+=================================  ==============  ==============
+
+The extracted figures of the release run are in ``release_1_0.rst``.
+
+What limits it
+--------------
+
+The memories take their clock early on purpose (33 ps before the earliest
+register at the estimate), since their inputs need 50 ps of hold; that alone
+is most of the 40 ps aim. The remaining register spread comes from the trunk:
+the tree's branch points that would fall in the notch or over the east
+memories are moved west, so the registers among those memories keep longer
+leaf nets than the rest.

@@ -29,11 +29,13 @@ estimate_parasitics -global_routing
 puts "global route, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Hold is not repaired here. On global-route parasitics every hold buffer sends the resizer through the incremental
+# router's search for congested nets: in the release run 755 hold endpoints had 67 buffers after 35 minutes. Hold is
+# repaired in both modes after the tree (placement estimate, 15 ps) and again in the ECO on the extraction of the
+# routed database (20 ps), which is what sign-off judges.
 global_route -start_incremental
-source $env(PSE_ROOT)/flow/modes.tcl
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_hold_in_both_modes 15
 
 # Repair moves and adds cells, so they are legalized and their nets routed again.
 set_placement_padding -global -left 1 -right 1

@@ -78,10 +78,10 @@ def main():
         total += elapsed
         rows.append((label, f"{int(elapsed // 60)}:{elapsed % 60:04.1f}", f"{kb / 1048576:.1f}", threads))
     rows.append(("total", f"{int(total // 3600)}:{int(total % 3600 // 60):02d}:{total % 60:04.1f}", "", ""))
-    widths = [max(len(row[i]) for row in rows + [("stage", "wall time", "peak GB", "threads")]) for i in range(4)]
+    widths = [max(len(row[i]) for row in rows + [("stage", "wall time", "peak GiB", "threads")]) for i in range(4)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(("stage", "wall time", "peak GB", "threads"), widths)))
+    print("  ".join(text.ljust(width) for text, width in zip(("stage", "wall time", "peak GiB", "threads"), widths)))
     print(rule)
     for row in rows:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())

@@ -152,10 +152,17 @@ $(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
 	$(ROUTE_RUN)
 
+# last hold misses of the re-route, by Vt swaps that change no wire
+$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/pse.odb
+$(ECO)/swapped.odb: export PSE_ECO_VT_OUT = $@
+$(ECO)/swapped.odb: $(call stamp,flow/eco_vt.tcl flow/corners.tcl flow/extraction.tcl constraints/pse_func.sdc \
+		constraints/pse_shift.sdc) $(ECO)/pse.odb
+	$(RUN)
+
 # fill, final views and GDS
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FINISH_IN := $(ECO)/pse.odb
+FINISH_IN := $(ECO)/swapped.odb
 final: $(FINAL)/pse.odb
 $(FINAL)/pse.odb: export PSE_FINISH_IN = $(FINISH_IN)
 $(FINAL)/pse.odb: $(call stamp,flow/finish.tcl) $(FINISH_IN)

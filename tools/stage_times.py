@@ -29,6 +29,7 @@ STAGES = [
     ("detailed route", "route/pse.time"),
     ("ECO on extracted parasitics", "eco/edited.time"),
     ("detailed route after the ECO", "eco/pse.time"),
+    ("Vt swaps for the last hold misses", "eco/swapped.time"),
     ("fill and final database", "final/pse.time"),
 ]
 

@@ -86,4 +86,20 @@ if {[dict size $left]} {
 }
 puts "ECO VT: $swapped flops swapped"
 
-write_db $env(PSE_ECO_VT_OUT)
+# The extraction rewrites the wires of this session's database (its DEF differs from the input's), and the GDS of a
+# database written after it lacked 17 M2 shapes of the database. The swaps are therefore made on a second copy read
+# from the input, whose wires nothing has touched.
+set clean [odb::dbDatabase_create]
+odb::read_db $clean $env(PSE_ECO_VT_IN)
+set clean_block [[$clean getChip] getBlock]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set copy [$clean_block findInst [$inst getName]]
+    if {$copy eq "NULL"} {
+        utl::error FLW 72 "[$inst getName] is not in $env(PSE_ECO_VT_IN)"
+    }
+    if {[[$copy getMaster] getName] ne $master} {
+        $copy swapMaster [$clean findMaster $master]
+    }
+}
+odb::write_db $clean $env(PSE_ECO_VT_OUT)

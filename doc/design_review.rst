@@ -160,7 +160,7 @@ Implementation findings
 
 The first whole sign-off runs (route_01 and route_02) showed faults in the
 implementation rather than in the plan. Each has its fix in the flow and the
-run that shows the result.
+run that shows the result, here the clean-checkout run route_05 (``runs/route_05.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -179,19 +179,21 @@ run that shows the result.
      - high
      - Sinks clustered by 24 within 24 um, a BUFx8 to BUFx16f tree under a
        BUFx24 root, a 45 ps clock slew target at SS in the flow constraints,
-       and leaf buffers checked on extracted wires in the ECO.
-     - route_03: clock slew 56.1 ps at TT (pass); skew 109.9 ps and
-       insertion 293 to 403 ps at SS against the 40 ps and 300 ps aims
+       and leaf buffers checked on extracted wires in the ECO. Then repair
+       buffers folded into the branch level and branch buffers over 10 leaf
+       buffers split (``runs/clock_tree.rst``).
+     - route_05: clock slew 56.3 ps at TT (pass); skew 97.2 ps
+       and insertion 279 to 376 ps at SS against the 40 ps and 300 ps aims
        (open)
    * - P2
      - Hold was repaired with the functional constraints only, so a scan
        shift path in lane 3 missed hold at FF, and an input port missed hold
        at SS where its capture register sits late in the tree.
      - medium
-     - Hold is repaired in both modes at every repair step, and the inputs
-       carry 25 ps of hold margin in the flow constraints.
-     - route_03: input ports pass; one scan path -8.0 ps at FF after the
-       re-route (open)
+     - Hold is repaired in both modes after the tree and in the ECO on
+       extracted parasitics with 20 ps of margin, and the inputs carry 25 ps
+       of hold margin in the flow constraints.
+     - route_05: hold +37.3 / +21.3 / +3.7 ps at SS / TT / FF in both modes, after Vt swaps of 8 flops for the last misses (pass)
    * - P3
      - The ECO removed every signal wire and routed the block again from its
        guides, because an incremental route stopped on a pin without an
@@ -202,7 +204,7 @@ run that shows the result.
        every changed cell did not converge (1.3 million violations at 30% of
        its first pass, 45 GB), so the block is still routed again from its
        guides.
-     - route_03: open (full re-route, 40 minutes, 42.3 GB)
+     - route_05: open (full re-route, 52 minutes, 41.5 GiB)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The
@@ -211,13 +213,15 @@ run that shows the result.
      - A scan enable tree by region at stitching (32 sinks a leaf, then
        twelve a level), and the output gates with their port buffers added
        at stitching.
-     - route_03: port buffers pass; two pins at 325.8 and 320.2 ps
-       over 320 ps (open)
+     - route_05: port buffers pass; data slew 261.1 ps at SS (pass)
    * - P5
      - Synthesis merged 98 registers that the RTL duplicates (bank addresses
        and enables, pipeline copies) and recoded the refit state machine,
        so 3,779 next states could not be proved against the RTL.
      - medium
      - Every register is kept through synthesis and FSM recoding is off.
-     - route_03: 76 next states differ, all through 26 registers of the
-       final netlist without a partner; SRAM inputs pass (open)
+       Register arrays and case tables are mapped to flops before the
+       memory pass, which had folded copies of their address registers into
+       read ports (12 unnamed flops without a partner in route_03 and
+       route_04).
+     - route_05: ``rtl`` passes on the synthesized netlist; on the final netlist 1 next state and 3 SRAM write enables still differ (open)

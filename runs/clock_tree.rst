@@ -22,7 +22,7 @@ Result, extracted from the routed database (``make clocks``, run route_04):
 skew 108.2 ps at SS and 81.0 ps at FF; insertion 293 to 401 ps at SS
 (registers alone 318 to 401 ps); clock slew 59.6 ps at TT.
 
-Attempt 2: the bottom of the register tree (release run)
+Attempt 2: the bottom of the register tree (run route_05)
 --------------------------------------------------------
 
 Cause, read from the register arrivals of the route_04 tree at the placement
@@ -54,7 +54,22 @@ skew, memories included            103.1 ps        100.9 ps
 worst clock slew (TT)              101 ps          83 ps
 =================================  ==============  ==============
 
-The extracted figures of the release run are in ``release_1_0.rst``.
+In run route_05, on a new netlist and placement, the tree builder left no
+repair buffer behind a branch buffer, and 12 branch buffers over 10 leaf
+buffers were split. Extracted from the final database (``make clocks``):
+
+=================================  ==============  ==============
+figure at SS, extracted            route_04        route_05
+=================================  ==============  ==============
+skew, memories included            108.2 ps        97.2 ps
+insertion, all sinks               293 to 401 ps   279 to 376 ps
+insertion, registers alone         318 to 401 ps   289 to 376 ps
+mean insertion                     342 ps          329 ps
+worst clock pin slew at TT         59.6 ps         56.3 ps
+=================================  ==============  ==============
+
+The latest register is now ``g_lane[3].u_lane/x_s1[4]``, under a lane 3
+leaf that the ECO moved for slew.
 
 What limits it
 --------------

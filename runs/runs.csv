@@ -9,3 +9,4 @@ route_01,sign-off (GDS),14.8,0,-5.4,0,0,30007
 route_02,sign-off (GDS after ECO),-1.7,-1.7,-4.4,0,0,30281
 route_03,sign-off (GDS after ECO),13.6,0,-8.0,0,0,29969
 route_04,sign-off (GDS after ECO),18.4,0,4.9,0,0,30425
+route_05,sign-off (GDS after ECO and Vt swaps),15.8,0,3.7,0,0,30230

@@ -8,9 +8,11 @@ notch's inner edge. The descriptor stream, the core clock and the core reset
 are on the south edge, and the AHB-Lite port, the fabric clock and scan on
 the west edge (in the block's own orientation).
 
-The figures in these notes come from run route_04, the routed and filled
-database after its ECO stage, unless another run is named. The block is not
-signed off, and its open items stand in ``signoff/pending``.
+The figures in these notes come from run route_05, the routed and filled
+database of a clean-checkout build at commit ``8b88f31`` after its ECO
+stages, unless another run is named. The block is not signed off. The
+sign-off of that run failed one check (section Sign-off coverage), and the
+open items stand in ``signoff/pending``.
 
 Outline
 -------
@@ -71,7 +73,7 @@ point stream pins 0.240 um. They lie inside the obstruction of their layer,
 as ``write_abstract_lef`` writes them, and are reached from the edge. The
 clock pins are marked ``USE CLOCK``.
 
-The tables are generated from the final database of run route_04 by
+The tables are generated from the final database of run route_05 by
 ``flow/pin_table.tcl`` (``make pin-table``).
 
 .. include:: pins.rst
@@ -82,20 +84,22 @@ Power
 The block's grid runs from M1 and M2 rails through M5, M6 and M7 straps to
 M8 and M9 straps of 1.6 um at a 21.6 um pitch (specification, Physical
 design). Its supply pins are the 15 M9 straps of each net in the table
-above, VSS at x = 7.360 + 21.6 k and VDD at x = 9.280 + 21.6 k (k = 0 to 14)
-in ``R0``. The five straps of each net east of x = 220.050 stop 1 um short of
-the notch. In ``MY`` and ``R180`` a strap's west side moves to
-330.048 - 1.600 - x. The SoC's M9 straps must run over the block's straps of
-the same net, at least 1.6 um wide, and connect to them by overlap. M9
-between the block's straps is free.
+above, VSS at x = 12.060 + 21.6 k and VDD at x = 13.980 + 21.6 k
+(k = 0 to 14) in ``R0``, a pattern centred on the block. The five straps of
+each net east of x = 220.050 stop 1 um short of the notch. In ``MY`` and
+``R180`` a strap's west side moves to 330.048 - 1.600 - x. Because the
+pattern is centred, mirroring swaps the two nets: a mirrored engine has VSS
+0.008 um east of where an ``R0`` engine has VDD, and the reverse. The SoC's
+M9 straps must run over the block's straps of the same net, at least 1.6 um
+wide, and connect to them by overlap. M9 between the block's straps is free.
 
 ==================================================  =========================
-figure (run route_04, TT, 0.70 V)                   value
+figure (run route_05, TT, 0.70 V)                   value
 ==================================================  =========================
 power on the workload                               85.7 mW
 current into VDD, and out of VSS                    122 mA (8.2 mA a strap)
-static drop from the M9 pins, VDD                   1.41% (9.9 mV)
-static drop from the M9 pins, VSS                   1.51% (10.5 mV)
+static drop from the M9 pins, VDD                   0.94% (6.57 mV)
+static drop from the M9 pins, VSS                   1.02% (7.17 mV)
 worst place                                         ``u_bank_b1``
 limit at the block's own pins, and aim              3%, 1.5%
 ==================================================  =========================
@@ -106,7 +110,7 @@ own share as its total limit less these figures.
 The workload is the testbench's sustained run: tiles back to back with early
 stopping off, ``core_clk`` at 900 MHz and ``ahb_clk`` at 400 MHz, with
 activity from a simulation without cell delays. Of the 85.7 mW, 55.7 mW are
-the ten SRAMs, 12.0 mW the flops, 9.1 mW the clock trees and 9.0 mW the
+the ten SRAMs, 11.9 mW the flops, 8.9 mW the clock trees and 9.2 mW the
 other logic. The SRAM figure, and with it the total and the drop, is an
 estimate, because the SRAM model has no power of its own beyond what its
 Liberty and the 3 mW per SRAM of the locked limits give.
@@ -115,34 +119,36 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and ``ahb_clk`` on the west edge, with
-pin capacitances of 12.3 fF and 5.8 fF at SS (timing models). The insertion
-delay below is the latency from a sharp edge at the clock pin to each sink,
-taken midway between the early and late arrival so that the derates cancel.
-The sinks of ``core_clk`` include the ten SRAM clock pins, which are clocked
-about 45 ps ahead of the registers by design, so its minimum is an SRAM.
+pin capacitances of 16.0 fF and 5.8 fF at SS (timing models, run
+route_05). The insertion delay below is the latency from a sharp edge at
+the clock pin to each sink, taken midway between the early and late arrival
+so that the derates cancel. The sinks of ``core_clk`` include the ten SRAM
+clock pins, which are clocked about 45 ps ahead of the registers by design,
+so its minimum is an SRAM.
 
 ========  ======  ============  =========  ==========  ========
 clock     corner  minimum (ps)  mean (ps)  maximum     skew
                                            (ps)        (ps)
 ========  ======  ============  =========  ==========  ========
-core_clk  SS      261.9         310.6      370.1       108.2
-core_clk  TT      207.4         242.2      297.6       90.2
-core_clk  FF      176.0         204.0      257.0       81.0
-ahb_clk   SS      88.3          92.2       95.9        7.7
-ahb_clk   TT      68.1          71.8       75.3        7.2
-ahb_clk   FF      56.9          60.7       64.1        7.1
+core_clk  SS      245.0         294.5      341.7       96.7
+core_clk  TT      195.1         230.8      277.4       82.2
+core_clk  FF      166.3         194.9      241.8       75.5
+ahb_clk   SS      83.5          87.9       93.7        10.2
+ahb_clk   TT      64.8          68.5       73.7        8.9
+ahb_clk   FF      54.5          57.8       62.9        8.5
 ========  ======  ============  =========  ==========  ========
 
 These come from the views (``pse_CORNER.clocks``) with extracted parasitics,
-run route_04. Sign-off and the flow's own clock report drive the clock pins
-through the BUFx4 of the constraints, which adds 31 ps to ``core_clk`` and
-19 ps to ``ahb_clk`` at SS (sign-off gives means of 342 and 111 ps, run
-route_04). The flow's report (``make clocks``, run route_04) gives
-``core_clk`` 293.1 to 401.2 ps (mean 341.6, skew 108.2) at SS and 186.9 to
-267.9 ps (mean 214.8, skew 81.0) at FF, and ``ahb_clk`` skew 7.7 and 7.1 ps. The port budgets
-count from the registers' mean arrival, and the timing models carry the trees
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins,
-so that a top-level tree can balance against them.
+run route_05. Sign-off and the flow's own clock report drive the clock pins
+through the BUFx4 of the constraints, which adds 34 ps to ``core_clk`` and
+19 ps to ``ahb_clk`` at SS (sign-off gives means of 329 and 107 ps, run
+route_05). The flow's report (``make clocks``, run route_05) gives
+``core_clk`` 279.1 to 376.3 ps (mean 328.8, skew 97.2) at SS and 177.9 to
+253.4 ps (mean 206.4, skew 75.5) at FF, and ``ahb_clk`` skew 10.2 and
+8.5 ps. The port budgets count from the registers' mean arrival, and the
+timing models carry the trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins, so that a top-level tree can
+balance against them.
 
 Resets
 ------
@@ -171,8 +177,8 @@ The block was closed to these budgets in its functional mode
 (``constraints/pse_func.sdc``, ``signoff/pse.limits.toml``). Every input is
 driven by ``BUFx4_ASAP7_75t_R``. Delays count from the mean clock arrival at
 the block's own registers, not from the clock pin. At SS that arrival is
-311 ps after the edge at the ``core_clk`` pin and 92 ps after the edge at
-the ``ahb_clk`` pin (table above, run route_04), and the hand-off SDC
+294.5 ps after the edge at the ``core_clk`` pin and 87.9 ps after the edge
+at the ``ahb_clk`` pin (table above, run route_05), and the hand-off SDC
 names the register nearest the mean as ``-reference_pin``.
 
 .. list-table::
@@ -240,10 +246,10 @@ edge. Every flop is a scan flop except the synchronizer and
 reset-synchronizer flops, and no chain changes clock.
 
 =======  ========  ======================
-chains   clock     flops (run route_04)
+chains   clock     flops (run route_05)
 =======  ========  ======================
-0 to 6   core_clk  1,954 (0) and
-                   1,953 (1 to 6)
+0 to 6   core_clk  1,946 (0 and 6) and
+                   1,945 (1 to 5)
 7        ahb_clk   493
 =======  ========  ======================
 
@@ -254,19 +260,19 @@ clock gate open. The scan flops have only an inverted output, so each stage
 inverts the shifted bit. Each ``scan_out`` is gated by ``scan_en`` and reads 0
 while it is low. The chain order is written by the stitching stage to
 ``build/flow/stitch/chains.txt``, and the shift was simulated through all
-eight chains of the final netlist (verification notes, Scan shift
-simulation). Capture with ``scan_en`` low and ``scan_mode`` high was not
-timed.
+eight chains of the final netlist of run route_05 with no error
+(verification notes, Scan shift simulation). Capture with ``scan_en`` low
+and ``scan_mode`` high was not timed.
 
 Fill and density
 ----------------
 
 Every gap in the rows holds a filler or a decap of its neighbours' flavour.
-Run route_04 has 244,469 decaps, fillers and taps. The
-standard cells, taps and macros fill 54.2% of the L-shaped core (``make
-utilization``). No metal fill was added, because the platform's DRC deck has
-no density rule. Metal fill at the top level must keep out of the L on M1 to
-M8 and off the M9 straps.
+Run route_05 has 242,118 decaps, fillers and taps. The standard cells,
+taps and macros fill 53.8% of the L-shaped core (``make utilization``). No
+metal fill was added, because the platform's DRC deck has no density rule. Metal
+fill at the top level must keep out of the L on M1 to M8 and off the M9
+straps.
 
 Approved cell list
 ------------------
@@ -277,8 +283,8 @@ ASAP7 platform into ``build/flow/cells``: it takes the 636 cells of the L, R
 and SL libraries, removes 207 of fractional drive (``p`` in the drive
 name), 66 three-group AND-OR and OR-AND cells and 37 SLVT flops, latches,
 clock gates and clock buffers, and keeps 30 physical-only cells and 296
-logic cells, 326 in all. The audit of run route_04 (``make audit-final``)
-found none of the 368,160 instances off the list, with 9.2% SLVT.
+logic cells, 326 in all. The audit of run route_05 (``make audit-final``)
+found none of the 363,306 instances off the list, with 9.2% SLVT.
 
 Views
 -----
@@ -320,7 +326,7 @@ count the clock port's driver into every arc. Note the following about them:
   load. The generator rebuilds the last stage from the port driver's table,
   which makes the arc late by up to that stage's delay (11 ps on
   ``pts_tready`` and 27 ps on the descriptor and AHB-Lite outputs at SS,
-  run route_04). The earliest clock-to-output, which hold at a receiver
+  run route_05). The earliest clock-to-output, which hold at a receiver
   needs, is not in the model and is given below, for the worst port of each
   group.
 
@@ -333,9 +339,11 @@ outputs                        load (fF)  SS (ps)   TT (ps)   FF (ps)
 =============================  =========  ========  ========  ========
 
 These are nominal figures from the block's own timing with the SPEF of each
-corner (run route_02), counted from the clock edge at the block's clock pin.
-``ahb_hreadyout`` and ``ahb_hresp`` are constants, and ``scan_out`` is 0 in
-functional mode.
+corner, counted from the clock edge at the block's clock pin. They come from
+run route_02, an earlier layout, and were not measured again on run
+route_05, whose integration check reports output hold slacks but no
+earliest arrival. ``ahb_hreadyout`` and ``ahb_hresp`` are constants, and
+``scan_out`` is 0 in functional mode.
 
 Integration check
 -----------------
@@ -360,7 +368,7 @@ block's own timing at the same corner. OpenSTA times the final netlist with
 the SPEF of that corner, under the same budgets and without derates, as the
 model is written. The model must agree to 1 ps on an input's setup and hold,
 and may be late on an output by no more than the delay of its last stage
-(the port driver and its wire, 31 to 55 ps at SS in run route_04), and
+(the port driver and its wire, 31 to 57 ps at SS in run route_05), and
 never early by more than 1 ps. The bound follows from how the generator
 works: it keeps the block's own arrival at the port driver's input and rebuilds only that stage
 from the driver's table, so any error larger than the stage means a wrong
@@ -371,43 +379,100 @@ The check must also fail on two faulty copies of the views that
 ``flow/view_faults.py`` makes in the build folder, an abstract with an M4
 obstruction over the notch and a model whose ``pts_tvalid`` setup arc is
 20 ps longer, and the target fails unless both do, with the expected
-finding. Run route_04 gave:
+finding. Run route_05 gave:
 
 ================================  =========  =========  =========
-result (run route_04)             SS         TT         FF
+result (run route_05)             SS         TT         FF
 ================================  =========  =========  =========
 engines in ``R0`` and ``MY``      pass       pass       pass
 engines in ``MX`` and ``R180``    pass       -          -
-largest input difference          0.01 ps    0.01 ps    0.01 ps
-output lateness, ``pts_tready``   11.3 ps    6.9 ps     5.1 ps
-output lateness, other outputs    27.1 ps    17.7 ps    12.5 ps
+largest input difference          0.00 ps    0.00 ps    0.00 ps
+output lateness, ``pts_tready``   11.25 ps   6.87 ps    5.10 ps
+output lateness, other outputs    27.05 ps   17.63 ps   12.47 ps
 ================================  =========  =========  =========
 
 On the faulty abstract the check reports the M4 obstruction in the notch of
 both engines, and on the faulty model a ``pts_tvalid`` setup slack of
-517.80 ps from the model against 537.80 ps in the block, and fails both
+476.36 ps from the model against 496.36 ps in the block, and fails both
 times.
 
 The worst setup path of each port group at SS, timed from the clock edge at
-the block's pin (run route_04), is 537.8 ps on the point stream inputs,
--7.6 ps on ``pts_tready`` from the model (3.7 ps in the block), 425.3 ps on
-``dsc_tready``, -29.8 ps on the descriptor outputs (-3.0 ps in the block),
-624.3 ps on the AHB-Lite inputs and 1,035.3 ps on its outputs (1,062.4 ps
-in the block). The negative
-figures come from counting the output budget from the clock pin rather than
-from the registers' mean arrival. With the sign-off constraints the
-descriptor outputs kept 226 ps at SS (``dsc_tlast``) in run route_02.
+the block's pin (run route_05), is 484.0 ps on the point stream inputs,
+2.5 ps on ``pts_tready`` from the model (13.8 ps in the block), 428.6 ps on
+``dsc_tready``, -3.5 ps on the descriptor outputs (23.1 ps in the block),
+642.8 ps on the AHB-Lite inputs and 1,053.3 ps on its outputs (1,080.0 ps
+in the block). The negative figure comes from counting the output budget
+from the clock pin rather than from the registers' mean arrival. With the
+sign-off constraints the descriptor outputs kept 314.7 ps at SS
+(``dsc_tlast``) in run route_05.
 
 Sign-off coverage
 -----------------
 
-The sign-off run of route_02 passed the checks of function (bench,
-coverage, mutants, gate-level simulation), equivalence of the synthesized and
-final netlists, crossings, placement, macros, grid, routing, power, static
-IR drop, DRC, LVS, corners, parasitics, constraints and goals, and failed or
-left open those listed in ``signoff/pending``: setup and hold slack by 1.7 ps
-and 4.4 ps on single endpoints, slew, clock slew, the scan-out port buffers
-and the proof against the RTL.
+The sign-off of run route_05 gave SIGNOFF FAIL. One check failed, and
+every other check passed or did not apply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - checks
+     - status
+     - figures (run route_05)
+   * - ``lock``, ``design``, ``size``, ``structure``
+     - pass
+     -
+   * - ``bench``, ``coverage``, ``mutants``, ``gatesim``
+     - pass
+     - 99.4% of lines, 98.9% of branches, 100% of mutants (95% of
+       control mutants)
+   * - ``equiv`` (synthesized against final netlist)
+     - pass
+     -
+   * - ``rtl`` (final netlist against the RTL)
+     - fail
+     - 1 register and 3 SRAM inputs differ
+   * - ``crossings``
+     - pass
+     - 239 crossings
+   * - ``placement``, ``macros``, ``grid``, ``routing``
+     - pass
+     - 0 router violations
+   * - ``power``, ``ir``
+     - pass
+     - 85.7 mW, drop 1.02%
+   * - ``drc``, ``lvs``
+     - pass
+     - 0 DRC violations
+   * - ``corners``, ``parasitics``
+     - pass
+     -
+   * - ``slack``
+     - pass
+     - setup 15.8 ps (SS), hold 3.7 ps (FF)
+   * - ``clocks``, ``electrical``
+     - pass
+     - clock slew 56.3 ps (TT)
+   * - ``sdc``, ``constrained``, ``exceptions``, ``goals``
+     - pass
+     - 16 exceptions
+   * - ``antenna``, ``frozen``, ``rebuilt``, ``levels``, ``faults``,
+       ``record``
+     - n/a
+     -
+
+The proof against the RTL found all 102 outputs and every register's clock
+and reset equal to the RTL, but reports the next state of ``hyp_m`` and the
+write enables of ``u_bank_b1``, ``u_bank_b2`` and ``u_bank_b3`` as
+different. It left 8 registers of the RTL and 19 of the final netlist
+without a partner. The synthesized and final netlists were proved equal,
+and the item stands in ``signoff/pending``.
+
+Setup and hold pass in both modes at SS, TT and FF. The worst hold slack is
+3.7 ps at FF in both modes, on the scan path from
+``g_lane[3].u_lane/x_s1[3]`` to ``x_s1[4]``. Flat timing at the SoC top can
+read hold inside the block a few ps worse than the block alone, so these
+3.7 ps at FF are the hold margin that the top has.
 
 It rests on these assumptions, and did not cover these things:
 
@@ -421,7 +486,7 @@ It rests on these assumptions, and did not cover these things:
   run.
 * The platform has no LVS deck. The metal and vias of the GDS were traced to
   the cells' pins, and no device was extracted.
-* The DRC deck ran on 143 of the die's 714 windows, and 86,400 markers of 17
+* The DRC deck ran on 143 of the die's 714 windows, and 84,812 markers of 17
   rules that stock blocks also break were not judged.
 * The platform has no antenna rules, so antennas were not checked.
 * Power comes from activity without cell delays, so glitch power is left
@@ -430,6 +495,10 @@ It rests on these assumptions, and did not cover these things:
   not signed off.
 * Timing covers the functional and the shift mode. Scan capture and at-speed
   test were not timed.
+* Both equivalence checks compare the functional mode only (``scan_en`` at
+  0) and leave out the eight ``scan_out`` outputs. The crossing check
+  searched the functional mode only, by structure, and ``core_rst_n`` is
+  listed there with its reason and not verified.
 * Neither the Liberty nor the constraints limit fanout.
 * The views were not routed to at a top level, so the router's access to the
   abstract's pins, the SoC's LVS with ``pse.pg.v`` and the hand-off SDC in the

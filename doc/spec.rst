@@ -462,7 +462,7 @@ The split by unit comes from run size_01, which synthesizes the frozen RTL
 with the flow's settings but keeps every module, so that each unit is counted
 on its own (``tools/unit_cells.py``). It totals 116,331 logic cells. The
 flow's own synthesis flattens all modules except the lanes and the wrappers,
-which lets constants cross module ports, and gives 103,103 (run route_02).
+which lets constants cross module ports, and gives 101,780 (run route_05).
 The estimates are those of the plan, with the lanes scaled to six.
 
 .. list-table::
@@ -687,39 +687,37 @@ and Madden, DAC 2001, section 3, Estimation of Cut Sizes and Wire Lengths)
 and compared with the wires that the global route puts across the same
 boundary. ``flow/wire_demand.tcl`` (``make wire-demand``) computes both from
 the routed database. The figures below come from the final database of run
-route_04.
+route_05.
 
 The region is a square of 60 um side whose north-east corner is the point
 where the west face of the memory row south of the notch meets the south face
 of the row west of it, at (243.008, 120.096) um. The script finds that point
-from the placed memories. The square holds 13,082 of the block's 123,681
-cells (taps, fillers and decaps aside) and no memory. Only 3,304 of the
-23,111 lane cells lie in it, because the placer put the six lanes south and
-south-west of it, lanes 2 and 3 under the south memory row near the south
-edge.
+from the placed memories. The square holds 13,223 of the block's 121,178
+cells (taps, fillers and decaps aside) and no memory. Of the 23,072 lane
+cells, 7,291 lie in it.
 
 The Rent parameters are fitted to the placed design. For fifteen nested
 squares from the same corner, of 5 to 110 um side, the cells C and the nets
 with pins both inside and outside T are counted, a memory pin or a port
 counting as outside, and log T is fitted to log C by least squares. This
-gives k = 5.53 and p = 0.631 (r\ :sup:`2` = 0.974). For comparison, the
-average number of pins per cell, which the paper takes as k, is 3.41.
+gives k = 2.909 and p = 0.684 (r\ :sup:`2` = 0.993). For comparison, the
+average number of pins per cell, which the paper takes as k, is 3.43.
 
-With the region as C1 = 13,082 cells and the rest of the block as
-C2 = 110,599 cells (C0 = 123,681), each T = k C\ :sup:`p` and the cut is
+With the region as C1 = 13,223 cells and the rest of the block as
+C2 = 107,955 cells (C0 = 121,178), each T = k C\ :sup:`p` and the cut is
 (T1 + T2 - T0) / 2:
 
 =====================================================  ==============
-figure                                                 run route_04
+figure                                                 run route_05
 =====================================================  ==============
-T0, T1, T2 from Rent's rule                            9,003, 2,183,
-                                                       8,390
-cut nets, estimate                                     785
-nets with pins on both sides of the boundary (placed)  2,480
-global-route crossings of the boundary                 3,975
-nets among them                                        2,866
+T0, T1, T2 from Rent's rule                            8,764, 1,924,
+                                                       8,097
+cut nets, estimate                                     629
+nets with pins on both sides of the boundary (placed)  2,241
+global-route crossings of the boundary                 3,753
+nets among them                                        2,649
 routing tracks across the boundary (M2 to M7)          15,412
-share of those tracks in use                           25.8%
+share of those tracks in use                           24.4%
 =====================================================  ==============
 
 A crossing is a global-route guide, on a layer that runs across a boundary
@@ -729,25 +727,25 @@ each line, from M2 to M7.
 ======  =========  ======  =====  ===============================================
 side    crossings  tracks  use    by layer (crossings / tracks)
 ======  =========  ======  =====  ===============================================
-west    1,658      3,853   43.0%  M2 1,121 / 1,666, M4 412 / 1,250, M6 125 / 937
-east    655        3,853   17.0%  M2 24 / 1,666, M4 197 / 1,250, M6 434 / 937
-south   730        3,853   18.9%  M3 617 / 1,666, M5 113 / 1,250, M7 0 / 937
-north   932        3,853   24.2%  M3 633 / 1,666, M5 263 / 1,250, M7 36 / 937
+west    1,683      3,853   43.7%  M2 1,021 / 1,666, M4 538 / 1,250, M6 124 / 937
+east    657        3,853   17.1%  M2 50 / 1,666, M4 198 / 1,250, M6 409 / 937
+south   692        3,853   18.0%  M3 584 / 1,666, M5 102 / 1,250, M7 6 / 937
+north   721        3,853   18.7%  M3 516 / 1,666, M5 176 / 1,250, M7 29 / 937
 ======  =========  ======  =====  ===============================================
 
-The estimate comes out at a third of the nets that the placement actually
-cuts. The formula takes the rest of the block as a Rent region of its own,
-but a block with a small hole has about the terminals of the whole block, so
-T2 - T0 is small and negative and the cut falls to about T1 / 2. The formula
-fits a bisection better. For the region and the square of the same size west
-of it (12,658 cells), it gives 488 nets, where 742 nets of the placement join
-the two. For the square south of it (11,797 cells) it gives 477, where 450
-join them. The west line still carries 1,658 crossings, because the wires from
-the west part of the block to the south memory row and to the point pins pass
-through the region.
+The estimate comes out at 28% of the nets that the placement actually cuts.
+The formula takes the rest of the block as a Rent region of its own, but a
+block with a small hole has about the terminals of the whole block, so
+T2 - T0 is negative (-667) and the cut falls below T1 / 2. The formula
+fits a bisection better. For the region and the square of the same
+size west of it (12,377 cells), it gives 370 nets, where 886 nets of the
+placement join the two. For the square south of it (11,555 cells) it gives
+361, where 368 join them. The west line still carries 1,683 crossings, 4.55
+times its bisection estimate, because the wires from the west part of the
+block to the south memory row and to the point pins pass through the region.
 
-The boundary uses 25.8% of the tracks that cross it, and its busiest side,
-the west one, 43.0%, with 67% of its M2 tracks. The detailed route of run
-route_04 finished with no violation. A change that moves logic toward the
+The boundary uses 24.4% of the tracks that cross it, and its busiest side,
+the west one, 43.7%, with 61% of its M2 tracks. The detailed route of run
+route_05 finished with no violation. A change that moves logic toward the
 corner, or more lanes, should be judged against the west side's M2 and M4 use
 first.

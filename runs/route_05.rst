@@ -7,11 +7,11 @@ the ECO), and ``make views integration wire-demand pin-table
 layout-picture`` on the same final database. It ended in SIGNOFF FAIL on
 one check, ``rtl``, so release 1.0 was not made and ``signoff run --release``
 was not run on it. The build
-began at commit ``44a3267`` and was stopped twice, each time for a cause
-found in the run, fixed in a commit and taken up by ``make`` in the same
-build folder. The flow's content stamps rebuilt exactly the stages whose
-inputs had changed, so every stage's inputs are those of the release commit
-``713264f``:
+began at commit ``44a3267`` and was stopped three times, each time for a
+cause found in the run, fixed in a commit and taken up by ``make`` in the
+same build folder. The flow's content stamps rebuilt exactly the stages whose
+inputs had changed, so every stage's inputs are those of commit
+``8b88f31``:
 
 - The global route stage repaired hold on global-route parasitics, and each
   hold buffer sent the resizer through the incremental router's search for

@@ -85,10 +85,12 @@ The ``rtl`` check failed two items::
 The same check passes on the run's synthesized netlist (``signoff run --only
 rtl`` with that netlist as the layout, 7 of 7 items, one point of 43,578 on
 random cycles), whose flops carry the same names, and ``equiv`` proves the
-final netlist equal to the synthesized one. The final netlist differs from
-it by the scan chains, which make the unread ``hyp_m[6:0]`` and
+final netlist equal to the synthesized one. The same check on the run's stitched
+database fails with the same items, so the difference comes in at the
+scan-flop swap of the floorplan, at placement or at stitching. One
+candidate is the scan chains, which make the unread ``hyp_m[6:0]`` and
 ``result_m[6:0]`` flops read (each feeds the next flop's SI pin). The cause
-of the failed pairing has not been traced further. Both items stand in
+has not been traced further. Both items stand in
 ``signoff/pending`` with this evidence.
 
 Figures

@@ -71,10 +71,14 @@ $(YOSYS_NETLIST): $(call stamp,$(RTL_FILES)) $(call stamp,constraints/pse_func.s
 	$(ORFS) clean_synth
 	$(ORFS) $@
 
-# The OpenROAD netlist reader stops on signed ports of kept modules, and a mapped netlist has no arithmetic, so the
-# keyword is dropped.
-$(NETLIST): $(YOSYS_NETLIST)
-	sed -E 's/^(\s*(input|output|inout|wire)) signed /\1 /' $< > $@
+# Registers that nothing reads leave the mapped netlist before scan insertion (flow/synth_sweep.tcl). The OpenROAD
+# netlist reader stops on signed ports of kept modules, and a mapped netlist has no arithmetic, so the keyword is
+# dropped.
+$(NETLIST): $(YOSYS_NETLIST) $(call stamp,flow/synth_sweep.tcl)
+	PSE_SWEEP_IN=$< PSE_SWEEP_OUT=$(SYNTH)/swept.v PSE_SWEEP_LIST=$(SYNTH)/swept.txt PSE_PLATFORM=$(PLATFORM_DIR) \
+		yosys -q -c $(call source,$(word 2,$^)) > $(SYNTH)/sweep.log 2>&1 || (tail -20 $(SYNTH)/sweep.log; false)
+	tail -1 $(SYNTH)/sweep.log
+	sed -E 's/^(\s*(input|output|inout|wire)) signed /\1 /' $(SYNTH)/swept.v > $@
 
 $(SYNTH)/pse.odb: $(call stamp,flow/netlist.tcl) $(NETLIST)
 	$(RUN)

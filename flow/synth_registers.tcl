@@ -12,7 +12,9 @@
 #   pass had folded into the read ports of small register arrays and case tables, and that were kept beside the
 #   originals. The arrays and tables are therefore mapped to flops and read multiplexers here, before that pass runs.
 # - u_sampler.hyp_m[6:0] and u_control.result_m[6:0] are read by nothing once the hierarchy is flattened (the stop
-#   rule reads result_m[11:7]), but being kept they stay as unread flops. They change no next state.
+#   rule reads result_m[11:7]), but being kept they stay as unread flops. Run route_05 showed that the scan chains
+#   make them read, and the comparison of the final netlist then fails; flow/synth_sweep.tcl removes them, and every
+#   other register that nothing reads, from the mapped netlist.
 yosys proc
 yosys memory_collect
 yosys memory_map

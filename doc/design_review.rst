@@ -160,7 +160,9 @@ Implementation findings
 
 The first whole sign-off runs (route_01 and route_02) showed faults in the
 implementation rather than in the plan. Each has its fix in the flow and the
-run that shows the result, here the clean-checkout run route_05 (``runs/route_05.rst``).
+run that shows the result, here the clean-checkout run of release 1.0
+(``runs/release_1_0.rst``), and route_05 (``runs/route_05.rst``) where it
+first showed a fault.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +184,8 @@ run that shows the result, here the clean-checkout run route_05 (``runs/route_05
        and leaf buffers checked on extracted wires in the ECO. Then repair
        buffers folded into the branch level and branch buffers over 10 leaf
        buffers split (``runs/clock_tree.rst``).
-     - route_05: clock slew 56.3 ps at TT (pass); skew 97.2 ps
-       and insertion 279 to 376 ps at SS against the 40 ps and 300 ps aims
+     - release 1.0: clock slew 57.9 ps at TT (pass); skew 91.5 ps
+       and insertion 284 to 376 ps at SS against the 40 ps and 300 ps aims
        (open)
    * - P2
      - Hold was repaired with the functional constraints only, so a scan
@@ -193,7 +195,8 @@ run that shows the result, here the clean-checkout run route_05 (``runs/route_05
      - Hold is repaired in both modes after the tree and in the ECO on
        extracted parasitics with 20 ps of margin, and the inputs carry 25 ps
        of hold margin in the flow constraints.
-     - route_05: hold +37.3 / +21.3 / +3.7 ps at SS / TT / FF in both modes, after Vt swaps of 8 flops for the last misses (pass)
+     - release 1.0: hold +18.7 / +14.9 / +5.1 ps at SS / TT / FF in both
+       modes, after the Vt swap of one flop for the last miss (pass)
    * - P3
      - The ECO removed every signal wire and routed the block again from its
        guides, because an incremental route stopped on a pin without an
@@ -204,7 +207,7 @@ run that shows the result, here the clean-checkout run route_05 (``runs/route_05
        every changed cell did not converge (1.3 million violations at 30% of
        its first pass, 45 GB), so the block is still routed again from its
        guides.
-     - route_05: open (full re-route, 52 minutes, 41.5 GiB)
+     - release 1.0: open (full re-route, 53 minutes, 41.4 GiB)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The
@@ -213,7 +216,8 @@ run that shows the result, here the clean-checkout run route_05 (``runs/route_05
      - A scan enable tree by region at stitching (32 sinks a leaf, then
        twelve a level), and the output gates with their port buffers added
        at stitching.
-     - route_05: port buffers pass; data slew 261.1 ps at SS (pass)
+     - release 1.0: port buffers pass; data slew 269.6 ps at FF, 265.1 ps
+       at SS (pass)
    * - P5
      - Synthesis merged 98 registers that the RTL duplicates (bank addresses
        and enables, pipeline copies) and recoded the refit state machine,
@@ -224,4 +228,19 @@ run that shows the result, here the clean-checkout run route_05 (``runs/route_05
        memory pass, which had folded copies of their address registers into
        read ports (12 unnamed flops without a partner in route_03 and
        route_04).
-     - route_05: ``rtl`` passes on the synthesized netlist; on the final netlist 1 next state and 3 SRAM write enables still differ (open)
+     - route_05: ``rtl`` passes on the synthesized netlist but not on the
+       final one (closed under P6); release 1.0: 14,496 of 14,496 next
+       states proved (pass)
+   * - P6
+     - Keeping every register also kept 32 flops that nothing reads once
+       the hierarchy is flattened (``u_sampler.hyp_m[6:0]``,
+       ``u_control.result_m[6:0]``, 16 bits of ``u_ingest.next_pos`` and
+       two more). The scan chains then made them read, each through the
+       next flop's scan input, and the comparison of the final netlist with
+       the RTL failed on ``hyp_m`` and on three SRAM write enables, while it
+       passed on the synthesized netlist.
+     - medium
+     - The mapped netlist is swept of cells whose outputs nothing reads
+       before the scan flops are swapped in (``flow/synth_sweep.tcl``, 201
+       cells, 32 of them flops).
+     - release 1.0: ``rtl`` passes on the final netlist, 6 of 6 items (pass)

@@ -71,6 +71,12 @@ worst clock pin slew at TT         59.6 ps         56.3 ps
 The latest register is now ``g_lane[3].u_lane/x_s1[4]``, under a lane 3
 leaf that the ECO moved for slew.
 
+Run release_1_0 built the same tree on the swept netlist (no change to
+the tree's settings) and measured, extracted: skew 91.5 ps, insertion 284.3
+to 375.8 ps with a mean of 327.3 ps at SS, and 57.9 ps of worst clock pin
+slew at TT. The latest sink is ``u_bank_mux.bank_wdata[160]``, the earliest
+the memory ``u_bank_a0``.
+
 What limits it
 --------------
 

@@ -10,3 +10,4 @@ route_02,sign-off (GDS after ECO),-1.7,-1.7,-4.4,0,0,30281
 route_03,sign-off (GDS after ECO),13.6,0,-8.0,0,0,29969
 route_04,sign-off (GDS after ECO),18.4,0,4.9,0,0,30425
 route_05,sign-off (GDS after ECO and Vt swaps),15.8,0,3.7,0,0,30230
+release_1_0,sign-off PASS and --release (GDS after ECO and Vt swaps),32.4,0,5.1,0,0,30270

@@ -13,24 +13,22 @@ list at 900 MHz, with ten 256x128 SRAMs.
 ![routed layout](runs/route_layout.png)
 
 Routed layout at six lanes (signal wiring over the SRAMs and cells, the
-notch in the northeast corner kept free), from run route_05.
+notch in the northeast corner kept free), from run release_1_0.
 
-Release 1.0 is not made yet. The clean-checkout run route_05 (commit
-`8b88f31`, a fresh clone with an empty build folder, `runs/route_05.rst`)
-ended in SIGNOFF FAIL on one check: the register comparison with the RTL
-(`rtl`) finds one differing next state and three SRAM write enables, though
-it passes on the same run's synthesized netlist and `equiv` proves the final
-netlist equal to that one. Every other sign-off check passes, among them
-setup, hold, slew and clock slew at SS, TT and FF in both modes, DRC, LVS and
-static drop, and every own check passes. The hand-off views were built from
-that database and pass their integration check. Open besides `rtl` are the
-clock aims, the ECO's full re-route, the size against the requirements'
-estimate and CI's 20-minute aim, each listed below and, where sign-off
-judges it or the specification sets an aim, in `signoff/pending`.
+Release 1.0 is made at commit `b0bf1fa`. From a fresh clone with an empty
+build folder, `make signoff` ended in SIGNOFF PASS with every own check
+passing, `signoff run signoff/pse.toml --release` passed on the same
+database, and `make views` built the hand-off views from it
+(`runs/release_1_0.rst`). The clone was taken at `3e36de7`, and the pending
+list was brought to `b0bf1fa` before the sign-off step; no flow input
+differs between the two. Open after the release are the clock aims (skew
+and insertion delay at SS), the ECO's full re-route, the size against the
+requirements' estimate and CI's 20-minute aim, each listed below and, where
+the specification sets an aim, in `signoff/pending`.
 
 ## Hand-off
 
-Every item comes from run route_05, which is not signed off (see above). Paths are under `build/flow/`.
+Every item comes from run release_1_0, which is signed off. Paths are under `build/flow/`.
 
 | item | make target | path |
 |---|---|---|
@@ -43,37 +41,39 @@ Every item comes from run route_05, which is not signed off (see above). Paths a
 | clock insertion per corner | `make views` | `views/pse_SS.clocks` and so on |
 | integration check of the views | `make integration` | `integration/` |
 | cell-list script and approved list | `make cells` | `flow/cells.tcl`, `cells/approved.txt` |
-| cell-list audit and Vt mix | `make audit-final` | `own/audit/audit.rpt`, `own/audit/vt_mix.rpt` |
+| cell-list audit and Vt mix | `make audit-final` | `own/audit/audit.rpt`, `own/audit/vt_mix.rpt` (excerpt in `runs/release_1_0_cells.txt`) |
 | integration notes | | `doc/integration.rst`, pin table `doc/pins.rst` (`make pin-table`) |
 | wire demand at the notch | `make wire-demand` | `integration/wire_demand.rpt`, specification (Physical design) |
 
 ## Targets and results
 
 The RTL of every row is that of commit `de1d341`. Figures come from run
-route_05: `make signoff` (the sign-off run and the project's own checks)
-from an empty build folder at commit `8b88f31`.
+release_1_0 (release 1.0): `make signoff` (the sign-off run and the
+project's own checks) and `signoff run --release` on the same database,
+from an empty build folder at commit `3e36de7`, pending list of `b0bf1fa`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lanes | 6 to 8 | 6 | sign-off bench |
 | cycles per tile at 6 lanes | at most 44,000 | 38,740 | workload run |
 | die area | at most 68,082.31 um2 | 68,082.30 um2 | sign-off |
-| logic cells after synthesis | about 50,000 (estimate), at most 150,000 | 101,780 | sign-off `size` |
-| placed standard cells | about 50,000 (estimate) | 121,178 | sign-off |
-| cells off the approved list (routed) | 0 | 0 of 363,306 instances | `make audit-final` |
-| SLVT share of standard cells (routed) | at most 35% | 9.2% | `make audit-final` |
+| logic cells after synthesis | about 50,000 (estimate), at most 150,000 | 101,582 | sign-off `size` |
+| placed standard cells | about 50,000 (estimate) | 121,940 | `make audit-final` |
+| cells off the approved list (routed) | 0 | 0 of 364,185 instances | `make audit-final` |
+| SLVT share of standard cells (routed) | at most 35% | 9.1% | `make audit-final` |
 | outline | 1.6:1 with a notch | 330.048 x 206.280 um, notch 109.998 x 82.620 um | sign-off |
-| utilization over the L-shaped core | 52% at the floorplan | 53.82% routed | `make utilization` |
-| setup slack, func, SS / TT / FF | at least 0 | +15.8 / +186.6 / +261.8 ps | sign-off |
-| hold slack, func and shift, SS / TT / FF | at least 0 | +37.3 / +21.3 / +3.7 ps | sign-off |
-| setup slack, shift, SS | at least 0 | +4.25 ns | sign-off |
-| clock pin slew at TT | at most 60 ps | 56.3 ps | sign-off |
-| core_clk skew at SS (aim) | 40 ps | 97.2 ps (extracted) | `make clocks` |
-| core_clk insertion delay at SS (aim) | 300 ps | 279 to 376 ps, mean 329 ps | `make clocks` |
-| ahb_clk skew at SS | 40 ps | 10.2 ps | `make clocks` |
-| static drop VDD / VSS | 3% (block aim 1.5%) | 0.939% / 1.024% | sign-off `ir`, `make ir-aim` |
+| utilization over the L-shaped core | 52% at the floorplan | 53.89% routed | `make utilization` |
+| setup slack, func, SS / TT / FF | at least 0 | +32.4 / +192.1 / +268.4 ps | sign-off |
+| hold slack, func and shift, SS / TT / FF | at least 0 | +18.7 / +14.9 / +5.1 ps | sign-off |
+| setup slack, shift, SS | at least 0 | +4.26 ns | sign-off |
+| data slew, worst at any corner | at most 320 ps | 269.6 ps (FF) | sign-off `electrical` |
+| clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off `clocks` |
+| core_clk skew at SS (aim) | 40 ps | 91.5 ps (extracted) | `make clocks` |
+| core_clk insertion delay at SS (aim) | 300 ps | 284 to 376 ps, mean 327 ps | `make clocks` |
+| ahb_clk skew at SS | 40 ps | 6.0 ps | `make clocks` |
+| static drop VDD / VSS | 3% (block aim 1.5%) | 0.938% / 1.023% | sign-off `ir`, `make ir-aim` |
 | router, DRC and LVS | clean | clean | sign-off |
-| register comparison with the RTL | pass | 1 next state and 3 SRAM inputs differ | sign-off `rtl` (open) |
+| register comparison with the RTL | pass | 14,496 of 14,496 next states, 1,390 of 1,390 SRAM inputs proved | sign-off `rtl` |
 | power at TT, workload | none | 85.7 mW (55.7 mW in the SRAMs) | sign-off |
 | scan shift, eight chains | every bit | 8 of 8 chains pass | `make scan-sim` |
 | four-state simulation | no unknown control output | pass on the RTL and the final netlist | `make xcheck` |
@@ -81,7 +81,7 @@ from an empty build folder at commit `8b88f31`.
 | coverage, lines / branches | 90% | 99.4% / 98.9% | sign-off |
 | mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off |
 | integration check of the views | pass, both faulty views fail | pass | `make integration` |
-| flow run time, empty build folder to GDS | none | 2 h 35 min, peak 41.5 GiB | `runs/route_05.rst` |
+| flow run time, empty build folder to GDS | none | 2 h 36 min, peak 41.4 GiB | `runs/release_1_0.rst` |
 
 ## What is closed and what is open
 
@@ -93,39 +93,39 @@ Closed:
   a report, a review or a failing test.
 - Testbench with twelve runs, passing on the RTL and on both netlists.
 - Flow to GDS with the project's own stages: synthesis that keeps every
-  register and maps register arrays before the memory pass, floorplan,
-  macros, pins, grid, scan flops, placement, scan stitching with a scan
-  enable tree, clock trees, repair at SS and FF in both modes, global and
-  detailed routing, an ECO on extracted parasitics, Vt swaps for the last
-  hold misses, fill and GDS. Stages rerun when the content of their inputs
-  changes, and each writes its wall time and peak memory.
-- Every sign-off check but `rtl`. Synthesis now maps register arrays and
-  case tables before the memory pass, which removed the 12 unnamed flops and
-  76 differing next states of route_03 and route_04; the synthesized netlist
-  passes `rtl`.
+  register and maps register arrays before the memory pass, a sweep of the
+  mapped netlist that removes what nothing reads, floorplan, macros, pins,
+  grid, scan flops, placement, scan stitching with a scan enable tree, clock
+  trees, repair at SS and FF in both modes, global and detailed routing, an
+  ECO on extracted parasitics, Vt swaps for the last hold misses, fill and
+  GDS. Stages rerun when the content of their inputs changes, and each
+  writes its wall time and peak memory.
+- Every sign-off check, in `make signoff` and with `--release` (run
+  release_1_0). `rtl` passes on the final netlist since the sweep removed
+  32 unread flops that the scan chains had made read.
 - Static drop: the M9 straps are centred on the core, and the worst drop
-  fell from 1.506% to 1.024%, under the block's 1.5% aim.
+  is 1.023% (VSS), under the block's 1.5% aim.
 - Own checks: cell-list audit and Vt mix, scan shift simulation, four-state
   simulation, utilization, skew and insertion delay on extracted wires,
   IR-drop aim.
-- Hand-off views, their integration check, integration notes and the
-  wire-demand estimate, all from run route_05.
+- Hand-off views, their integration check, integration notes, pin table
+  and the wire-demand estimate, all from run release_1_0.
 
 Open:
-- `rtl` on the final netlist (rows `pse:rtl:registers` and `pse:rtl:macros`
-  of `signoff/pending`, with the evidence above); hence no release 1.0 yet.
-- Clock aims (rows `clock_skew`, `clock_insertion`): core_clk skew 97.2 ps
-  and insertion up to 376 ps at SS against 40 ps and 300 ps, after two
-  attempts (`runs/clock_tree.rst`). The memories are clocked early on purpose
-  for their input hold.
+- Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
+  core_clk skew 91.5 ps and insertion up to 375.8 ps at SS against 40 ps
+  and 300 ps, after two attempts (`runs/clock_tree.rst`). The memories are
+  clocked early on purpose for their input hold. A third attempt has not
+  been made.
 - The ECO still removes every signal wire: an incremental route that kept
-  the rest did not converge (1.3 million violations, 45 GB). Detailed routing
-  after the ECO takes 52 minutes and 41.5 GiB at 10 threads. The last hold
-  misses are fixed by Vt swaps that need no routing.
-- Size: 121,178 placed cells against the 50,000 estimate (specification,
+  the rest did not converge (1.3 million violations, 45 GB). Detailed
+  routing after the ECO takes 53 minutes and 41.4 GiB at 10 threads. The
+  last hold misses are fixed by Vt swaps that need no routing.
+- Size: 121,940 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 36 minutes against the project's 20-minute aim (the limit
-  is 180 minutes).
+  is 180 minutes). Global placement alone takes 18 minutes at 4 threads on
+  this block.
 
 ## Use
 

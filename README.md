@@ -144,7 +144,7 @@ congestion picture), GNU time and Python 3 with pytest.
     make wire-demand   # Rent's-rule estimate and global-route use around the notch
     make pin-table     # pin table of the integration notes (doc/pins.rst)
 
-The test command that CI runs is `make ci`.
+The test command that CI runs is `make -j2 ci`, which runs the function checks beside the flow to placement.
 
 ## Layout of the repository
 

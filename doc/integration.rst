@@ -8,11 +8,11 @@ notch's inner edge. The descriptor stream, the core clock and the core reset
 are on the south edge, and the AHB-Lite port, the fabric clock and scan on
 the west edge (in the block's own orientation).
 
-The figures in these notes come from run route_05, the routed and filled
-database of a clean-checkout build at commit ``8b88f31`` after its ECO
-stages, unless another run is named. The block is not signed off. The
-sign-off of that run failed one check (section Sign-off coverage), and the
-open items stand in ``signoff/pending``.
+The figures in these notes come from run release_1_0, the routed and filled
+database of a clean-checkout build at commit ``3e36de7`` after its ECO
+stages, unless another run is named. The block is signed off. Every check of
+that run passed or did not apply (section Sign-off coverage). The clock-tree
+aims of the specification were missed, and stand in ``signoff/pending``.
 
 Outline
 -------
@@ -73,7 +73,7 @@ point stream pins 0.240 um. They lie inside the obstruction of their layer,
 as ``write_abstract_lef`` writes them, and are reached from the edge. The
 clock pins are marked ``USE CLOCK``.
 
-The tables are generated from the final database of run route_05 by
+The tables are generated from the final database of run release_1_0 by
 ``flow/pin_table.tcl`` (``make pin-table``).
 
 .. include:: pins.rst
@@ -94,12 +94,12 @@ M9 straps must run over the block's straps of the same net, at least 1.6 um
 wide, and connect to them by overlap. M9 between the block's straps is free.
 
 ==================================================  =========================
-figure (run route_05, TT, 0.70 V)                   value
+figure (run release_1_0, TT, 0.70 V)                value
 ==================================================  =========================
 power on the workload                               85.7 mW
 current into VDD, and out of VSS                    122 mA (8.2 mA a strap)
 static drop from the M9 pins, VDD                   0.94% (6.57 mV)
-static drop from the M9 pins, VSS                   1.02% (7.17 mV)
+static drop from the M9 pins, VSS                   1.02% (7.16 mV)
 worst place                                         ``u_bank_b1``
 limit at the block's own pins, and aim              3%, 1.5%
 ==================================================  =========================
@@ -110,7 +110,7 @@ own share as its total limit less these figures.
 The workload is the testbench's sustained run: tiles back to back with early
 stopping off, ``core_clk`` at 900 MHz and ``ahb_clk`` at 400 MHz, with
 activity from a simulation without cell delays. Of the 85.7 mW, 55.7 mW are
-the ten SRAMs, 11.9 mW the flops, 8.9 mW the clock trees and 9.2 mW the
+the ten SRAMs, 11.9 mW the flops, 8.8 mW the clock trees and 9.3 mW the
 other logic. The SRAM figure, and with it the total and the drop, is an
 estimate, because the SRAM model has no power of its own beyond what its
 Liberty and the 3 mW per SRAM of the locked limits give.
@@ -119,8 +119,8 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and ``ahb_clk`` on the west edge, with
-pin capacitances of 16.0 fF and 5.8 fF at SS (timing models, run
-route_05). The insertion delay below is the latency from a sharp edge at
+pin capacitances of 15.8 fF and 6.0 fF at SS (timing models, run
+release_1_0). The insertion delay below is the latency from a sharp edge at
 the clock pin to each sink, taken midway between the early and late arrival
 so that the derates cancel. The sinks of ``core_clk`` include the ten SRAM
 clock pins, which are clocked about 45 ps ahead of the registers by design,
@@ -130,22 +130,22 @@ so its minimum is an SRAM.
 clock     corner  minimum (ps)  mean (ps)  maximum     skew
                                            (ps)        (ps)
 ========  ======  ============  =========  ==========  ========
-core_clk  SS      245.0         294.5      341.7       96.7
-core_clk  TT      195.1         230.8      277.4       82.2
-core_clk  FF      166.3         194.9      241.8       75.5
-ahb_clk   SS      83.5          87.9       93.7        10.2
-ahb_clk   TT      64.8          68.5       73.7        8.9
-ahb_clk   FF      54.5          57.8       62.9        8.5
+core_clk  SS      250.6         293.3      342.1       91.5
+core_clk  TT      199.2         229.8      276.1       76.9
+core_clk  FF      169.4         194.0      238.8       69.4
+ahb_clk   SS      85.7          88.2       91.8        6.0
+ahb_clk   TT      66.6          68.8       71.7        5.1
+ahb_clk   FF      55.6          58.1       60.9        5.2
 ========  ======  ============  =========  ==========  ========
 
 These come from the views (``pse_CORNER.clocks``) with extracted parasitics,
-run route_05. Sign-off and the flow's own clock report drive the clock pins
-through the BUFx4 of the constraints, which adds 34 ps to ``core_clk`` and
-19 ps to ``ahb_clk`` at SS (sign-off gives means of 329 and 107 ps, run
-route_05). The flow's report (``make clocks``, run route_05) gives
-``core_clk`` 279.1 to 376.3 ps (mean 328.8, skew 97.2) at SS and 177.9 to
-253.4 ps (mean 206.4, skew 75.5) at FF, and ``ahb_clk`` skew 10.2 and
-8.5 ps. The port budgets count from the registers' mean arrival, and the
+run release_1_0. Sign-off and the flow's own clock report drive the clock
+pins through the BUFx4 of the constraints, which adds 34 ps to ``core_clk``
+and 19 ps to ``ahb_clk`` at SS (sign-off gives means of 327 and 108 ps, run
+release_1_0). The flow's report (``make clocks``, run release_1_0) gives
+``core_clk`` 284.3 to 375.8 ps (mean 327.3, skew 91.5) at SS and 180.8 to
+250.2 ps (mean 205.4, skew 69.4) at FF, and ``ahb_clk`` skew 6.0 and
+5.2 ps. The port budgets count from the registers' mean arrival, and the
 timing models carry the trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins, so that a top-level tree can
 balance against them.
@@ -177,8 +177,8 @@ The block was closed to these budgets in its functional mode
 (``constraints/pse_func.sdc``, ``signoff/pse.limits.toml``). Every input is
 driven by ``BUFx4_ASAP7_75t_R``. Delays count from the mean clock arrival at
 the block's own registers, not from the clock pin. At SS that arrival is
-294.5 ps after the edge at the ``core_clk`` pin and 87.9 ps after the edge
-at the ``ahb_clk`` pin (table above, run route_05), and the hand-off SDC
+293.3 ps after the edge at the ``core_clk`` pin and 88.2 ps after the edge
+at the ``ahb_clk`` pin (table above, run release_1_0), and the hand-off SDC
 names the register nearest the mean as ``-reference_pin``.
 
 .. list-table::
@@ -245,13 +245,13 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, all on the west
 edge. Every flop is a scan flop except the synchronizer and
 reset-synchronizer flops, and no chain changes clock.
 
-=======  ========  ======================
-chains   clock     flops (run route_05)
-=======  ========  ======================
-0 to 6   core_clk  1,946 (0 and 6) and
-                   1,945 (1 to 5)
+=======  ========  ========================
+chains   clock     flops (run release_1_0)
+=======  ========  ========================
+0 to 6   core_clk  1,941 (0 to 4) and
+                   1,940 (5 and 6)
 7        ahb_clk   493
-=======  ========  ======================
+=======  ========  ========================
 
 In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. To
 shift, both are held at 1 and both clocks run at up to 100 MHz. The block
@@ -260,7 +260,7 @@ clock gate open. The scan flops have only an inverted output, so each stage
 inverts the shifted bit. Each ``scan_out`` is gated by ``scan_en`` and reads 0
 while it is low. The chain order is written by the stitching stage to
 ``build/flow/stitch/chains.txt``, and the shift was simulated through all
-eight chains of the final netlist of run route_05 with no error
+eight chains of the final netlist of run release_1_0 with no error
 (verification notes, Scan shift simulation). Capture with ``scan_en`` low
 and ``scan_mode`` high was not timed.
 
@@ -268,8 +268,8 @@ Fill and density
 ----------------
 
 Every gap in the rows holds a filler or a decap of its neighbours' flavour.
-Run route_05 has 242,118 decaps, fillers and taps. The standard cells,
-taps and macros fill 53.8% of the L-shaped core (``make utilization``). No
+Run release_1_0 has 242,235 decaps, fillers and taps. The standard cells,
+taps and macros fill 53.9% of the L-shaped core (``make utilization``). No
 metal fill was added, because the platform's DRC deck has no density rule. Metal
 fill at the top level must keep out of the L on M1 to M8 and off the M9
 straps.
@@ -283,8 +283,9 @@ ASAP7 platform into ``build/flow/cells``: it takes the 636 cells of the L, R
 and SL libraries, removes 207 of fractional drive (``p`` in the drive
 name), 66 three-group AND-OR and OR-AND cells and 37 SLVT flops, latches,
 clock gates and clock buffers, and keeps 30 physical-only cells and 296
-logic cells, 326 in all. The audit of run route_05 (``make audit-final``)
-found none of the 363,306 instances off the list, with 9.2% SLVT.
+logic cells, 326 in all. The audit of run release_1_0 (``make
+audit-final``) found none of the 364,185 instances off the list, with 9.1%
+SLVT.
 
 Views
 -----
@@ -326,7 +327,7 @@ count the clock port's driver into every arc. Note the following about them:
   load. The generator rebuilds the last stage from the port driver's table,
   which makes the arc late by up to that stage's delay (11 ps on
   ``pts_tready`` and 27 ps on the descriptor and AHB-Lite outputs at SS,
-  run route_05). The earliest clock-to-output, which hold at a receiver
+  run release_1_0). The earliest clock-to-output, which hold at a receiver
   needs, is not in the model and is given below, for the worst port of each
   group.
 
@@ -340,10 +341,11 @@ outputs                        load (fF)  SS (ps)   TT (ps)   FF (ps)
 
 These are nominal figures from the block's own timing with the SPEF of each
 corner, counted from the clock edge at the block's clock pin. They come from
-run route_02, an earlier layout, and were not measured again on run
-route_05, whose integration check reports output hold slacks but no
-earliest arrival. ``ahb_hreadyout`` and ``ahb_hresp`` are constants, and
-``scan_out`` is 0 in functional mode.
+run route_02, an earlier layout, and were not measured again on a later
+run. The integration check of run release_1_0 reports output hold slacks but
+no earliest arrival, and its timing models hold only the latest arc.
+``ahb_hreadyout`` and ``ahb_hresp`` are constants, and ``scan_out`` is 0 in
+functional mode.
 
 Integration check
 -----------------
@@ -368,7 +370,7 @@ block's own timing at the same corner. OpenSTA times the final netlist with
 the SPEF of that corner, under the same budgets and without derates, as the
 model is written. The model must agree to 1 ps on an input's setup and hold,
 and may be late on an output by no more than the delay of its last stage
-(the port driver and its wire, 31 to 57 ps at SS in run route_05), and
+(the port driver and its wire, 31 to 56 ps at SS in run release_1_0), and
 never early by more than 1 ps. The bound follows from how the generator
 works: it keeps the block's own arrival at the port driver's input and rebuilds only that stage
 from the driver's table, so any error larger than the stage means a wrong
@@ -379,38 +381,41 @@ The check must also fail on two faulty copies of the views that
 ``flow/view_faults.py`` makes in the build folder, an abstract with an M4
 obstruction over the notch and a model whose ``pts_tvalid`` setup arc is
 20 ps longer, and the target fails unless both do, with the expected
-finding. Run route_05 gave:
+finding. Run release_1_0 gave:
 
 ================================  =========  =========  =========
-result (run route_05)             SS         TT         FF
+result (run release_1_0)          SS         TT         FF
 ================================  =========  =========  =========
 engines in ``R0`` and ``MY``      pass       pass       pass
 engines in ``MX`` and ``R180``    pass       -          -
-largest input difference          0.00 ps    0.00 ps    0.00 ps
+largest input difference          0.01 ps    0.00 ps    0.00 ps
 output lateness, ``pts_tready``   11.25 ps   6.87 ps    5.10 ps
-output lateness, other outputs    27.05 ps   17.63 ps   12.47 ps
+output lateness, other outputs    27.01 ps   17.62 ps   12.47 ps
 ================================  =========  =========  =========
 
 On the faulty abstract the check reports the M4 obstruction in the notch of
 both engines, and on the faulty model a ``pts_tvalid`` setup slack of
-476.36 ps from the model against 496.36 ps in the block, and fails both
+503.83 ps from the model against 523.83 ps in the block, and fails both
 times.
 
 The worst setup path of each port group at SS, timed from the clock edge at
-the block's pin (run route_05), is 484.0 ps on the point stream inputs,
-2.5 ps on ``pts_tready`` from the model (13.8 ps in the block), 428.6 ps on
-``dsc_tready``, -3.5 ps on the descriptor outputs (23.1 ps in the block),
-642.8 ps on the AHB-Lite inputs and 1,053.3 ps on its outputs (1,080.0 ps
-in the block). The negative figure comes from counting the output budget
+the block's pin (run release_1_0), is 471.9 ps on the point stream inputs,
+-21.7 ps on ``pts_tready`` from the model (-10.5 ps in the block), 429.5 ps
+on ``dsc_tready``, -8.7 ps on the descriptor outputs (18.0 ps in the block),
+648.3 ps on the AHB-Lite inputs and 1,042.9 ps on its outputs (1,069.8 ps
+in the block). The negative figures come from counting the output budget
 from the clock pin rather than from the registers' mean arrival. With the
-sign-off constraints the descriptor outputs kept 314.7 ps at SS
-(``dsc_tlast``) in run route_05.
+sign-off constraints ``pts_tready`` kept 272.9 ps and the descriptor outputs
+308.2 ps (``dsc_tvalid``) at SS in run release_1_0.
 
 Sign-off coverage
 -----------------
 
-The sign-off of run route_05 gave SIGNOFF FAIL. One check failed, and
-every other check passed or did not apply:
+The sign-off of run release_1_0 (``make signoff``) gave SIGNOFF PASS with
+28 checks passed. Its ``record`` check did not apply, because that run
+writes its figures to ``runs/signoff.csv``. ``signoff run --release`` on the
+same database then passed 29 checks, with ``record`` passing 18 of 18 items against the figures
+as written:
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +423,7 @@ every other check passed or did not apply:
 
    * - checks
      - status
-     - figures (run route_05)
+     - figures (run release_1_0)
    * - ``lock``, ``design``, ``size``, ``structure``
      - pass
      -
@@ -430,8 +435,8 @@ every other check passed or did not apply:
      - pass
      -
    * - ``rtl`` (final netlist against the RTL)
-     - fail
-     - 1 register and 3 SRAM inputs differ
+     - pass
+     - 6 of 6 items, 14,496 registers and 1,390 SRAM inputs equal
    * - ``crossings``
      - pass
      - 239 crossings
@@ -449,30 +454,33 @@ every other check passed or did not apply:
      -
    * - ``slack``
      - pass
-     - setup 15.8 ps (SS), hold 3.7 ps (FF)
+     - setup 32.4 ps (SS), hold 5.1 ps (FF)
    * - ``clocks``, ``electrical``
      - pass
-     - clock slew 56.3 ps (TT)
+     - clock slew 57.9 ps (TT)
    * - ``sdc``, ``constrained``, ``exceptions``, ``goals``
      - pass
      - 16 exceptions
-   * - ``antenna``, ``frozen``, ``rebuilt``, ``levels``, ``faults``,
-       ``record``
+   * - ``record`` (release run)
+     - pass
+     - 16 figures of ``runs/signoff.csv``
+   * - ``antenna``, ``frozen``, ``rebuilt``, ``levels``, ``faults``
      - n/a
      -
 
-The proof against the RTL found all 102 outputs and every register's clock
-and reset equal to the RTL, but reports the next state of ``hyp_m`` and the
-write enables of ``u_bank_b1``, ``u_bank_b2`` and ``u_bank_b3`` as
-different. It left 8 registers of the RTL and 19 of the final netlist
-without a partner. The synthesized and final netlists were proved equal,
-and the item stands in ``signoff/pending``.
+The proof against the RTL found all 102 outputs, the next state, clock and
+reset of every register and all 1,390 SRAM inputs of the final netlist equal
+to the RTL. The synthesized and final netlists were proved equal as well.
+The mapped netlist is swept of cells that nothing reads before scan
+(``flow/synth_sweep.tcl``, 201 cells with 32 flops), because the scan chains
+would make those flops read and the final netlist would then differ from the
+RTL.
 
 Setup and hold pass in both modes at SS, TT and FF. The worst hold slack is
-3.7 ps at FF in both modes, on the scan path from
-``g_lane[3].u_lane/x_s1[3]`` to ``x_s1[4]``. Flat timing at the SoC top can
-read hold inside the block a few ps worse than the block alone, so these
-3.7 ps at FF are the hold margin that the top has.
+5.1 ps at FF in both modes, on the scan path from
+``u_bank_mux.bank_wdata[165]`` to ``bank_wdata[160]``. Flat timing at the
+SoC top can read hold inside the block a few ps worse than the block alone,
+so these 5.1 ps at FF are the hold margin that the top has.
 
 It rests on these assumptions, and did not cover these things:
 
@@ -486,7 +494,7 @@ It rests on these assumptions, and did not cover these things:
   run.
 * The platform has no LVS deck. The metal and vias of the GDS were traced to
   the cells' pins, and no device was extracted.
-* The DRC deck ran on 143 of the die's 714 windows, and 84,812 markers of 17
+* The DRC deck ran on 143 of the die's 714 windows, and 85,493 markers of 17
   rules that stock blocks also break were not judged.
 * The platform has no antenna rules, so antennas were not checked.
 * Power comes from activity without cell delays, so glitch power is left

@@ -462,7 +462,7 @@ The split by unit comes from run size_01, which synthesizes the frozen RTL
 with the flow's settings but keeps every module, so that each unit is counted
 on its own (``tools/unit_cells.py``). It totals 116,331 logic cells. The
 flow's own synthesis flattens all modules except the lanes and the wrappers,
-which lets constants cross module ports, and gives 101,780 (run route_05).
+which lets constants cross module ports, and gives 101,582 (run release_1_0).
 The estimates are those of the plan, with the lanes scaled to six.
 
 .. list-table::
@@ -687,38 +687,38 @@ and Madden, DAC 2001, section 3, Estimation of Cut Sizes and Wire Lengths)
 and compared with the wires that the global route puts across the same
 boundary. ``flow/wire_demand.tcl`` (``make wire-demand``) computes both from
 the routed database. The figures below come from the final database of run
-route_05.
+release_1_0.
 
 The region is a square of 60 um side whose north-east corner is the point
 where the west face of the memory row south of the notch meets the south face
 of the row west of it, at (243.008, 120.096) um. The script finds that point
-from the placed memories. The square holds 13,223 of the block's 121,178
-cells (taps, fillers and decaps aside) and no memory. Of the 23,072 lane
-cells, 7,291 lie in it.
+from the placed memories. The square holds 13,310 of the block's 121,940
+cells (taps, fillers and decaps aside) and no memory. Of the 23,112 lane
+cells, 6,258 lie in it.
 
 The Rent parameters are fitted to the placed design. For fifteen nested
 squares from the same corner, of 5 to 110 um side, the cells C and the nets
 with pins both inside and outside T are counted, a memory pin or a port
 counting as outside, and log T is fitted to log C by least squares. This
-gives k = 2.909 and p = 0.684 (r\ :sup:`2` = 0.993). For comparison, the
-average number of pins per cell, which the paper takes as k, is 3.43.
+gives k = 3.431 and p = 0.679 (r\ :sup:`2` = 0.986). For comparison, the
+average number of pins per cell, which the paper takes as k, is 3.42.
 
-With the region as C1 = 13,223 cells and the rest of the block as
-C2 = 107,955 cells (C0 = 121,178), each T = k C\ :sup:`p` and the cut is
+With the region as C1 = 13,310 cells and the rest of the block as
+C2 = 108,630 cells (C0 = 121,940), each T = k C\ :sup:`p` and the cut is
 (T1 + T2 - T0) / 2:
 
-=====================================================  ==============
-figure                                                 run route_05
-=====================================================  ==============
-T0, T1, T2 from Rent's rule                            8,764, 1,924,
-                                                       8,097
-cut nets, estimate                                     629
-nets with pins on both sides of the boundary (placed)  2,241
-global-route crossings of the boundary                 3,753
-nets among them                                        2,649
+=====================================================  ================
+figure                                                 run release_1_0
+=====================================================  ================
+T0, T1, T2 from Rent's rule                            9,755, 2,168,
+                                                       9,018
+cut nets, estimate                                     716
+nets with pins on both sides of the boundary (placed)  2,547
+global-route crossings of the boundary                 4,307
+nets among them                                        3,012
 routing tracks across the boundary (M2 to M7)          15,412
-share of those tracks in use                           24.4%
-=====================================================  ==============
+share of those tracks in use                           27.9%
+=====================================================  ================
 
 A crossing is a global-route guide, on a layer that runs across a boundary
 line, that spans the line. Tracks are counted on the layers that run across
@@ -727,25 +727,25 @@ each line, from M2 to M7.
 ======  =========  ======  =====  ===============================================
 side    crossings  tracks  use    by layer (crossings / tracks)
 ======  =========  ======  =====  ===============================================
-west    1,683      3,853   43.7%  M2 1,021 / 1,666, M4 538 / 1,250, M6 124 / 937
-east    657        3,853   17.1%  M2 50 / 1,666, M4 198 / 1,250, M6 409 / 937
-south   692        3,853   18.0%  M3 584 / 1,666, M5 102 / 1,250, M7 6 / 937
-north   721        3,853   18.7%  M3 516 / 1,666, M5 176 / 1,250, M7 29 / 937
+west    1,928      3,853   50.0%  M2 1,115 / 1,666, M4 598 / 1,250, M6 215 / 937
+east    674        3,853   17.5%  M2 50 / 1,666, M4 195 / 1,250, M6 429 / 937
+south   771        3,853   20.0%  M3 681 / 1,666, M5 85 / 1,250, M7 5 / 937
+north   934        3,853   24.2%  M3 615 / 1,666, M5 277 / 1,250, M7 42 / 937
 ======  =========  ======  =====  ===============================================
 
 The estimate comes out at 28% of the nets that the placement actually cuts.
 The formula takes the rest of the block as a Rent region of its own, but a
 block with a small hole has about the terminals of the whole block, so
-T2 - T0 is negative (-667) and the cut falls below T1 / 2. The formula
+T2 - T0 is negative (-737) and the cut falls below T1 / 2. The formula
 fits a bisection better. For the region and the square of the same
-size west of it (12,377 cells), it gives 370 nets, where 886 nets of the
-placement join the two. For the square south of it (11,555 cells) it gives
-361, where 368 join them. The west line still carries 1,683 crossings, 4.55
+size west of it (12,652 cells), it gives 425 nets, where 967 nets of the
+placement join the two. For the square south of it (11,766 cells) it gives
+414, where 410 join them. The west line still carries 1,928 crossings, 4.54
 times its bisection estimate, because the wires from the west part of the
 block to the south memory row and to the point pins pass through the region.
 
-The boundary uses 24.4% of the tracks that cross it, and its busiest side,
-the west one, 43.7%, with 61% of its M2 tracks. The detailed route of run
-route_05 finished with no violation. A change that moves logic toward the
+The boundary uses 27.9% of the tracks that cross it, and its busiest side,
+the west one, 50.0%, with 67% of its M2 tracks. The detailed route of run
+release_1_0 finished with no violation. A change that moves logic toward the
 corner, or more lanes, should be judged against the west side's M2 and M4 use
 first.

@@ -322,10 +322,10 @@ synthesized netlist, one reset cut      fail    7 s    17 s
 stitched netlist (run route_01)         fail    13 s   59 s
 final netlist (run route_01)            fail    10 s   53 s
 final netlist after the ECO (route_02)  pass    15 s   80 s
-final netlist of run route_05           pass    13 s   108 s
+final netlist of run release_1_0        pass    11 s   53 s
 ======================================  ======  =====  ==========
 
-The last row shows the check failing. In a copy of the netlist the
+The third row shows the check failing. In a copy of the netlist the
 ``OA21x2`` gate that clears the ``dsc_tvalid`` flop takes a constant 1 in
 place of ``core_rst_early_n``, and the run reports ``dsc_tvalid`` unknown
 from the first checked cycle.
@@ -360,7 +360,7 @@ netlist                                     result  detail
 ==========================================  ======  ================================
 stitched (run route_01)                     pass    8 chains, 0 errors
 final, after the ECO (run route_02)         pass    8 chains, 0 errors
-final, run route_05                         pass    8 chains, 0 errors
+final, run release_1_0                      pass    8 chains, 0 errors
 chain 3, flop 1000 shifting its own QN      fail    measured length 1, 2,139 errors
 chain 5, flop 700 skipped                   fail    measured 1,941 of 1,942
 chain report with one line deleted          fail    chain 2 position 101 out of order

@@ -79,9 +79,12 @@ routes ended with no violation.
 Sign-off
 --------
 
-``SIGNOFF PASS pse: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record``, in ``make signoff`` (which wrote the run's figures
-to ``runs/signoff.csv``) and again with ``--release``. The ``--release`` run
+``make signoff`` gave ``SIGNOFF PASS pse: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`` and wrote the run's
+figures to ``runs/signoff.csv``. With ``--release`` on the same database it
+gave ``SIGNOFF PASS pse: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, its ``record`` check passing 18 of 18 items
+against those figures. The ``--release`` run
 emptied the sign-off folder of the first, so the per-check figures below
 come from the ``--release`` run's reports, on the same database.
 

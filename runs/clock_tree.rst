@@ -86,3 +86,14 @@ is most of the 40 ps aim. The remaining register spread comes from the trunk:
 the tree's branch points that would fall in the notch or over the east
 memories are moved west, so the registers among those memories keep longer
 leaf nets than the rest.
+
+Next attempt
+------------
+
+A third attempt has not been run. It would address the late end directly:
+after the tree is built, each leaf buffer whose arrival lies well above the
+mean would be driven from a trunk buffer one or two levels higher, near it
+and with spare fanout, so that the leaves among the east memories lose the
+level and the long net that the displaced branch points give them. That
+lowers the latest arrival, and with it both the skew and the insertion
+delay, without delaying the early sinks.

@@ -145,7 +145,8 @@ What is open
   (``clock_tree.rst``).
 - The ECO still removes every signal wire and routes again (53 minutes,
   41.4 GiB).
-- CI's 20-minute aim. Global placement alone takes 18 minutes at 4
-  threads on this block (measured on the placement stage's own commands
-  with route_05's scan database), so the flow through placement cannot fit
-  it as it stands.
+- CI's 20-minute aim. With the function checks beside the flow
+  (``make -j2 ci``), ``.ci/run`` from a fresh clone took 25 min 8 s. Global
+  placement alone takes 18 minutes at 4 threads on this block (measured on
+  the placement stage's own commands with route_05's scan database), so the
+  flow through placement cannot fit the aim as it stands.

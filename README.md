@@ -123,9 +123,11 @@ Open:
   last hold misses are fixed by Vt swaps that need no routing.
 - Size: 121,940 placed cells against the 50,000 estimate (specification,
   Planned size).
-- CI takes about 36 minutes against the project's 20-minute aim (the limit
-  is 180 minutes). Global placement alone takes 18 minutes at 4 threads on
-  this block.
+- CI takes about 25 minutes against the project's 20-minute aim (the limit
+  is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
+  25 min 8 s with the function checks beside the flow, against about 36
+  minutes one after the other. Global placement alone takes 18 minutes at 4
+  threads on this block.
 
 ## Use
 

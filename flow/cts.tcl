@@ -210,6 +210,255 @@ dict for {name tap} $taps {
 }
 global_connect
 
+# late leaves
+# Extracted from the release run's final database, the register arrivals at SS spread from 305 to 376 ps, and the
+# tail is made of leaf buffers far from the branch buffer that drives them: the leaves in the east strip beyond the
+# memories hang on branch buffers that the tree builder moved west of the memories, up to 117 um away, and arrive
+# 40 to 50 ps after the median. The late leaves of each branch buffer get a buffer of their own at their centre,
+# driven from a tree buffer of the same gated or ungated branch that switches earlier, chosen so that the leaves
+# land near the median. A move that does not bring its leaves closer to the median, or that delays other leaves
+# to the latest arrival, is undone, and its error corrects the estimate for the next round.
+set_propagated_clock [all_clocks]
+set leaf_late 10.0
+set leaf_fanout 12
+set leaf_adopted 2
+set leaf_stage 25.0
+set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set adopted [dict create]
+set offsets [dict create]
+set late_index 0
+
+# the instance and the tree above it, through buffers and clock gates
+proc pse_ancestors {inst} {
+    set insts {}
+    for {set depth 0} {$depth < 40 && $inst ne ""} {incr depth} {
+        lappend insts $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set inst [pse_driver [$input getNet]]
+    }
+    return $insts
+}
+
+# the clock gate above an instance, empty on the ungated branch
+proc pse_domain {inst} {
+    foreach ancestor [pse_ancestors $inst] {
+        if {[string match ICG* [[$ancestor getMaster] getName]]} {
+            return [$ancestor getName]
+        }
+    }
+    return ""
+}
+
+proc pse_leaf_times {} {
+    estimate_parasitics -placement
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set leaves [dict create]
+    set all {}
+    set latest 0.0
+    set latest_leaf ""
+    dict for {pin corners} [dict get $latencies core_clk] {
+        if {![dict exists $corners ss]} {
+            utl::error FLW 11 "no slow-corner arrival at [get_full_name $pin]"
+        }
+        set time [sta::time_sta_ui [dict get $corners ss]]
+        lappend all $time
+        set driver [pse_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne ""} {
+            dict lappend leaves [$driver getName] $time
+        }
+        if {$time >= $latest} {
+            set latest $time
+            set latest_leaf [expr {$driver eq "" ? "" : [$driver getName]}]
+        }
+    }
+    set all [lsort -real $all]
+    set times [dict create median [lindex $all [expr {[llength $all] / 2}]] latest $latest latest_leaf $latest_leaf]
+    dict for {name values} $leaves {
+        dict set times leaf $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    foreach cell [get_cells -quiet {clkbuf* delaybuf* */delaybuf* wire*}] {
+        foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+            if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $arrivals core_clk ss]} {
+                dict set times out [[sta::sta_to_db_inst $cell] getName] [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+            }
+        }
+    }
+    return $times
+}
+
+proc pse_centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc pse_mean {times names} {
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [dict get $times leaf $name]}]
+    }
+    return [expr {$sum / [llength $names]}]
+}
+
+# The memories' taps and the clock gates' feeds keep their timing, so nothing above them takes new loads.
+set protected [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_memory_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        foreach ancestor [pse_ancestors $inst] {
+            dict set protected [$ancestor getName] 1
+        }
+    }
+}
+
+set times [pse_leaf_times]
+puts [format "leaves: median %.1f ps, latest %.1f ps at %s, placement estimate" [dict get $times median] \
+    [dict get $times latest] [dict get $times latest_leaf]]
+for {set round 1} {$round <= 5} {incr round} {
+    set median [dict get $times median]
+
+    # late leaves by branch buffer
+    set groups [dict create]
+    dict for {name mean} [dict get $times leaf] {
+        if {$mean < $median + $leaf_late} {
+            continue
+        }
+        set leaf [$block findInst $name]
+        set input [$leaf findITerm A]
+        if {$input eq "NULL" || ![string match BUFx* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        set parent [pse_driver [$input getNet]]
+        if {$parent ne "" && [dict exists $times out [$parent getName]]} {
+            dict lappend groups [$parent getName] $leaf
+        }
+    }
+
+    set moves {}
+    dict for {parent_name leaves} $groups {
+        set parent [$block findInst $parent_name]
+        set parent_time [dict get $times out $parent_name]
+        set names [lmap leaf $leaves {$leaf getName}]
+        set mean [pse_mean $times $names]
+        set domain [pse_domain [lindex $leaves 0]]
+        lassign [pse_centre $leaves] x y
+        set offset [expr {[dict exists $offsets $parent_name] ? [dict get $offsets $parent_name] : 0.0}]
+        set best ""
+        set best_cost 1e30
+        dict for {candidate_name candidate_time} [dict get $times out] {
+            if {$candidate_time > $parent_time - 10.0 || $candidate_time < $parent_time - 100.0 || $candidate_name in $names
+                    || [dict exists $protected $candidate_name]
+                    || ([dict exists $adopted $candidate_name] && [dict get $adopted $candidate_name] >= $leaf_adopted)} {
+                continue
+            }
+            set candidate [$block findInst $candidate_name]
+            if {![string match BUFx* [[$candidate getMaster] getName]]} {
+                continue
+            }
+            lassign [$candidate getLocation] candidate_x candidate_y
+            set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+            if {$distance > $leaf_reach || [llength [pse_loads [[$candidate findITerm Y] getNet]]] >= $leaf_fanout
+                    || [pse_domain $candidate] ne $domain} {
+                continue
+            }
+            set predicted [expr {$mean - ($parent_time - $candidate_time) + $leaf_stage + $offset}]
+            set cost [expr {abs($predicted - $median)}]
+            if {$cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
+        if {$best eq "" || $best_cost >= $mean - $median} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_late_$late_index]
+        set net [odb::dbNet_create $block clknet_late_$late_index]
+        incr late_index
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach leaf $leaves {
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect $net
+        }
+        dict incr adopted [$best getName]
+        set predicted [expr {$mean - ($parent_time - [dict get $times out [$best getName]]) + $leaf_stage + $offset}]
+        lappend moves [list $leaves $names $parent $best $buffer $net $mean [expr {$predicted - $offset}]]
+    }
+    if {![llength $moves]} {
+        break
+    }
+
+    set before $times
+    set times [pse_leaf_times]
+    set median [dict get $times median]
+    set moved {}
+    foreach move $moves {
+        lappend moved {*}[lindex $move 1]
+    }
+    set last 0.0
+    dict for {name mean} [dict get $before leaf] {
+        set last [expr {max($last, $mean)}]
+    }
+    set harmful [dict create]
+    dict for {name now} [dict get $times leaf] {
+        if {$name in $moved || ![dict exists $before leaf $name]} {
+            continue
+        }
+        if {$now > [dict get $before leaf $name] + 2.0 && $now > $last - 5.0} {
+            foreach ancestor [pse_ancestors [$block findInst $name]] {
+                dict set harmful [$ancestor getName] 1
+            }
+        }
+    }
+    set kept 0
+    foreach move $moves {
+        lassign $move leaves names parent best buffer net mean predicted
+        set now [pse_mean $times $names]
+        if {abs($now - $median) < abs($mean - $median) - 2.0 && $now > $median - $leaf_late
+                && ![dict exists $harmful [$best getName]]} {
+            puts [format "tree: %d leaves of %s to %s under %s, %.1f to %.1f ps" [llength $leaves] [$parent getName] \
+                [$buffer getName] [$best getName] $mean $now]
+            incr kept
+            continue
+        }
+        dict set offsets [$parent getName] [expr {$now - $predicted}]
+        puts [format "tree: %d leaves of %s stay, %.1f ps under %s would be %.1f ps" [llength $leaves] [$parent getName] \
+            $mean [$best getName] $now]
+        foreach leaf $leaves {
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect [[$parent findITerm Y] getNet]
+        }
+        dict incr adopted [$best getName] -1
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    puts "leaves: round $round kept $kept of [llength $moves] moves"
+    set times [pse_leaf_times]
+    puts [format "leaves: median %.1f ps, latest %.1f ps at %s" [dict get $times median] [dict get $times latest] \
+        [dict get $times latest_leaf]]
+}
+global_connect
+
 # legalize the tree buffers
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -203,11 +203,15 @@ first showed a fault.
        access point (DRT-1231).
      - medium
      - The ECO reads parasitics extracted from the routed database at both
-       corners. An incremental route that also rerouted the neighbours of
-       every changed cell did not converge (1.3 million violations at 30% of
-       its first pass, 45 GB), so the block is still routed again from its
+       corners. The cause of DRT-1231 is in the kept wires: most reach the
+       SE bar of a scan flop by a via off its access points, in another
+       gcell, and a router that reads them as its own rips them up. With
+       the kept wires held as fixed shapes, an incremental route converged
+       to 0 violations in 34 minutes and then crashed writing pin access
+       (``runs/eco_01.rst``), so the block is still routed again from its
        guides.
-     - release 1.0: open (full re-route, 53 minutes, 41.4 GiB)
+     - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
+       cause found, incremental route crashed (open)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -77,6 +77,50 @@ to 375.8 ps with a mean of 327.3 ps at SS, and 57.9 ps of worst clock pin
 slew at TT. The latest sink is ``u_bank_mux.bank_wdata[160]``, the earliest
 the memory ``u_bank_a0``.
 
+Attempt 3: late leaves re-driven from earlier tree buffers (run route_06)
+-------------------------------------------------------------------------
+
+Cause, read from the register arrivals of run release_1_0 extracted at SS
+(``flow/cts.tcl`` dump of every sink and its driver chain): the median
+register arrives at 326.5 ps and the latest at 375.8 ps, and the ten latest
+leaf buffers (363 to 376 ps) all stand in the east strip beyond the
+memories, at x = 261 to 308 um. Their branch buffers,
+``clkbuf_5_21__f_core_clk_regs`` and ``clkbuf_5_23__f_core_clk_regs``,
+stand west of the memories, 55 to 117 um away, so the output of
+``clkbuf_5_21__f`` switches 40 ps after the other buffers of its level and
+its leaves 45 ps after that. The placement estimate (clock wires on M5)
+reads 29 ps later than extraction on average but ranks the leaves alike
+(correlation 0.90 over the 652 leaf buffers), so the tree stage can act on
+it.
+
+Change (``flow/cts.tcl``, after the memory taps): the late leaf buffers of
+each branch buffer (more than 10 ps after the median at the estimate) get a
+BUFx16f of their own at their centre, driven from a tree buffer of the same
+gated or ungated branch that switches 10 to 100 ps earlier, chosen so that
+the leaves land near the median. Buffers above a memory tap or a clock gate
+take no new load, so the memories keep their early clock for input hold,
+and a buffer adopts at most two groups. A move that does not bring its
+leaves closer to the median, or that delays other leaves to the latest
+arrival, is undone, and its error corrects the next round's estimate. Five
+rounds are run.
+
+Result at the placement estimate, same stitched database (release_1_0),
+after the memory taps and legalization:
+
+=================================  ==============  ==============
+figure at SS, placement estimate   release tree    attempt 3
+=================================  ==============  ==============
+registers, 99th percentile         401.8 ps        382.8 ps
+latest sink                        410.0 ps        402.5 ps
+median sink                        359.0 ps        365.4 ps
+skew, memories included            101.3 ps        93.8 ps
+memories                           308.7 to 336.4  308.7 to 336.4
+=================================  ==============  ==============
+
+19 groups were moved. The group of ``clkbuf_5_21__f`` (six leaves around
+x = 308 um, y = 80 um) found no earlier buffer in reach that is not above a
+memory tap, and stays the latest.
+
 What limits it
 --------------
 

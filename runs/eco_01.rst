@@ -70,9 +70,29 @@ What was not checked
 No database came out of the route, so slack, antenna repair and sign-off DRC
 were not reached, and fixed wires were never checked against each other or
 against new cells by the router. The ECO stage of the flow still removes
-every signal wire. A next attempt would clear the instances' pin access
-before the route, and would shrink the edit itself: most of the hold buffers
-answer the gap between the placement estimate after the tree (hold repaired
-to 15 ps) and the extraction of the routed block (-42.4 ps), so a hold repair
-on global-route parasitics before detailed routing would leave the ECO a
-small change.
+every signal wire.
+
+Size of the edit
+----------------
+
+The edit is large because of its margin, not because of its misses. On the
+extraction of release_1_0's routed database, before the ECO, hold endpoints
+count as follows (OpenSTA with the flow constraints for func and the shift
+constraints, both corners loaded):
+
+=====  ======  ======  =======  =======  =======
+mode   < 0 ps  < 5 ps  < 10 ps  < 15 ps  < 20 ps
+=====  ======  ======  =======  =======  =======
+func   12      46      113      804      6,691
+shift  11      35      89       498      3,838
+=====  ======  ======  =======  =======  =======
+
+The ECO repairs to 20 ps, because a full re-route moved hold by up to 16 ps
+in run route_03, and that margin alone brings about 6,700 endpoints into the
+edit. On global-route parasitics the picture is alike: the global route of
+run route_06 had 106 endpoints under 10 ps, which took 135 hold buffers in
+69 s outside the incremental router, and a new global route then read
+-15.0 ps. A next attempt would pair an incremental route, which leaves the
+kept nets' delays as extracted, with a margin of about 5 ps, which makes the
+edit some 50 endpoints, and would clear the instances' pin access before the
+route.

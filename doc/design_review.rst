@@ -183,10 +183,12 @@ first showed a fault.
        BUFx24 root, a 45 ps clock slew target at SS in the flow constraints,
        and leaf buffers checked on extracted wires in the ECO. Then repair
        buffers folded into the branch level and branch buffers over 10 leaf
-       buffers split (``runs/clock_tree.rst``).
+       buffers split. Then the late leaf groups re-driven from earlier
+       tree buffers (``runs/clock_tree.rst``).
      - release 1.0: clock slew 57.9 ps at TT (pass); skew 91.5 ps
        and insertion 284 to 376 ps at SS against the 40 ps and 300 ps aims
-       (open)
+       (open); route_06: clock slew 56.3 ps (pass), skew 75.5 ps and
+       insertion 283 to 359 ps (open after three attempts)
    * - P2
      - Hold was repaired with the functional constraints only, so a scan
        shift path in lane 3 missed hold at FF, and an input port missed hold
@@ -211,7 +213,8 @@ first showed a fault.
        (``runs/eco_01.rst``), so the block is still routed again from its
        guides.
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
-       cause found, incremental route crashed (open)
+       cause found, incremental route crashed (open); route_06: full
+       re-route, 42 minutes, 40.8 GiB (open)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -119,25 +119,39 @@ memories                           308.7 to 336.4  308.7 to 336.4
 
 19 groups were moved. The group of ``clkbuf_5_21__f`` (six leaves around
 x = 308 um, y = 80 um) found no earlier buffer in reach that is not above a
-memory tap, and stays the latest.
+memory tap, and stays the latest at the estimate.
+
+Run route_06 built this tree from a fresh clone and signed off
+(``route_06.rst``). Its tree stage moved the same 19 groups. Extracted from
+the final database (``make clocks``):
+
+=================================  ==============  ==============
+figure, extracted                  release_1_0     route_06
+=================================  ==============  ==============
+skew at SS, memories included      91.5 ps         75.5 ps
+insertion at SS, all sinks         284.3 to 375.8  283.0 to 358.5
+registers alone at SS              not recorded    296.1 to 358.5
+mean insertion at SS               327.3 ps        330.6 ps
+skew at FF, memories included      69.4 ps         53.3 ps
+worst clock pin slew at TT         57.9 ps         56.3 ps
+=================================  ==============  ==============
+
+The latest sink is now ``g_lane[1].u_lane/row_0_s2[21]``, behind a lane's
+clock gate, and the earliest is the memory ``u_bank_a0`` as before.
 
 What limits it
 --------------
 
-The memories take their clock early on purpose (33 ps before the earliest
-register at the estimate), since their inputs need 50 ps of hold; that alone
-is most of the 40 ps aim. The remaining register spread comes from the trunk:
-the tree's branch points that would fall in the notch or over the east
-memories are moved west, so the registers among those memories keep longer
-leaf nets than the rest.
+Three attempts have missed both aims. The best figures are those of run
+route_06: 75.5 ps of skew and up to 358.5 ps of insertion at SS.
 
-Next attempt
-------------
-
-A third attempt has not been run. It would address the late end directly:
-after the tree is built, each leaf buffer whose arrival lies well above the
-mean would be driven from a trunk buffer one or two levels higher, near it
-and with spare fanout, so that the leaves among the east memories lose the
-level and the long net that the displaced branch points give them. That
-lowers the latest arrival, and with it both the skew and the insertion
-delay, without delaying the early sinks.
+The memories take their clock early on purpose, since their inputs need
+50 ps of hold at every corner. In release_1_0 the memory inputs kept only
+5.6 ps of hold at FF at the worst pin and 29.8 ps at the median, so moving
+the memories to the registers' arrival would need hold buffers on most of
+their 1,380 inputs. The earliest memory (283.0 ps) and the median register
+(about 331 ps) are already 48 ps apart, more than the 40 ps aim, so the
+skew aim cannot be met while the memories are counted as sinks and keep
+their early clock. The insertion aim would need one to two fewer buffer
+levels: every register sits nine or ten cells (buffers and clock gates)
+below the south-edge pin, at about 33 ps a level at SS.

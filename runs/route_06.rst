@@ -96,6 +96,16 @@ bit error), utilization 53.94%, IR aim (VSS 1.061% against 1.5%). The
 clock aims are reported as missed: skew 75.5 ps against 40 ps, insertion
 up to 358.5 ps against 300 ps.
 
+Views
+-----
+
+``make views integration wire-demand pin-table layout-picture`` ran on the
+same final database at 3 threads and passed: ``make integration`` passed at
+SS, TT and FF in ``R0``/``MY`` and at SS in ``MX``/``R180``, and failed on
+both faulty views as it must. The pin table came out unchanged, and the
+layout picture (``route_layout.png``) is this run's. The integration notes
+still quote release_1_0 and were not regenerated.
+
 What is open
 ------------
 

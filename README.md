@@ -13,22 +13,25 @@ list at 900 MHz, with ten 256x128 SRAMs.
 ![routed layout](runs/route_layout.png)
 
 Routed layout at six lanes (signal wiring over the SRAMs and cells, the
-notch in the northeast corner kept free), from run release_1_0.
+notch in the northeast corner kept free), from run route_06.
 
-Release 1.0 is made at commit `b0bf1fa`. From a fresh clone with an empty
-build folder, `make signoff` ended in SIGNOFF PASS with every own check
-passing, `signoff run signoff/pse.toml --release` passed on the same
-database, and `make views` built the hand-off views from it
-(`runs/release_1_0.rst`). The clone was taken at `3e36de7`, and the pending
-list was brought to `b0bf1fa` before the sign-off step; no flow input
-differs between the two. Open after the release are the clock aims (skew
-and insertion delay at SS), the ECO's full re-route, the size against the
+Release 1.0 is made at commit `b0bf1fa` (run release_1_0, signed off with
+`make signoff` and `signoff run --release`, `runs/release_1_0.rst`). After
+it, run route_06 built the block with a third attempt at the clock aims
+from a fresh clone with an empty build folder, and `make signoff` ended in
+SIGNOFF PASS with every own check passing (`runs/route_06.rst`). The clone
+was taken at `831f14c` and brought to `ce9d385` before the clock-tree
+stage; the two differ only in the tree stage's script. The results table
+below comes from route_06, and the hand-off from release 1.0.
+`signoff run --release` was not run on route_06's database. Open are the clock aims (skew and insertion delay at SS,
+missed after three attempts), the ECO's full re-route, the size against the
 requirements' estimate and CI's 20-minute aim, each listed below and, where
 the specification sets an aim, in `signoff/pending`.
 
 ## Hand-off
 
-Every item comes from run release_1_0, which is signed off. Paths are under `build/flow/`.
+Every item comes from run release_1_0 (release 1.0), which is signed off and passed `--release`. The
+notes in `doc/` quote that run. Paths are under `build/flow/`.
 
 | item | make target | path |
 |---|---|---|
@@ -48,9 +51,8 @@ Every item comes from run release_1_0, which is signed off. Paths are under `bui
 ## Targets and results
 
 The RTL of every row is that of commit `de1d341`. Figures come from run
-release_1_0 (release 1.0): `make signoff` (the sign-off run and the
-project's own checks) and `signoff run --release` on the same database,
-from an empty build folder at commit `3e36de7`, pending list of `b0bf1fa`.
+route_06: `make signoff` (the sign-off run and the project's own checks)
+from an empty build folder, flow inputs of commit `ce9d385`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -58,30 +60,30 @@ from an empty build folder at commit `3e36de7`, pending list of `b0bf1fa`.
 | cycles per tile at 6 lanes | at most 44,000 | 38,740 | workload run |
 | die area | at most 68,082.31 um2 | 68,082.30 um2 | sign-off |
 | logic cells after synthesis | about 50,000 (estimate), at most 150,000 | 101,582 | sign-off `size` |
-| placed standard cells | about 50,000 (estimate) | 121,940 | `make audit-final` |
-| cells off the approved list (routed) | 0 | 0 of 364,185 instances | `make audit-final` |
+| placed standard cells | about 50,000 (estimate) | 122,243 | `make audit-final` |
+| cells off the approved list (routed) | 0 | 0 of 364,643 instances | `make audit-final` |
 | SLVT share of standard cells (routed) | at most 35% | 9.1% | `make audit-final` |
 | outline | 1.6:1 with a notch | 330.048 x 206.280 um, notch 109.998 x 82.620 um | sign-off |
-| utilization over the L-shaped core | 52% at the floorplan | 53.89% routed | `make utilization` |
-| setup slack, func, SS / TT / FF | at least 0 | +32.4 / +192.1 / +268.4 ps | sign-off |
-| hold slack, func and shift, SS / TT / FF | at least 0 | +18.7 / +14.9 / +5.1 ps | sign-off |
+| utilization over the L-shaped core | 52% at the floorplan | 53.94% routed | `make utilization` |
+| setup slack, func, SS / TT / FF | at least 0 | +29.5 / +188.9 / +267.5 ps | sign-off |
+| hold slack, func and shift, SS / TT / FF | at least 0 | +14.7 / +12.1 / +5.4 ps | sign-off |
 | setup slack, shift, SS | at least 0 | +4.26 ns | sign-off |
-| data slew, worst at any corner | at most 320 ps | 269.6 ps (FF) | sign-off `electrical` |
-| clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off `clocks` |
-| core_clk skew at SS (aim) | 40 ps | 91.5 ps (extracted) | `make clocks` |
-| core_clk insertion delay at SS (aim) | 300 ps | 284 to 376 ps, mean 327 ps | `make clocks` |
-| ahb_clk skew at SS | 40 ps | 6.0 ps | `make clocks` |
-| static drop VDD / VSS | 3% (block aim 1.5%) | 0.938% / 1.023% | sign-off `ir`, `make ir-aim` |
+| data slew, worst at any corner | at most 320 ps | 269.0 ps (SS) | sign-off `electrical` |
+| clock pin slew at TT | at most 60 ps | 56.3 ps | sign-off `clocks` |
+| core_clk skew at SS (aim) | 40 ps | 75.5 ps (extracted) | `make clocks` |
+| core_clk insertion delay at SS (aim) | 300 ps | 283 to 359 ps, mean 331 ps | `make clocks` |
+| ahb_clk skew at SS | 40 ps | 5.9 ps | `make clocks` |
+| static drop VDD / VSS | 3% (block aim 1.5%) | 0.992% / 1.061% | sign-off `ir`, `make ir-aim` |
 | router, DRC and LVS | clean | clean | sign-off |
 | register comparison with the RTL | pass | 14,496 of 14,496 next states, 1,390 of 1,390 SRAM inputs proved | sign-off `rtl` |
-| power at TT, workload | none | 85.7 mW (55.7 mW in the SRAMs) | sign-off |
+| power at TT, workload | none | 85.8 mW (55.7 mW in the SRAMs) | sign-off |
 | scan shift, eight chains | every bit | 8 of 8 chains pass | `make scan-sim` |
 | four-state simulation | no unknown control output | pass on the RTL and the final netlist | `make xcheck` |
 | testbench on RTL, synthesized and final netlists | 12 runs pass | 12 of 12 on each | sign-off `bench`, `gatesim` |
 | coverage, lines / branches | 90% | 99.4% / 98.9% | sign-off |
 | mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off |
 | integration check of the views | pass, both faulty views fail | pass | `make integration` |
-| flow run time, empty build folder to GDS | none | 2 h 36 min, peak 41.4 GiB | `runs/release_1_0.rst` |
+| flow run time, empty build folder to GDS | none | 2 h 17 min, peak 40.8 GiB | `runs/route_06.rst` |
 
 ## What is closed and what is open
 
@@ -100,11 +102,11 @@ Closed:
   ECO on extracted parasitics, Vt swaps for the last hold misses, fill and
   GDS. Stages rerun when the content of their inputs changes, and each
   writes its wall time and peak memory.
-- Every sign-off check, in `make signoff` and with `--release` (run
-  release_1_0). `rtl` passes on the final netlist since the sweep removed
+- Every sign-off check, in `make signoff` (runs release_1_0 and route_06)
+  and with `--release` (run release_1_0). `rtl` passes on the final netlist since the sweep removed
   32 unread flops that the scan chains had made read.
 - Static drop: the M9 straps are centred on the core, and the worst drop
-  is 1.023% (VSS), under the block's 1.5% aim.
+  is 1.061% (VSS, run route_06), under the block's 1.5% aim.
 - Own checks: cell-list audit and Vt mix, scan shift simulation, four-state
   simulation, utilization, skew and insertion delay on extracted wires,
   IR-drop aim.
@@ -113,15 +115,19 @@ Closed:
 
 Open:
 - Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
-  core_clk skew 91.5 ps and insertion up to 375.8 ps at SS against 40 ps
-  and 300 ps, after two attempts (`runs/clock_tree.rst`). The memories are
-  clocked early on purpose for their input hold. A third attempt has not
-  been made.
-- The ECO still removes every signal wire: an incremental route that kept
-  the rest did not converge (1.3 million violations, 45 GB). Detailed
-  routing after the ECO takes 53 minutes and 41.4 GiB at 10 threads. The
-  last hold misses are fixed by Vt swaps that need no routing.
-- Size: 121,940 placed cells against the 50,000 estimate (specification,
+  core_clk skew 75.5 ps and insertion up to 358.5 ps at SS against 40 ps
+  and 300 ps, after three attempts (`runs/clock_tree.rst`). The memories
+  are clocked early on purpose for their input hold, 48 ps before the
+  median register, and every register sits nine or ten levels below the
+  clock pin.
+- The ECO still removes every signal wire, and detailed routing after it
+  takes 42 minutes and 40.8 GiB at 10 threads. The cause of DRT-1231 is
+  known (kept wires reach scan-flop SE bars by vias off their access
+  points), and an incremental route with the kept wires fixed converged to
+  0 violations and then crashed while writing pin access (`runs/eco_01.rst`).
+  The edit itself is large because of its 20 ps hold margin. The last hold
+  misses are fixed by Vt swaps that need no routing.
+- Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took

@@ -83,7 +83,7 @@ from an empty build folder, flow inputs of commit `ce9d385`.
 | coverage, lines / branches | 90% | 99.4% / 98.9% | sign-off |
 | mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off |
 | integration check of the views | pass, both faulty views fail | pass | `make integration` |
-| flow run time, empty build folder to GDS | none | 2 h 17 min, peak 40.8 GiB | `runs/route_06.rst` |
+| flow run time, empty build folder to GDS | none | 2 h 17 min (sum of the stages), peak 40.8 GiB | `runs/route_06.rst` |
 
 ## What is closed and what is open
 

@@ -13,7 +13,11 @@ line for line.
 
 ``make signoff`` ended in SIGNOFF PASS (28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record) with every own check passing and
-exit status 0. ``signoff run --release`` was not run on this database.
+exit status 0. With the pending list of ``5b1f6e0`` (text of the two clock
+rows only), ``signoff run signoff/pse.toml --release`` then passed on the
+same database: ``SIGNOFF PASS pse: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, its ``record`` check 18 of 18 against
+this run's ``signoff.csv``.
 
 Stage times
 -----------

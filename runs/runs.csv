@@ -12,4 +12,4 @@ route_04,sign-off (GDS after ECO),18.4,0,4.9,0,0,30425
 route_05,sign-off (GDS after ECO and Vt swaps),15.8,0,3.7,0,0,30230
 release_1_0,sign-off PASS and --release (GDS after ECO and Vt swaps),32.4,0,5.1,0,0,30270
 eco_01,ECO route on release_1_0 (router at 0 violations then crashed before writing),,,,,,
-route_06,sign-off PASS (GDS after ECO and Vt swaps; third clock-tree attempt),29.5,0,5.4,0,0,30297
+route_06,sign-off PASS and --release (GDS after ECO and Vt swaps; third clock-tree attempt),29.5,0,5.4,0,0,30297

@@ -23,7 +23,8 @@ SIGNOFF PASS with every own check passing (`runs/route_06.rst`). The clone
 was taken at `831f14c` and brought to `ce9d385` before the clock-tree
 stage; the two differ only in the tree stage's script. The results table
 below comes from route_06, and the hand-off from release 1.0.
-`signoff run --release` was not run on route_06's database. Open are the clock aims (skew and insertion delay at SS,
+`signoff run --release` (pending list of `5b1f6e0`) then also passed on
+route_06's database, 29 checks with its record 18 of 18. Open are the clock aims (skew and insertion delay at SS,
 missed after three attempts), the ECO's full re-route, the size against the
 requirements' estimate and CI's 20-minute aim, each listed below and, where
 the specification sets an aim, in `signoff/pending`.
@@ -102,8 +103,8 @@ Closed:
   ECO on extracted parasitics, Vt swaps for the last hold misses, fill and
   GDS. Stages rerun when the content of their inputs changes, and each
   writes its wall time and peak memory.
-- Every sign-off check, in `make signoff` (runs release_1_0 and route_06)
-  and with `--release` (run release_1_0). `rtl` passes on the final netlist since the sweep removed
+- Every sign-off check, in `make signoff` and with `--release` (runs
+  release_1_0 and route_06). `rtl` passes on the final netlist since the sweep removed
   32 unread flops that the scan chains had made read.
 - Static drop: the M9 straps are centred on the core, and the worst drop
   is 1.061% (VSS, run route_06), under the block's 1.5% aim.

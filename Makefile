@@ -146,14 +146,14 @@ $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
 	$(ROUTE_RUN)
 
-# ECO on the routed database: timing edits, then the router again in a session of its own
+# ECO on the routed database: timing edits, then an incremental route in a session of its own
 eco: $(ECO)/pse.odb
 $(ECO)/edited.odb: $(call stamp,flow/eco.tcl flow/corners.tcl flow/modes.tcl flow/extraction.tcl constraints/pse_flow.sdc \
 		constraints/pse_shift.sdc) $(ROUTE)/pse.odb
 	$(RUN)
-$(ECO)/pse.odb: export PSE_ROUTE_IN = $(ECO)/edited.odb
+# The edit stage also writes the edited block as DEF with its guides, which the incremental route reads.
 $(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
-$(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
+$(ECO)/pse.odb: $(call stamp,flow/eco_route.tcl flow/eco_compare.tcl) $(ECO)/edited.odb
 	$(ROUTE_RUN)
 
 # last hold misses of the re-route, by Vt swaps that change no wire

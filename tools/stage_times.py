@@ -28,7 +28,7 @@ STAGES = [
     ("global route", "route/global.time"),
     ("detailed route", "route/pse.time"),
     ("ECO on extracted parasitics", "eco/edited.time"),
-    ("detailed route after the ECO", "eco/pse.time"),
+    ("incremental route of the ECO", "eco/pse.time"),
     ("Vt swaps for the last hold misses", "eco/swapped.time"),
     ("fill and final database", "final/pse.time"),
 ]

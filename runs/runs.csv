@@ -13,3 +13,4 @@ route_05,sign-off (GDS after ECO and Vt swaps),15.8,0,3.7,0,0,30230
 release_1_0,sign-off PASS and --release (GDS after ECO and Vt swaps),32.4,0,5.1,0,0,30270
 eco_01,ECO route on release_1_0 (router at 0 violations then crashed before writing),,,,,,
 route_06,sign-off PASS and --release (GDS after ECO and Vt swaps; third clock-tree attempt),29.5,0,5.4,0,0,30297
+eco_02,ECO trial on route_06 before its ECO (incremental route: 208 nets routed around 116516 kept wires; router at 0 violations; no sign-off),,,,,,

@@ -1,5 +1,11 @@
 source $env(PSE_ROOT)/flow/setup.tcl
-read_db $build/route/pse.odb
+# ECO round on a routed block: PSE_ECO_IN is the routed database, PSE_ECO_DIR the round's folder.
+# The flow runs two rounds. The first judges the clock leaves that it moves on their old wires and its new nets on
+# wire loads; the second reads the first round's routed block, whose extraction has those wires, and repairs what
+# the first could only estimate (run route_07: a lane 3 scan path 3.8 ps short of hold at a moved leaf, launched by
+# a flop that had no slower flavour for the Vt swaps that follow).
+read_db $env(PSE_ECO_IN)
+set eco_dir $env(PSE_ECO_DIR)
 source $env(PSE_ROOT)/flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
@@ -8,8 +14,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # parasitics extracted from the routed database
 source $env(PSE_ROOT)/flow/extraction.tcl
-file mkdir $build/eco
-extract_routed $build/eco/routed.spef {ss ff}
+file mkdir $eco_dir
+extract_routed $eco_dir/routed.spef {ss ff}
 
 proc report_state {title} {
     puts "$title"
@@ -198,6 +204,6 @@ puts "ECO: [dict size $changed] cells changed, wires of $removed nets on them an
 global_route -end_incremental
 
 # The route runs in a session of its own on a database read from DEF, with the guides beside it (see its script).
-write_db $build/eco/edited.odb
-write_def $build/eco/edited.def
-write_guides $build/eco/edited.guide
+write_db $eco_dir/edited.odb
+write_def $eco_dir/edited.def
+write_guides $eco_dir/edited.guide

@@ -1,5 +1,6 @@
 # Incremental route of the ECO: only the nets that the edits left without a wire are routed; every other wire stays.
 source $env(PSE_ROOT)/flow/setup.tcl
+set eco_dir $env(PSE_ECO_DIR)
 
 # The router works on a copy of the edited block read from DEF, with the ECO's guides beside it, and its new wires
 # are then copied into the edited database, which is what the stage writes. Routed on the edited .odb itself, the
@@ -11,11 +12,11 @@ foreach flavour {L R SL} {
     read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $build/eco/edited.def
-read_guides $build/eco/edited.guide
+read_def $eco_dir/edited.def
+read_guides $eco_dir/edited.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $env(PSE_ROOT)/flow/eco_compare.tcl
-set edited [eco_read_edited $build/eco/edited.odb]
+set edited [eco_read_edited $eco_dir/edited.odb]
 
 # kept wires as fixed shapes
 # A router that takes the kept wires as its own carries them into every worker of its first pass, which held more
@@ -72,13 +73,13 @@ foreach net [$block getNets] {
     dict set kept $net $wire
 }
 puts "ECO route: [dict size $kept] nets keep their wires, $unrouted nets to route"
-if {$unrouted == 0} {
-    utl::error FLW 35 "the ECO left no net to route"
-}
 
-detailed_route -output_drc [file rootname $env(PSE_ROUTE_OUT)]_drc.rpt \
-    -or_seed 42 -droute_end_iter 64 \
-    -drc_report_iter_step 5 -verbose 1
+# A round that changed nothing has nothing to route; the copy is still compared and the edited block written.
+if {$unrouted} {
+    detailed_route -output_drc [file rootname $env(PSE_ROUTE_OUT)]_drc.rpt \
+        -or_seed 42 -droute_end_iter 64 \
+        -drc_report_iter_step 5 -verbose 1
+}
 
 # kept wires back in place
 dict for {net wire} $kept {
@@ -91,11 +92,13 @@ dict for {net wire} $kept {
     }
     $wire attach $net
 }
-set channel [open [file rootname $env(PSE_ROUTE_OUT)]_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-if {$violations} {
-    utl::error FLW 37 "the ECO route left $violations violations"
+if {$unrouted} {
+    set channel [open [file rootname $env(PSE_ROUTE_OUT)]_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    if {$violations} {
+        utl::error FLW 37 "the ECO route left $violations violations"
+    }
 }
 # The platform has no antenna diode, so a violation here stops the stage.
 check_antennas -report_file [file rootname $env(PSE_ROUTE_OUT)]_antennas.rpt

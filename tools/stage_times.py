@@ -29,6 +29,8 @@ STAGES = [
     ("detailed route", "route/pse.time"),
     ("ECO on extracted parasitics", "eco/edited.time"),
     ("incremental route of the ECO", "eco/pse.time"),
+    ("ECO round 2 on extracted parasitics", "eco_2/edited.time"),
+    ("incremental route of ECO round 2", "eco_2/pse.time"),
     ("Vt swaps for the last hold misses", "eco/swapped.time"),
     ("fill and final database", "final/pse.time"),
 ]

@@ -148,22 +148,26 @@ $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
 	$(ROUTE_RUN)
 
-# ECO on the routed database, in two rounds: timing edits on the extraction, then an incremental route in a session
-# of its own. The edit stage also writes the edited block as DEF with its guides, which the route reads. The second
-# round repairs what the first could only estimate (flow/eco.tcl).
-ECO_EDIT_INPUTS := flow/eco.tcl flow/corners.tcl flow/modes.tcl flow/extraction.tcl constraints/pse_flow.sdc \
+# ECO on the routed database, in two rounds: extraction, timing edits on it, then an incremental route, each in a
+# session of its own. The edit stage also writes the edited block as DEF with its guides, which the route reads.
+# The second round repairs what the first could only estimate (flow/eco.tcl).
+ECO_EDIT_INPUTS := flow/eco.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
 	constraints/pse_shift.sdc
 eco: $(ECO2)/pse.odb
-$(ECO)/edited.odb: export PSE_ECO_IN = $(ROUTE)/pse.odb
-$(ECO)/edited.odb $(ECO)/pse.odb: export PSE_ECO_DIR = $(ECO)
-$(ECO)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ROUTE)/pse.odb
+$(ECO)/routed.spef $(ECO)/edited.odb: export PSE_ECO_IN = $(ROUTE)/pse.odb
+$(ECO)/routed.spef $(ECO)/edited.odb $(ECO)/pse.odb: export PSE_ECO_DIR = $(ECO)
+$(ECO)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ROUTE)/pse.odb
+	$(RUN)
+$(ECO)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ROUTE)/pse.odb $(ECO)/routed.spef
 	$(RUN)
 $(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ECO)/pse.odb: $(call stamp,flow/eco_route.tcl flow/eco_compare.tcl) $(ECO)/edited.odb
 	$(ROUTE_RUN)
-$(ECO2)/edited.odb: export PSE_ECO_IN = $(ECO)/pse.odb
-$(ECO2)/edited.odb $(ECO2)/pse.odb: export PSE_ECO_DIR = $(ECO2)
-$(ECO2)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ECO)/pse.odb
+$(ECO2)/routed.spef $(ECO2)/edited.odb: export PSE_ECO_IN = $(ECO)/pse.odb
+$(ECO2)/routed.spef $(ECO2)/edited.odb $(ECO2)/pse.odb: export PSE_ECO_DIR = $(ECO2)
+$(ECO2)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ECO)/pse.odb
+	$(RUN)
+$(ECO2)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ECO)/pse.odb $(ECO2)/routed.spef
 	$(RUN)
 $(ECO2)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ECO2)/pse.odb: $(call stamp,flow/eco_route.tcl flow/eco_compare.tcl) $(ECO2)/edited.odb

@@ -12,10 +12,10 @@ read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# parasitics extracted from the routed database
-source $env(PSE_ROOT)/flow/extraction.tcl
-file mkdir $eco_dir
-extract_routed $eco_dir/routed.spef {ss ff}
+# parasitics extracted from the routed database, in a session of their own (flow/eco_extract.tcl)
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_dir/routed.spef
+}
 
 proc report_state {title} {
     puts "$title"

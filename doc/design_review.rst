@@ -207,14 +207,18 @@ first showed a fault.
      - The ECO reads parasitics extracted from the routed database at both
        corners. The cause of DRT-1231 is in the kept wires: most reach the
        SE bar of a scan flop by a via off its access points, in another
-       gcell, and a router that reads them as its own rips them up. With
-       the kept wires held as fixed shapes, an incremental route converged
-       to 0 violations in 34 minutes and then crashed writing pin access
-       (``runs/eco_01.rst``), so the block is still routed again from its
-       guides.
+       gcell, and a router that reads them as its own rips them up
+       (``runs/eco_01.rst``). An incremental ECO in two rounds, with 5 ps
+       margins and the kept wires held as fixed shapes on a DEF copy of the
+       block (``runs/eco_02.rst``), routed cleanly by the router's own count
+       but left 23 rule violations and 2 DRC markers between new wires and
+       kept ones, which the router does not judge against fixed shapes
+       (``runs/route_07.rst``). The flow keeps the full re-route.
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
        cause found, incremental route crashed (open); route_06: full
-       re-route, 42 minutes, 40.8 GiB (open)
+       re-route, 42 minutes, 40.8 GiB (open); route_07: incremental, 31
+       minutes and 21.5 GiB for the whole ECO, sign-off failed routing and
+       drc (open)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -5,7 +5,7 @@ Run eco_02 tried the incremental ECO on the routed database of run route_06
 (``route/pse.odb``, before that run's ECO), in a scratch build beside a
 clone at commit ``f5a2a40`` with the ECO scripts of commit ``fbbe1e4`` in
 the making. It is a trial, not a recorded run: no sign-off ran on its
-output, and the first whole run of the committed stage is route_07. Run
+output. The stage as committed then ran whole in route_07. Run
 eco_01 (``eco_01.rst``) found the cause of DRT-1231 and the size of the
 edit; this run acted on both.
 
@@ -76,4 +76,8 @@ What was not checked
 --------------------
 
 Sign-off DRC, LVS, timing and the Vt-swap stage did not run on a trial
-output. They run in route_07, which uses the committed stage end to end.
+output. They ran in route_07 (``route_07.rst``) on the committed stage in
+two rounds: timing, LVS and every check but two passed, and ``routing`` and
+``drc`` failed on 23 rule violations between new wires and kept ones, which
+the router had not judged against the fixed shapes. The router's count of
+0 violations in this trial says nothing about those rules.

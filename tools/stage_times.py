@@ -27,12 +27,8 @@ STAGES = [
     ("repair after the tree", "cts/pse.time"),
     ("global route", "route/global.time"),
     ("detailed route", "route/pse.time"),
-    ("extraction for the ECO", "eco/routed.time"),
     ("ECO on extracted parasitics", "eco/edited.time"),
-    ("incremental route of the ECO", "eco/pse.time"),
-    ("extraction for ECO round 2", "eco_2/routed.time"),
-    ("ECO round 2 on extracted parasitics", "eco_2/edited.time"),
-    ("incremental route of ECO round 2", "eco_2/pse.time"),
+    ("detailed route after the ECO", "eco/pse.time"),
     ("Vt swaps for the last hold misses", "eco/swapped.time"),
     ("fill and final database", "final/pse.time"),
 ]

@@ -24,10 +24,14 @@ was taken at `831f14c` and brought to `ce9d385` before the clock-tree
 stage; the two differ only in the tree stage's script. The results table
 below comes from route_06, and the hand-off from release 1.0.
 `signoff run --release` (pending list of `5b1f6e0`) then also passed on
-route_06's database, 29 checks with its record 18 of 18. Open are the clock aims (skew and insertion delay at SS,
-missed after three attempts), the ECO's full re-route, the size against the
-requirements' estimate and CI's 20-minute aim, each listed below and, where
-the specification sets an aim, in `signoff/pending`.
+route_06's database, 29 checks with its record 18 of 18. The flow of the
+current commit is route_06's. Run route_07 then tried an incremental ECO
+from a fresh clone; it failed sign-off on `routing` and `drc`
+(`runs/route_07.rst`), and the flow went back to the full re-route. Open
+are the clock aims (skew and insertion delay at SS, missed after three
+attempts), the ECO's full re-route, the size against the requirements'
+estimate and CI's 20-minute aim, each listed below and, where the
+specification sets an aim, in `signoff/pending`.
 
 ## Hand-off
 
@@ -122,12 +126,17 @@ Open:
   median register, and every register sits nine or ten levels below the
   clock pin.
 - The ECO still removes every signal wire, and detailed routing after it
-  takes 42 minutes and 40.8 GiB at 10 threads. The cause of DRT-1231 is
-  known (kept wires reach scan-flop SE bars by vias off their access
-  points), and an incremental route with the kept wires fixed converged to
-  0 violations and then crashed while writing pin access (`runs/eco_01.rst`).
-  The edit itself is large because of its 20 ps hold margin. The last hold
-  misses are fixed by Vt swaps that need no routing.
+  takes 42 minutes and 40.8 GiB at 10 threads (route_06). The cause of
+  DRT-1231 is known (kept wires reach scan-flop SE bars by vias off their
+  access points, `runs/eco_01.rst`). An incremental ECO in two rounds, with
+  5 ps margins and the kept wires held as fixed shapes on a DEF copy of the
+  block, took 31 minutes and 21.5 GiB with 89 buffers and passed timing and
+  LVS in run route_07, but left 23 rule violations and 2 DRC markers
+  between its new wires and kept ones, which the router does not judge
+  against fixed shapes (`runs/eco_02.rst`, `runs/route_07.rst`; scripts at
+  commit `a47bbcf`). Next: let the router take the kept wires around the
+  new ones as its own, or check the new wires with its rules and route the
+  failing nets again.
 - Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

@@ -62,7 +62,19 @@ it does between its own wires. Round 2's 95 nets added none. The
 incremental route therefore needs either a neighbourhood of kept wires
 that the router takes as its own, or a check of the new wires against the
 kept ones with the router's own rules and a second route of the nets that
-fail it. Neither was run.
+fail it. Neither was run as a flow stage. Two probes after the run, on
+its own databases, outside the flow:
+
+- ``drt::check_drc`` over the whole routed block of round 2 took 4 min 43 s
+  and 41.3 GB and reported 1,292 markers (877 end-of-line keep-out, 215
+  metal spacing, 92 corner spacing, 81 end-of-line spacing, 27 minimum
+  width), most of them on single kept nets, so it is no direct guide to
+  the 23 that sign-off finds.
+- Round 1's route again, then a second route in which the 15,023 kept nets
+  with a shape within 0.3 um of a new wire on its layer were the router's
+  own, with their guides read again from the edit's guide file: the first
+  route ended at 0 violations as before, and the second stopped at once on
+  DRT-0218 (a guide not connected to the design) for many of those nets.
 
 Stage times
 -----------

@@ -62,7 +62,7 @@ it does between its own wires. Round 2's 95 nets added none. The
 incremental route therefore needs either a neighbourhood of kept wires
 that the router takes as its own, or a check of the new wires against the
 kept ones with the router's own rules and a second route of the nets that
-fail it. Neither was run as a flow stage. Two probes after the run, on
+fail it. Neither was run as a flow stage. Three probes after the run, on
 its own databases, outside the flow:
 
 - ``drt::check_drc`` over the whole routed block of round 2 took 4 min 43 s
@@ -75,6 +75,11 @@ its own databases, outside the flow:
   own, with their guides read again from the edit's guide file: the first
   route ended at 0 violations as before, and the second stopped at once on
   DRT-0218 (a guide not connected to the design) for many of those nets.
+- Round 1's route with each fixed copy's line ends lengthened by the
+  layer's end-of-line keep-out (31 nm on M2 and M3, 48 nm above): 1,149
+  violations after the first pass, then 5 to 11 M2 shorts between new
+  wires and lengthened kept ones from the 6th pass to the 17th, when it was
+  stopped.
 
 Stage times
 -----------

@@ -7,7 +7,7 @@ ECO of run eco_02 as a whole flow. The clone was taken at commit
 ``f5a2a40`` (the flow of run route_06) and ran synthesis to detailed
 routing there. Before the ECO it was brought, by fast-forward, to the ECO
 commits named below; they change only the ECO's scripts, the Makefile's ECO
-rules, the extraction helper and the stage-time table, which no earlier
+rules, the extraction procedure and the stage-time table, which no earlier
 stage reads. The routed database before the ECO is therefore route_06's
 (same inputs; the ECO edit logs of the two runs match line for line).
 

@@ -8,8 +8,11 @@ ECO of run eco_02 as a whole flow. The clone was taken at commit
 routing there. Before the ECO it was brought, by fast-forward, to the ECO
 commits named below; they change only the ECO's scripts, the Makefile's ECO
 rules, the extraction procedure and the stage-time table, which no earlier
-stage reads. The routed database before the ECO is therefore route_06's
-(same inputs; the ECO edit logs of the two runs match line for line).
+stage reads. The routed database before the ECO is therefore route_06's:
+same inputs, the same violation count after each pass of detailed
+routing, and a first ECO edit that found the same 27 hold endpoints and
+inserted the same 54 buffers as the trial of run eco_02 on route_06's
+routed database.
 
 ``make signoff`` ended in SIGNOFF FAIL: 26 checks passed, ``routing`` and
 ``drc`` failed (not applicable: frozen, antenna, rebuilt, levels, faults,

@@ -23,22 +23,22 @@ of route_06 after this run; the ECO scripts as run are in commit
 Three passes at the ECO
 -----------------------
 
-==========  ===========  ==================================================
-commit      ECO          outcome
-==========  ===========  ==================================================
-``86f41fc`` one round    route clean; the Vt-swap stage stopped (FLW-0071)
-                         on one func hold path at -3.8 ps,
-                         ``u_control.strm_points[205]`` into lane 3's
-                         ``x_s1[11]`` SI behind the moved clock leaf
-                         ``clknet_4_13_0_g_lane[3]``, whose launching flop
-                         was already RVT
-``7b68451`` two rounds   0 Vt swaps needed; sign-off stopped by hand after
-                         ``lvs`` failed ``gds/wires``: 27 M2 shapes of the
-                         database missing from the GDS
-``a47bbcf`` two rounds,  ``lvs`` passes; sign-off fails ``routing`` (23)
-            extraction   and ``drc`` (2), below
-            apart
-==========  ===========  ==================================================
+=============  ===========  ==================================================
+commit         ECO          outcome
+=============  ===========  ==================================================
+``86f41fc``    one round    route clean; the Vt-swap stage stopped (FLW-0071)
+                            on one func hold path at -3.8 ps,
+                            ``u_control.strm_points[205]`` into lane 3's
+                            ``x_s1[11]`` SI behind the moved clock leaf
+                            ``clknet_4_13_0_g_lane[3]``, whose launching flop
+                            was already RVT
+``7b68451``    two rounds   0 Vt swaps needed; sign-off stopped by hand after
+                            ``lvs`` failed ``gds/wires``: 27 M2 shapes of the
+                            database missing from the GDS
+``a47bbcf``    two rounds,  ``lvs`` passes; sign-off fails ``routing`` (23)
+               extraction   and ``drc`` (2), below
+               apart
+=============  ===========  ==================================================
 
 The second round reads the first round's routed block, whose extraction has
 the moved clock leaves' wires, and repaired 32 hold endpoints with 33 hold
@@ -47,25 +47,27 @@ flow constraints). The GDS fault of the second pass came from writing a
 database that OpenRCX had extracted in the same session: the extraction
 changes how the wires of the database are cut into segments (the edit
 session re-cut 21,354 kept wires, run eco_02's compare), and the Vt-swap
-stage's first version had lost M2 shapes the same way in run route_05. With the extraction in a session of its
-own the kept wires stayed as routed and ``lvs`` passed.
+stage's first version had lost M2 shapes the same way in run route_05. With
+the extraction in a session of its own the kept wires stayed as routed and
+``lvs`` passed.
 
 Routing and DRC
 ---------------
 
 Sign-off's ``routing`` check found 23 rule violations, each between a net
-that the first round routed and a net whose wire it kept (checked against
-round 1's edited database): 8 corner spacing on M2, 3 end-of-line keep-out
-on M2, 6 on M4 and 3 on M5, one end-of-line spacing on M4 and one on M5, and
+that one of the two rounds routed and a net whose wire that round kept
+(checked against each round's edited database): 20 from round 1's nets
+and 3 from round 2's (end-of-line keep-out on M4, ``net8921`` against
+``net7303``). By kind: 8 corner spacing on M2, 3 end-of-line keep-out on
+M2, 6 on M4 and 3 on M5, one end-of-line spacing on M4 and one on M5, and
 one metal spacing on M4 (``net6601`` against ``net7256`` at 200.666,
 98.508 um, which is also the place of the 2 DRC markers of rule M4.S.2).
-The router had counted 0 violations: it held the kept wires as fixed
-special shapes, and it does not judge these rules against fixed shapes as
-it does between its own wires. Round 2's 95 nets added none. The
-incremental route therefore needs either a neighbourhood of kept wires
-that the router takes as its own, or a check of the new wires against the
-kept ones with the router's own rules and a second route of the nets that
-fail it. Neither was run as a flow stage. Three probes after the run, on
+The router had counted 0 violations: it held the kept wires as fixed special
+shapes, and it does not judge these rules against fixed shapes as it does
+between its own wires. The incremental route therefore needs either a
+neighbourhood of kept wires that the router takes as its own, or a check of
+the new wires against the kept ones with the router's own rules and a second
+route of the nets that fail it. Neither was run as a flow stage. Three probes after the run, on
 its own databases, outside the flow:
 
 - ``drt::check_drc`` over the whole routed block of round 2 took 4 min 43 s

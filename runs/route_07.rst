@@ -67,8 +67,9 @@ shapes, and it does not judge these rules against fixed shapes as it does
 between its own wires. The incremental route therefore needs either a
 neighbourhood of kept wires that the router takes as its own, or a check of
 the new wires against the kept ones with the router's own rules and a second
-route of the nets that fail it. Neither was run as a flow stage. Three probes after the run, on
-its own databases, outside the flow:
+route of the nets that fail it. Neither was run as a flow stage.
+
+Three probes after the run, on its own databases, outside the flow:
 
 - ``drt::check_drc`` over the whole routed block of round 2 took 4 min 43 s
   and 41.3 GB and reported 1,292 markers (877 end-of-line keep-out, 215

@@ -133,59 +133,34 @@ $(CTS)/pse.odb: $(call stamp,flow/cts_repair.tcl flow/modes.tcl constraints/pse_
 # global and detailed routing
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
-ECO2 := $(BUILD)/eco_2
 route: $(ROUTE)/pse.odb
 $(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/modes.tcl constraints/pse_flow.sdc \
 		constraints/pse_shift.sdc) $(CTS)/pse.odb
 	$(RUN)
 # The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
 # goes to a .time file beside its log.
-ROUTE_STAGES := $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/first.odb $(ECO)/pse.odb $(ECO2)/edited.odb \
-	$(ECO2)/first.odb $(ECO2)/pse.odb
-$(ROUTE_STAGES): private THREADS = $(ROUTE_THREADS)
-$(ROUTE_STAGES): private export PSE_THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private export PSE_THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
 $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
 	$(ROUTE_RUN)
 
-# ECO on the routed database, in two rounds: extraction, timing edits on it, then an incremental route in two
-# sessions (new nets around fixed kept wires, then the new wires judged against their neighbours), each in a
-# session of its own. The edit stage also writes the edited block as DEF with its guides, which the route reads.
-# The second round repairs what the first could only estimate (flow/eco.tcl).
-ECO_EDIT_INPUTS := flow/eco.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
-	constraints/pse_shift.sdc
-eco: $(ECO2)/pse.odb
-$(ECO)/routed.spef $(ECO)/edited.odb: export PSE_ECO_IN = $(ROUTE)/pse.odb
-$(ECO)/routed.spef $(ECO)/edited.odb $(ECO)/first.odb $(ECO)/pse.odb: export PSE_ECO_DIR = $(ECO)
-$(ECO)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ROUTE)/pse.odb
+# ECO on the routed database: timing edits, then the router again in a session of its own
+eco: $(ECO)/pse.odb
+$(ECO)/edited.odb: $(call stamp,flow/eco.tcl flow/corners.tcl flow/modes.tcl flow/extraction.tcl constraints/pse_flow.sdc \
+		constraints/pse_shift.sdc) $(ROUTE)/pse.odb
 	$(RUN)
-$(ECO)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ROUTE)/pse.odb $(ECO)/routed.spef
-	$(RUN)
-$(ECO)/first.odb $(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
-$(ECO)/first.odb: $(call stamp,flow/eco_route.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) $(ECO)/edited.odb
-	$(ROUTE_RUN)
-$(ECO)/pse.odb: export PSE_NEIGHBOURS_IN = $(ECO)/first.odb
-$(ECO)/pse.odb: $(call stamp,flow/eco_neighbours.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) $(ECO)/first.odb
-	$(ROUTE_RUN)
-$(ECO2)/routed.spef $(ECO2)/edited.odb: export PSE_ECO_IN = $(ECO)/pse.odb
-$(ECO2)/routed.spef $(ECO2)/edited.odb $(ECO2)/first.odb $(ECO2)/pse.odb: export PSE_ECO_DIR = $(ECO2)
-$(ECO2)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ECO)/pse.odb
-	$(RUN)
-$(ECO2)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ECO)/pse.odb $(ECO2)/routed.spef
-	$(RUN)
-$(ECO2)/first.odb $(ECO2)/pse.odb: export PSE_ROUTE_OUT = $@
-$(ECO2)/first.odb: $(call stamp,flow/eco_route.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) $(ECO2)/edited.odb
-	$(ROUTE_RUN)
-$(ECO2)/pse.odb: export PSE_NEIGHBOURS_IN = $(ECO2)/first.odb
-$(ECO2)/pse.odb: $(call stamp,flow/eco_neighbours.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) $(ECO2)/first.odb
+$(ECO)/pse.odb: export PSE_ROUTE_IN = $(ECO)/edited.odb
+$(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
+$(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
 	$(ROUTE_RUN)
 
-# last hold misses of the ECO, by Vt swaps that change no wire
-$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO2)/pse.odb
+# last hold misses of the re-route, by Vt swaps that change no wire
+$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/pse.odb
 $(ECO)/swapped.odb: export PSE_ECO_VT_OUT = $@
 $(ECO)/swapped.odb: $(call stamp,flow/eco_vt.tcl flow/corners.tcl flow/extraction.tcl constraints/pse_func.sdc \
-		constraints/pse_shift.sdc) $(ECO2)/pse.odb
+		constraints/pse_shift.sdc) $(ECO)/pse.odb
 	$(RUN)
 
 # fill, final views and GDS

@@ -213,12 +213,19 @@ first showed a fault.
        block (``runs/eco_02.rst``), routed cleanly by the router's own count
        but left 23 rule violations and 2 DRC markers between new wires and
        kept ones, which the router does not judge against fixed shapes
-       (``runs/route_07.rst``). The flow keeps the full re-route.
+       (``runs/route_07.rst``). A second route in a process of its own, with
+       the kept nets within 0.1 um of new wires as the router's own
+       (``runs/eco_03.rst``), cleared those but left 7 corner-spacing
+       violations that the router's checker did not report, and moved a
+       clock root net onto M8 (``runs/route_08.rst``). The flow keeps the
+       full re-route.
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
        cause found, incremental route crashed (open); route_06: full
        re-route, 42 minutes, 40.8 GiB (open); route_07: incremental, 31
        minutes and 21.5 GiB for the whole ECO, sign-off failed routing and
-       drc (open)
+       drc (open); route_08: incremental with a neighbour route, 55 minutes
+       and 38.6 GiB, drc passes, routing fails with 7 violations and one
+       net above M7 (open)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -25,13 +25,15 @@ stage; the two differ only in the tree stage's script. The results table
 below comes from route_06, and the hand-off from release 1.0.
 `signoff run --release` (pending list of `5b1f6e0`) then also passed on
 route_06's database, 29 checks with its record 18 of 18. The flow of the
-current commit is route_06's. Run route_07 then tried an incremental ECO
-from a fresh clone; it failed sign-off on `routing` and `drc`
-(`runs/route_07.rst`), and the flow went back to the full re-route. Open
-are the clock aims (skew and insertion delay at SS, missed after three
-attempts), the ECO's full re-route, the size against the requirements'
-estimate and CI's 20-minute aim, each listed below and, where the
-specification sets an aim, in `signoff/pending`.
+current commit is route_06's. Runs route_07 and route_08 then tried an
+incremental ECO from fresh clones; both failed sign-off on `routing`
+(route_07 also on `drc`), route_08 with 7 corner-spacing violations and one
+clock net on M8 (`runs/route_07.rst`, `runs/route_08.rst`), and the flow
+went back to the full re-route each time. Open are the clock aims (skew
+and insertion delay at SS, missed after three attempts), the ECO's full
+re-route, the size against the requirements' estimate and CI's 20-minute
+aim, each listed below and, where the specification sets an aim, in
+`signoff/pending`.
 
 ## Hand-off
 
@@ -130,13 +132,20 @@ Open:
   DRT-1231 is known (kept wires reach scan-flop SE bars by vias off their
   access points, `runs/eco_01.rst`). An incremental ECO in two rounds, with
   5 ps margins and the kept wires held as fixed shapes on a DEF copy of the
-  block, took 31 minutes and 21.5 GiB with 89 buffers and passed timing and
-  LVS in run route_07, but left 23 rule violations and 2 DRC markers
-  between its new wires and kept ones, which the router does not judge
-  against fixed shapes (`runs/eco_02.rst`, `runs/route_07.rst`; scripts at
-  commit `a47bbcf`). Next: let the router take the kept wires around the
-  new ones as its own, or check the new wires with its rules and route the
-  failing nets again.
+  block, left 23 rule violations and 2 DRC markers between new and kept
+  wires, which the router does not judge against fixed shapes
+  (`runs/eco_02.rst`, run route_07). A second route in a process of its own, with the kept nets
+  within 0.1 um of new wires as the router's own (trials in
+  `runs/eco_03.rst`), removed the end-of-line and spacing violations and
+  the DRC markers in run route_08, but 6 corner-spacing violations on M2
+  that the router's checker did not report in either route, 1 new one on
+  M4, and a clock root net moved onto M8 (the route calls set no top
+  layer) failed sign-off's `routing` (`runs/route_08.rst`; scripts at
+  commit `dfbe756`). That ECO took 55 minutes at 38.6 GiB, against 53
+  minutes at 40.8 GiB for the full re-route, and kept the wires of
+  116,753 of 116,943 nets. Next: limit the route calls to M7, and find why
+  the router's checker passes those corner-spacing pairs before routing
+  them again.
 - Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

@@ -91,9 +91,16 @@ markers (M4.S.2). What is left:
   at M7, but the router's repair passes may leave them. The stage needs
   ``-top_routing_layer M7``; that was not run.
 
-Why the router's checker misses these corner spacing cases while
-sign-off's run of the same checker finds them was not found. The flow has
-no check of its own for them, and no route of the failing pairs was tried.
+After the run, ``drt::check_drc`` run alone on a 4 x 4 um box around the
+first pair found it (``_046408_`` and ``net5745``, corner spacing on M2)
+in the first route's database (``eco/first.odb``), in the second route's
+(``eco/pse.odb``) and in the final one, each call in about 6 s at 1.8 GB.
+So the pair was made by the first route, against a fixed kept via, and the
+second route, which owned both nets, neither reported nor moved it. Why
+the router's checker passes it inside a route while the same checker run
+alone finds it was not found. Such a windowed check of the new and moved
+wires is cheap enough for the flow; it was not written, and no route of
+the failing pairs was tried.
 
 Stage times
 -----------

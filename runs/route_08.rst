@@ -45,12 +45,12 @@ extraction with 5 ps margins, and routes in two processes
 cells changed by edits   64               35
 new nets routed          208              107
 first route              9:29, 21.7 GiB,  4:09, 12.8 GiB,
-                         779 ... 0        violations to 0
-                         violations
+                         779, 85, 34, 9,  92, 2, 1, 0
+                         9, 0 violations  violations
 neighbours as the        9,207            1,927
 router's own
 second route             18:13, 38.6      9:53, 22.7 GiB,
-                         GiB, 100, 95,    18 ... 0
+                         GiB, 100, 95,    18, 16, 16, 0
                          95, 0            violations
                          violations
 wires moved by it        60               6
@@ -58,12 +58,15 @@ fixed nets within        202              45
 0.1 um of a moved shape
 =======================  ===============  ===============
 
-No Vt swap was needed after round 2 (worst setup +36.3 ps, no hold miss on
-the stage's extraction). The whole ECO (two extractions, two edits, four
-routes, the Vt-swap stage) took 55 min 2 s with a peak of 38.6 GiB,
-against 53 min 15 s and 40.8 GiB for route_06's full re-route and 31 min
-4 s and 21.5 GiB for route_07's incremental ECO without the second route.
-116,753 of 116,943 nets kept the wires of detailed routing.
+No Vt swap was needed after round 2 (no hold path under the stage's 5 ps
+margin on its extraction; worst setup +36.3 ps). The whole ECO (two
+extractions, two edits, four routes, the Vt-swap stage) took 55 min 2 s
+with a peak of 38.6 GiB, against 53 min 15 s and 40.8 GiB for route_06's
+full re-route and 31 min 4 s and 21.5 GiB for route_07's incremental ECO
+without the second route. Of the 116,759 routed nets after the ECO,
+116,406 have the wires of detailed routing shape for shape, 264 have other
+wires and 89 are new (a comparison of ``route/pse.odb`` with
+``eco_2/pse.odb`` after the run).
 
 Routing
 -------

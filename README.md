@@ -143,10 +143,10 @@ Open:
   layer) failed sign-off's `routing` (`runs/route_08.rst`; scripts at
   commit `dfbe756`). That ECO took 55 minutes at 38.6 GiB, against 53
   minutes at 40.8 GiB for the full re-route, and 116,406 of its 116,759
-  routed nets kept the wires of detailed routing. The router's checker run alone on a small box
-  finds the first of those pairs in seconds. Next: limit the route calls
-  to M7, check the new and moved wires in such boxes, and find why the
-  router passes those pairs inside a route.
+  routed nets kept the wires of detailed routing. The router's checker
+  run alone on a small box finds the first of those pairs in seconds.
+  Next: limit the route calls to M7, check the new and moved wires in
+  such boxes, and find why the router passes those pairs inside a route.
 - Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

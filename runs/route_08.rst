@@ -79,15 +79,20 @@ markers (M4.S.2). What is left:
 - 6 corner spacing on M2, the same pairs and places as in route_07:
   ``_046408_`` and ``net5745`` (39.469, 18.999 um), ``_047892_``,
   ``_048017_`` and ``_048671_`` each against ``net7003``, ``net16881``
-  and ``net9207``, ``net5269`` and ``net5348``. Each pairs a new net with
-  a kept net close enough to have been the second route's own (the corner
-  rules reach 0.02 um on M2), and the second route ended at 0 violations
-  by its own count, so the router's checker did not report them in that
-  route either. At the first pair, the new net's via onto pin ``B`` of
-  ``_109843_`` sits beside the kept via onto pin ``A2`` of the same cell.
-  Route_07's other two corner spacing pairs are gone.
-- 1 corner spacing on M4, new: ``_023949_`` and ``net9304`` at (70.820,
-  110.292 um).
+  and ``net9207``, ``net5269`` and ``net5348``. In each pair one net has
+  other wires than before the ECO (``net5745``, ``net7003``, ``net16881``,
+  ``net5269``) and the other the wires of detailed routing (a comparison
+  of ``route/pse.odb`` with ``eco_2/pse.odb`` after the run). The two
+  are close enough for the kept one to have been the second route's own
+  (the corner rules reach 0.02 um on M2), and the second route ended at 0
+  violations by its own count, so the router's checker did not report
+  them in that route either. At the first pair, the via of ``net5745``
+  onto pin ``A2`` of ``_109843_``, which the ECO routed again, sits beside
+  the kept via of ``_046408_`` onto pin ``B`` of the same cell; the routed
+  database before the ECO has no marker there. Route_07's other two corner
+  spacing pairs are gone.
+- 1 corner spacing on M4, new: ``_023949_`` and ``net9304`` (the one with
+  other wires) at (70.820, 110.292 um).
 - ``top_layer``: ``clknet_0_core_clk_regs`` has a shape on M8 at
   (171.216, 104.196 um). The second route moved part of that clock root
   net, and neither route call limits the router's layers: the guides stop
@@ -97,9 +102,10 @@ markers (M4.S.2). What is left:
 After the run, ``drt::check_drc`` run alone on a 4 x 4 um box around the
 first pair found it (``_046408_`` and ``net5745``, corner spacing on M2)
 in the first route's database (``eco/first.odb``), in the second route's
-(``eco/pse.odb``) and in the final one, each call in about 6 s at 1.8 GB.
-So the pair was made by the first route, against a fixed kept via, and the
-second route, which owned both nets, neither reported nor moved it. Why
+(``eco/pse.odb``) and in the final one, each call in about 6 s at 1.8 GB,
+and none in the routed database before the ECO. So the pair was made by
+the first route, against a fixed kept via, and the second route, which
+owned both nets, neither reported nor moved it. Why
 the router's checker passes it inside a route while the same checker run
 alone finds it was not found. Such a windowed check of the new and moved
 wires is cheap enough for the flow; it was not written, and no route of

@@ -217,15 +217,19 @@ first showed a fault.
        the kept nets within 0.1 um of new wires as the router's own
        (``runs/eco_03.rst``), cleared those but left 7 corner-spacing
        violations that the router's checker did not report, and moved a
-       clock root net onto M8 (``runs/route_08.rst``). The flow keeps the
-       full re-route.
+       clock root net onto M8 (``runs/route_08.rst``). A windowed check of
+       the changed wires with the router's checker and a route of the
+       failing nets with blockages on their markers, by hand on route_08's
+       database, cleared them, and the full sign-off run on it passed
+       (``runs/eco_04.rst``). The flow keeps the full re-route.
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
        cause found, incremental route crashed (open); route_06: full
        re-route, 42 minutes, 40.8 GiB (open); route_07: incremental, 31
        minutes and 21.5 GiB for the whole ECO, sign-off failed routing and
        drc (open); route_08: incremental with a neighbour route, 55 minutes
        and 38.6 GiB, drc passes, routing fails with 7 violations and one
-       net above M7 (open)
+       net above M7 (open); eco_04: repair by hand on route_08's database,
+       full sign-off run passes (open until a flow run)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -95,9 +95,10 @@ markers (M4.S.2). What is left:
   other wires) at (70.820, 110.292 um).
 - ``top_layer``: ``clknet_0_core_clk_regs`` has a shape on M8 at
   (171.216, 104.196 um). The second route moved part of that clock root
-  net, and neither route call limits the router's layers: the guides stop
-  at M7, but the router's repair passes may leave them. The stage needs
-  ``-top_routing_layer M7``; that was not run.
+  net, and the second route session sets no routing layers (the first
+  does, with ``set_routing_layers``): the guides stop at M7, but the
+  router's repair passes may leave them. Trial eco_04 routed the net again
+  with the flow's routing layers set and it stayed on M4 to M7.
 
 After the run, ``drt::check_drc`` run alone on a 4 x 4 um box around the
 first pair found it (``_046408_`` and ``net5745``, corner spacing on M2)

@@ -17,3 +17,4 @@ eco_02,ECO trial on route_06 before its ECO (incremental route: 208 nets routed 
 route_07,sign-off FAIL: routing (23 rule violations) and drc (2) between incremental-ECO wires and kept wires; ECO of a47bbcf,36.3,0,5.3,0,2,29797
 eco_03,ECO route trials on route_07's round-1 inputs (kept nets near new wires as the router's own; no sign-off),,,,,,
 route_08,sign-off FAIL: routing (6 corner spacing M2 as in route_07 and 1 on M4; a clock root net on M8); drc passes; incremental ECO with a neighbour route of dfbe756,36.3,0,5.1,0,0,29797
+eco_04,windowed router check and blockage repair route by hand on route_08's last ECO database; full sign-off run PASS on it (not a flow run),36.3,0,4.2,0,0,29797

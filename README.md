@@ -29,7 +29,9 @@ current commit is route_06's. Runs route_07 and route_08 then tried an
 incremental ECO from fresh clones; both failed sign-off on `routing`
 (route_07 also on `drc`), route_08 with 7 corner-spacing violations and one
 clock net on M8 (`runs/route_07.rst`, `runs/route_08.rst`), and the flow
-went back to the full re-route each time. Open are the clock aims (skew
+went back to the full re-route each time. A repair of route_08's database
+by hand then passed the full sign-off run (trial eco_04), which points to
+the next ECO stage. Open are the clock aims (skew
 and insertion delay at SS, missed after three attempts), the ECO's full
 re-route, the size against the requirements' estimate and CI's 20-minute
 aim, each listed below and, where the specification sets an aim, in
@@ -134,19 +136,23 @@ Open:
   5 ps margins and the kept wires held as fixed shapes on a DEF copy of the
   block, left 23 rule violations and 2 DRC markers between new and kept
   wires, which the router does not judge against fixed shapes
-  (`runs/eco_02.rst`, run route_07). A second route in a process of its own, with the kept nets
-  within 0.1 um of new wires as the router's own (trials in
-  `runs/eco_03.rst`), removed the end-of-line and spacing violations and
-  the DRC markers in run route_08, but 6 corner-spacing violations on M2
-  that the router's checker did not report in either route, 1 new one on
-  M4, and a clock root net moved onto M8 (the route calls set no top
-  layer) failed sign-off's `routing` (`runs/route_08.rst`; scripts at
-  commit `dfbe756`). That ECO took 55 minutes at 38.6 GiB, against 53
-  minutes at 40.8 GiB for the full re-route, and 116,406 of its 116,759
-  routed nets kept the wires of detailed routing. The router's checker
-  run alone on a small box finds the first of those pairs in seconds.
-  Next: limit the route calls to M7, check the new and moved wires in
-  such boxes, and find why the router passes those pairs inside a route.
+  (`runs/eco_02.rst`, run route_07). A second route in a process of its
+  own, with the kept nets within 0.1 um of new wires as the router's own
+  (trials in `runs/eco_03.rst`), removed the end-of-line and spacing
+  violations and the DRC markers in run route_08, but 7 corner-spacing
+  violations that the router's count did not show, and a clock root net
+  moved onto M8 (that session sets no routing layers), failed sign-off's
+  `routing` (`runs/route_08.rst`; scripts at commit `dfbe756`). That ECO
+  took 55 minutes at 38.6 GiB, against 53 minutes at 40.8 GiB for the full
+  re-route, and 116,406 of its 116,759 routed nets kept the wires of
+  detailed routing. On route_08's database, a windowed run of the router's
+  checker around the changed wires found exactly those 7 pairs (6 min),
+  and a route of the changed net of each pair with a blockage on its
+  marker, and of the clock net with the routing layers set, cleared them
+  (1 to 2 min each); the full sign-off run on that database then passed
+  (trial eco_04, `runs/eco_04.rst`, by hand, not a flow run). Next: make
+  the windowed check and the repair route a flow stage with a loop until
+  the check is clean, and sign off a whole run of it.
 - Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

@@ -108,9 +108,11 @@ and none in the routed database before the ECO. So the pair was made by
 the first route, against a fixed kept via, and the second route, which
 owned both nets, neither reported nor moved it. Why
 the router's checker passes it inside a route while the same checker run
-alone finds it was not found. Such a windowed check of the new and moved
-wires is cheap enough for the flow; it was not written, and no route of
-the failing pairs was tried.
+alone finds it was not found. Such a windowed check of the changed wires
+is cheap enough for the flow; it is not a flow stage yet. Trial eco_04
+ran it by hand on this run's database, routed the failing nets again with
+blockages on their markers, and the full sign-off run on the result passed
+(``runs/eco_04.rst``).
 
 Stage times
 -----------

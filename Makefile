@@ -133,34 +133,79 @@ $(CTS)/pse.odb: $(call stamp,flow/cts_repair.tcl flow/modes.tcl constraints/pse_
 # global and detailed routing
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
+ECO2 := $(BUILD)/eco_2
 route: $(ROUTE)/pse.odb
 $(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/modes.tcl constraints/pse_flow.sdc \
 		constraints/pse_shift.sdc) $(CTS)/pse.odb
 	$(RUN)
 # The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
 # goes to a .time file beside its log.
-$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private THREADS = $(ROUTE_THREADS)
-$(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb: private export PSE_THREADS = $(ROUTE_THREADS)
+ROUTE_STAGES := $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb $(ECO2)/edited.odb $(ECO2)/pse.odb \
+	$(ECO)/checked.odb
+$(ROUTE_STAGES): private THREADS = $(ROUTE_THREADS)
+$(ROUTE_STAGES): private export PSE_THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
 $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
 	$(ROUTE_RUN)
 
-# ECO on the routed database: timing edits, then the router again in a session of its own
-eco: $(ECO)/pse.odb
-$(ECO)/edited.odb: $(call stamp,flow/eco.tcl flow/corners.tcl flow/modes.tcl flow/extraction.tcl constraints/pse_flow.sdc \
-		constraints/pse_shift.sdc) $(ROUTE)/pse.odb
+# ECO on the routed database, in two rounds: extraction, timing edits on it, then an incremental route of the nets
+# that the edits left without a wire around the kept wires, each in a session of its own. The edit stage also writes
+# the edited block as DEF with its guides, which the route reads. The second round repairs what the first could
+# only estimate (flow/eco.tcl).
+ECO_EDIT_INPUTS := flow/eco.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
+	constraints/pse_shift.sdc
+ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_compare.tcl flow/eco_shapes.tcl
+eco: $(ECO)/checked.odb
+$(ECO)/routed.spef $(ECO)/edited.odb: export PSE_ECO_IN = $(ROUTE)/pse.odb
+$(ECO)/routed.spef $(ECO)/edited.odb $(ECO)/pse.odb: export PSE_ECO_DIR = $(ECO)
+$(ECO)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ROUTE)/pse.odb
 	$(RUN)
-$(ECO)/pse.odb: export PSE_ROUTE_IN = $(ECO)/edited.odb
-$(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
-$(ECO)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/edited.odb
+$(ECO)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ROUTE)/pse.odb $(ECO)/routed.spef
+	$(RUN)
+$(ECO)/pse.odb $(ECO2)/pse.odb: export PSE_ROUTE_OUT = $@
+$(ECO)/pse.odb: $(call stamp,$(ECO_ROUTE_INPUTS)) $(ECO)/edited.odb
+	$(ROUTE_RUN)
+$(ECO2)/routed.spef $(ECO2)/edited.odb: export PSE_ECO_IN = $(ECO)/pse.odb
+$(ECO2)/routed.spef $(ECO2)/edited.odb $(ECO2)/pse.odb: export PSE_ECO_DIR = $(ECO2)
+$(ECO2)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ECO)/pse.odb
+	$(RUN)
+$(ECO2)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ECO)/pse.odb $(ECO2)/routed.spef
+	$(RUN)
+$(ECO2)/pse.odb: $(call stamp,$(ECO_ROUTE_INPUTS)) $(ECO2)/edited.odb
 	$(ROUTE_RUN)
 
-# last hold misses of the re-route, by Vt swaps that change no wire
-$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/pse.odb
+# The router does not judge every rule between its new wires and the kept wires that it holds as fixed shapes, so
+# the wires that the two rounds changed are checked in windows with the router's checker (flow/eco_check.tcl), and
+# the changed net of each marker is routed again with an obstruction on the marker (flow/eco_repair.tcl), each in a
+# session of its own, until the check is clean; after ECO_REPAIR_PASSES repairs with markers left the stage fails.
+ECO_REPAIR_PASSES ?= 3
+ECO_CHECK = mkdir -p $(@D) && PSE_CHECK_BEFORE=$(ROUTE)/pse.odb PSE_CHECK_IN=$$in \
+	PSE_CHECK_OUT=$(ECO)/check_$$pass.markers /usr/bin/time -v -o $(ECO)/check_$$pass.time \
+	$(OPENROAD) flow/eco_check.tcl > $(ECO)/check_$$pass.log 2>&1 || (tail -20 $(ECO)/check_$$pass.log; false)
+ECO_REPAIR = if [ $$pass -gt 1 ]; then export PSE_REPAIR_PREVIOUS=$(ECO)/check_$$((pass - 1)).markers; fi; \
+	PSE_REPAIR_IN=$$in PSE_REPAIR_DEF=$(ECO)/check_$$pass.def PSE_REPAIR_MARKERS=$(ECO)/check_$$pass.markers \
+	PSE_ROUTE_OUT=$(ECO)/repair_$$pass.odb /usr/bin/time -v -o $(ECO)/repair_$$pass.time \
+	$(OPENROAD) flow/eco_repair.tcl > $(ECO)/repair_$$pass.log 2>&1 || (tail -20 $(ECO)/repair_$$pass.log; false)
+$(ECO)/checked.odb: $(call stamp,flow/eco_check.tcl flow/eco_repair.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) \
+		$(ROUTE)/pse.odb $(ECO2)/pse.odb
+	rm -rf $(ECO)/check_* $(ECO)/repair_*; \
+	in=$(ECO2)/pse.odb; pass=1; \
+	while true; do \
+		$(ECO_CHECK); \
+		if [ ! -s $(ECO)/check_$$pass.markers ]; then cp $$in $@; exit 0; fi; \
+		if [ $$pass -gt $(ECO_REPAIR_PASSES) ]; then \
+			echo "ECO check: markers left after $(ECO_REPAIR_PASSES) repairs:"; cat $(ECO)/check_$$pass.markers; exit 1; \
+		fi; \
+		$(ECO_REPAIR); \
+		in=$(ECO)/repair_$$pass.odb; pass=$$((pass + 1)); \
+	done
+
+# last hold misses of the ECO, by Vt swaps that change no wire
+$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/checked.odb
 $(ECO)/swapped.odb: export PSE_ECO_VT_OUT = $@
 $(ECO)/swapped.odb: $(call stamp,flow/eco_vt.tcl flow/corners.tcl flow/extraction.tcl constraints/pse_func.sdc \
-		constraints/pse_shift.sdc) $(ECO)/pse.odb
+		constraints/pse_shift.sdc) $(ECO)/checked.odb
 	$(RUN)
 
 # fill, final views and GDS

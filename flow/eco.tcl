@@ -1,15 +1,21 @@
 source $env(PSE_ROOT)/flow/setup.tcl
-read_db $build/route/pse.odb
+# ECO round on a routed block: PSE_ECO_IN is the routed database, PSE_ECO_DIR the round's folder.
+# The flow runs two rounds. The first judges the clock leaves that it moves on their old wires and its new nets on
+# wire loads; the second reads the first round's routed block, whose extraction has those wires, and repairs what
+# the first could only estimate (run route_07: a lane 3 scan path 3.8 ps short of hold at a moved leaf, launched by
+# a flop that had no slower flavour for the Vt swaps that follow).
+read_db $env(PSE_ECO_IN)
+set eco_dir $env(PSE_ECO_DIR)
 source $env(PSE_ROOT)/flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $env(PSE_ROOT)/constraints/pse_flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# parasitics extracted from the routed database
-source $env(PSE_ROOT)/flow/extraction.tcl
-file mkdir $build/eco
-extract_routed $build/eco/routed.spef {ss ff}
+# parasitics extracted from the routed database, in a session of their own (flow/eco_extract.tcl)
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_dir/routed.spef
+}
 
 proc report_state {title} {
     puts "$title"
@@ -25,6 +31,16 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# pins of every net before the edits
+set pins_before [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach pin [$net getITerms] {
+        lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+    dict set pins_before [$net getName] [lsort $pins]
 }
 
 global_route -start_incremental
@@ -64,12 +80,14 @@ dict for {name net} $slow {
 }
 
 # electrical repair, hold in both modes, then setup
-# The block is routed again after the edits, which moved slew by up to 16 ps and hold by up to 16 ps against this
-# extraction in run route_03, so the margins cover that.
-repair_design -slew_margin 25
+# The route that follows keeps every wire that the edits leave alone, so kept nets keep the delays extracted here and
+# only new and rerouted nets change. The margins cover those nets, whose wires are estimated by wire load here: 10%
+# of the slew limit, 5 ps of hold and 5 ps of setup. A full re-route moved hold by up to 16 ps (run route_03), which
+# took a 20 ps margin and about 6,800 hold buffers (run route_06); the incremental route needs neither.
+repair_design -slew_margin 10
 source $env(PSE_ROOT)/flow/modes.tcl
-repair_hold_in_both_modes 20
-repair_timing -setup -setup_margin 10
+repair_hold_in_both_modes 5
+repair_timing -setup -setup_margin 5
 
 # Cells that the edits left alone are locked, so that only new and resized cells move.
 set locked {}
@@ -90,30 +108,102 @@ check_placement -verbose
 report_state "after the edits, extracted wires and wire loads on new nets"
 
 # wires
-# An incremental detailed route, with the wires of the changed cells and of their row neighbours removed, first
-# stopped on a pin without an access point (DRT-1231) and then, with the neighbours' wires removed too, reached
-# 1.3 million violations at 30% of its first pass and 45 GB. Every signal wire is therefore removed and the
-# router rebuilds the block from its guides. The changed cells and their nets are counted for the record.
-set changed 0
+# Only the nets on a new, moved or resized cell, or whose pins changed, lose their wires. Many kept wires reach a
+# scan flop pin by a via on its long M2 bar, often in another gcell than the pin's access point and off the M2
+# tracks in flipped rows. A router that reads them as its own routing flags those vias, and a worker that finds such
+# a pin from the via with no access point inside it stops with DRT-1231. The ECO route therefore holds the kept
+# wires as fixed shapes.
+set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] ||
             [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-        incr changed
+        dict set changed $name 1
     }
 }
 set removed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    set pins {}
+    set touched 0
+    foreach pin [$net getITerms] {
+        set name [[$pin getInst] getName]
+        if {[dict exists $changed $name]} {
+            set touched 1
+            break
+        }
+        lappend pins $name/[[$pin getMTerm] getName]
+    }
+    set name [$net getName]
+    if {!$touched && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins])} {
+        set touched 1
+    }
+    if {$touched} {
         odb::dbWire_destroy $wire
         incr removed
     }
 }
-puts "ECO: $changed cells changed, $removed signal wires removed"
+
+# Kept wires are fixed for the router, so a kept M1 or M2 shape over a changed cell would leave its pins without
+# access. Those nets lose their wires too.
+set bins [dict create]
+foreach name [dict keys $changed] {
+    set box [[$block findInst $name] getBBox]
+    for {set bin [expr {[$box xMin] / 2000}]} {$bin <= [$box xMax] / 2000} {incr bin} {
+        dict lappend bins [expr {[$box yMin] / 270}]/$bin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+set neighbours 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set over 0
+    $walker begin $wire
+    while {!$over && [$walker getNextPath $path]} {
+        while {!$over && [$walker getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set layer [[$shape getTechVia] getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getName] ni {M1 M2}} {
+                continue
+            }
+            set box [$shape getBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            for {set row [expr {$y1 / 270 - 1}]} {$row <= $y2 / 270} {incr row} {
+                for {set bin [expr {$x1 / 2000}]} {$bin <= $x2 / 2000} {incr bin} {
+                    if {![dict exists $bins $row/$bin]} {
+                        continue
+                    }
+                    foreach cell [dict get $bins $row/$bin] {
+                        lassign $cell cx1 cy1 cx2 cy2
+                        if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+                            set over 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$over} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+    }
+}
+puts "ECO: [dict size $changed] cells changed, wires of $removed nets on them and $neighbours nets over them removed"
 global_route -end_incremental
 
-write_db $build/eco/edited.odb
+# The route runs in a session of its own on a database read from DEF, with the guides beside it (see its script).
+write_db $eco_dir/edited.odb
+write_def $eco_dir/edited.def
+write_guides $eco_dir/edited.guide

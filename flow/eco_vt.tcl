@@ -3,10 +3,10 @@ read_db $env(PSE_ECO_VT_IN)
 source $env(PSE_ROOT)/flow/corners.tcl
 set ::clock_tree_built 1
 
-# last hold misses of the re-routed block
-# The ECO before the re-route judges hold on the old wires of the clock leaves that it moves, so a scan path can
-# come out of the re-route a few ps short of hold (release run: -5.2 ps at FF, a lane 3 leaf moved for slew). The
-# launching flop of each path under the margin goes from LVT to the same cell in RVT, whose slower clock-to-output
+# last hold misses of the routed ECO
+# The ECO judges hold on the old wires of the clock leaves that it moves and on wire loads for its new nets, so a
+# path can come out of its route a few ps short of hold (release run, after a full re-route: -5.2 ps at FF, a lane 3
+# leaf moved for slew). The launching flop of each path under the margin goes from LVT to the same cell in RVT, whose slower clock-to-output
 # buys the hold. The cells share their layout, so no wire changes, and setup is checked again at SS.
 source $env(PSE_ROOT)/flow/extraction.tcl
 set spef [file rootname $env(PSE_ECO_VT_OUT)].spef

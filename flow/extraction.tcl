@@ -13,6 +13,10 @@ proc extract_routed {spef corners} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    # "none": the SPEF only, for a session that reads it later
+    if {$corners eq "none"} {
+        return
+    }
     if {![llength $corners]} {
         read_spef $spef
     }

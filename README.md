@@ -25,7 +25,9 @@ stage; the two differ only in the tree stage's script. The results table
 below comes from route_06, and the hand-off from release 1.0.
 `signoff run --release` (pending list of `5b1f6e0`) then also passed on
 route_06's database, 29 checks with its record 18 of 18. The flow of the
-current commit is route_06's. Runs route_07 and route_08 then tried an
+current commit is no longer route_06's: its ECO routes incrementally and
+then checks and repairs the changed wires in a loop (below); no run of it
+has been signed off yet. Runs route_07 and route_08 tried an
 incremental ECO from fresh clones; both failed sign-off on `routing`
 (route_07 also on `drc`), route_08 with 7 corner-spacing violations and one
 clock net on M8 (`runs/route_07.rst`, `runs/route_08.rst`), and the flow
@@ -150,9 +152,13 @@ Open:
   and a route of the changed net of each pair with a blockage on its
   marker, and of the clock net with the routing layers set, cleared them
   (1 to 2 min each); the full sign-off run on that database then passed
-  (trial eco_04, `runs/eco_04.rst`, by hand, not a flow run). Next: make
-  the windowed check and the repair route a flow stage with a loop until
-  the check is clean, and sign off a whole run of it.
+  (trial eco_04, `runs/eco_04.rst`, by hand, not a flow run). The current
+  commit's flow drops the second route session and follows the two rounds'
+  routes (route_07's ECO) with a stage that runs the windowed check
+  (`flow/eco_check.tcl`) and the repair route (`flow/eco_repair.tcl`) in
+  turn until the check is clean, failing after three repairs; a marker
+  that outlives a repair has all its nets routed again. No run of it has
+  been signed off yet.
 - Size: 122,243 placed cells against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

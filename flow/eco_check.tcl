@@ -98,7 +98,7 @@ puts "ECO check: [array size tiles] tiles checked in [expr {[clock seconds] - $s
 # parse.
 set markers [dict create]
 set single 0
-set others 0
+set unjudged 0
 foreach report [lsort [glob -nocomplain $reports/tile_*.rpt]] {
     set channel [open $report]
     set lines [split [read $channel] "\n"]
@@ -132,7 +132,7 @@ foreach report [lsort [glob -nocomplain $reports/tile_*.rpt]] {
             }
         }
         if {![llength $candidates]} {
-            incr others
+            incr unjudged
             continue
         }
         if {[dict size $names] < 2} {
@@ -144,7 +144,7 @@ foreach report [lsort [glob -nocomplain $reports/tile_*.rpt]] {
     }
 }
 puts "ECO check: [dict size $markers] markers between a changed net and another source, $single markers within\
-    one changed net, $others markers on unchanged nets only (not judged here)"
+    one changed net, $unjudged markers on unchanged nets only (not judged here)"
 
 set channel [open $out w]
 foreach marker [dict keys $markers] {

@@ -221,7 +221,10 @@ first showed a fault.
        the changed wires with the router's checker and a route of the
        failing nets with blockages on their markers, by hand on route_08's
        database, cleared them, and the full sign-off run on it passed
-       (``runs/eco_04.rst``). The flow keeps the full re-route.
+       (``runs/eco_04.rst``). The flow now routes incrementally without the
+       second session and follows the routes with a stage that runs that
+       check and the repair route in turn until the check is clean, routing
+       both nets of a marker that outlives a repair (``runs/eco_05.rst``).
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
        cause found, incremental route crashed (open); route_06: full
        re-route, 42 minutes, 40.8 GiB (open); route_07: incremental, 31
@@ -229,7 +232,10 @@ first showed a fault.
        drc (open); route_08: incremental with a neighbour route, 55 minutes
        and 38.6 GiB, drc passes, routing fails with 7 violations and one
        net above M7 (open); eco_04: repair by hand on route_08's database,
-       full sign-off run passes (open until a flow run)
+       full sign-off run passes (open until a flow run); eco_05: check and
+       repair stage on route_07's database, sign-off routing and drc pass;
+       route_09: whole flow from a fresh clone, SIGNOFF PASS, ECO 56 minutes
+       at 21.7 GiB (closed)
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

@@ -90,5 +90,5 @@ What it shows
   took 31 minutes at 21.5 GiB in route_07, against 55 minutes at 38.6 GiB
   for route_08's ECO with its second route session.
 
-Run route_09 (a fresh clone at ``1f8b2e7``) runs this stage as part of the
-whole flow.
+Run route_09 (a fresh clone of ``1f8b2e7``) ran this stage as part of the
+whole flow, with the same passes, and signed off (``runs/route_09.rst``).

@@ -130,3 +130,25 @@ and the cell-list audit and Vt mix in ``route_09_cells.txt``. The
 standard-cell count is route_07's and route_08's: route_06's ECO, with its
 20 ps hold margin and full re-route, added 6,875 buffers, and the
 incremental ECO with 5 ps margins 89 (``runs/route_07.rst``).
+
+Views and integration check
+---------------------------
+
+After ``make signoff``, ``make views integration layout-picture`` ran in
+the same build at 3 threads (12 min 32 s, 2.4 GiB; beside the release run
+below): the views were written one corner a session, and the integration
+check passed at SS, TT and FF with the engines in R0/MY and MX/R180 while
+both faulty views failed (``INTEGRATION CHECK PASS``). The layout picture
+``route_layout.png`` comes from this run's final database. The hand-off
+items stay those of release 1.0; these views were made to check the
+flow, not released.
+
+Release run
+-----------
+
+``signoff run signoff/pse.toml --release -j 8`` (own ``--out``) ran in the
+clone on the same database after ``make signoff``, with the clone's
+pending list (``1f8b2e7``): ``SIGNOFF PASS pse: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, its ``record``
+check 18 of 18 against this run's ``signoff.csv``, in 40 min beside the
+views above.

@@ -142,6 +142,13 @@ Open:
   are clocked early on purpose for their input hold, 48 ps before the
   median register, and every register sits nine or ten levels below the
   clock pin.
+- ECO check limits: the windowed check repairs only markers between a
+  changed net and another source; markers within one net (5 in route_09)
+  are left, and sign-off passed with them in trials eco_04 and eco_05 and
+  in route_09, which is evidence from three databases, not a proof that
+  the router's checker and sign-off agree. Each pass checks all tiles of
+  the changed wires again (6 minutes a check); checking only the tiles of
+  the last repair's nets was not tried.
 - Size: 115,457 placed cells (route_09) against the 50,000 estimate (specification,
   Planned size).
 - CI takes about 25 minutes against the project's 20-minute aim (the limit

@@ -255,6 +255,7 @@ module pse #(
     pse_ingest u_ingest (
         .clk             (core_clk),
         .reset           (core_reset),
+        .scan_en         (scan_en),
         .port_reset      (port_reset),
         .pts_tdata       (pts_tdata),
         .pts_tvalid      (pts_tvalid),
@@ -407,6 +408,7 @@ module pse #(
     pse_output u_output (
         .clk           (core_clk),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .port_reset    (port_reset),
         .dsc_tdata     (dsc_tdata),
         .dsc_tvalid    (dsc_tvalid),
@@ -476,6 +478,7 @@ module pse #(
     ) u_control (
         .clk                (core_clk),
         .reset              (core_reset),
+        .scan_en            (scan_en),
         .fill_start         (fill_start),
         .fill_abort         (fill_abort),
         .fill_done          (fill_done),
@@ -559,6 +562,7 @@ module pse #(
     pse_bank_mux u_bank_mux (
         .clk              (core_clk),
         .reset            (core_reset),
+        .scan_en          (scan_en),
         .buf_state_a      (buf_state_a),
         .buf_state_b      (buf_state_b),
         .fill_buf         (fill_buf),
@@ -604,6 +608,7 @@ module pse #(
     ) u_point_buffer (
         .clk        (core_clk),
         .reset      (core_reset),
+        .scan_en    (scan_en),
         .clear      (point_clear),
         .in_valid   (point_valid),
         .in_points  (strm_points),
@@ -671,6 +676,7 @@ module pse #(
     pse_stop u_stop (
         .clk                (core_clk),
         .reset              (core_reset),
+        .scan_en            (scan_en),
         .plane_start        (plane_start),
         .early_stop_disable (early_stop_disable),
         .unlabelled_total   (unlabelled_total),
@@ -695,6 +701,7 @@ module pse #(
     ) u_label (
         .clk             (core_clk),
         .reset           (core_reset),
+        .scan_en         (scan_en),
         .start           (label_start),
         .plane           (label_plane),
         .busy            (label_busy),

@@ -1,6 +1,7 @@
 module pse_bank_mux (
     input  wire          clk,
     input  wire          reset,
+    input  wire          scan_en,
 
     input  wire [2:0]    buf_state_a,
     input  wire [2:0]    buf_state_b,

@@ -3,6 +3,7 @@ module pse_control #(
 ) (
     input  wire               clk,
     input  wire               reset,
+    input  wire               scan_en,
 
     input  wire               fill_start,
     input  wire               fill_abort,

@@ -1,6 +1,7 @@
 module pse_ingest (
     input  wire          clk,
     input  wire          reset,
+    input  wire          scan_en,
     input  wire          port_reset,
 
     // verilator lint_off UNUSEDSIGNAL

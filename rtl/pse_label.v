@@ -3,6 +3,7 @@ module pse_label #(
 ) (
     input  wire                  clk,
     input  wire                  reset,
+    input  wire                  scan_en,
 
     input  wire                  start,
     input  wire [2:0]            plane,

@@ -1,6 +1,7 @@
 module pse_output (
     input  wire          clk,
     input  wire          reset,
+    input  wire          scan_en,
     input  wire          port_reset,
 
     output reg  [63:0]   dsc_tdata,

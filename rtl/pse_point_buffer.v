@@ -5,6 +5,7 @@ module pse_point_buffer #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire                  clk,
     input  wire                  reset,
+    input  wire                  scan_en,
     input  wire                  clear,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire                  in_valid,

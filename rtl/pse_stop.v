@@ -1,6 +1,7 @@
 module pse_stop (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        plane_start,
     input  wire        early_stop_disable,
     input  wire [11:0] unlabelled_total,

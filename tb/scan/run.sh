@@ -55,7 +55,7 @@ echo "chain lengths: $lengths"
 # cell models
 # The platform's Verilog models latch data in UDPs, which race the gated clocks in a zero-delay netlist, so the
 # models are built from the slow Liberty views, whose flops assign nonblocking. The clock gate has no function
-# there and comes from the testbench models.
+# there, and each gate size comes from the testbench models.
 commands=""
 for flavour in LVT RVT SLVT; do
     for group in AO OA INVBUF SIMPLE SEQ; do
@@ -84,7 +84,7 @@ start=$(date +%s)
 rm -rf obj_dir
 verilator --binary --timing -j "$jobs" --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -CFLAGS -O1 --output-split 20000 \
-    "$here/scan_shift_tb.sv" "$root/tb/models/fakeram_256x128.v" "$root/tb/models/ICGx1_ASAP7_75t_R.v" \
+    "$here/scan_shift_tb.sv" "$root/tb/models/fakeram_256x128.v" "$root"/tb/models/ICG*.v \
     cells.v physical.v "$netlist" > build.log 2>&1 || { tail -20 build.log; echo "SCAN SHIFT FAIL: build" >&2; exit 1; }
 built=$(date +%s)
 echo "build: $((built - start)) s"

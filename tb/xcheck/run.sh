@@ -27,10 +27,12 @@ else
     models=$out/cells.v
     : > "$models"
 
-    # The kit has RVT models only, so each one is renamed for LVT and SLVT. The kit's own clock gate model
-    # is dropped in favour of the project's, which the RTL uses as well.
+    # The kit has RVT models only, so each one is renamed for LVT and SLVT. The kit's clock gate models race
+    # the gated clocks in a zero-delay netlist, so each gate with a model of the project's takes that one.
+    gates=$(basename -s .v tb/models/ICG*.v | tr '\n' ' ')
     for file in "$kit"/asap7sc7p5t_*_RVT_*.v; do
-        awk '/^module ICGx1_ASAP7_75t_R[ (]/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' "$file" > "$out/rvt.v"
+        awk -v gates=" $gates" '/^module / { name = $2; sub(/[ (].*/, "", name); if (index(gates, " " name " ")) skip = 1 }
+            !skip { print } /^endmodule/ { skip = 0 }' "$file" > "$out/rvt.v"
         for suffix in R L SL; do
             sed -E "s/_ASAP7_75t_R([ (;])/_ASAP7_75t_${suffix}\\1/g" "$out/rvt.v" >> "$models"
         done
@@ -38,7 +40,7 @@ else
     rm -f "$out/rvt.v"
     sources=("$design" "$models")
 fi
-sources+=(tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v)
+sources+=(tb/models/fakeram_256x128.v tb/models/ICG*.v)
 
 # build and run
 start=$(date +%s)

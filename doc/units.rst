@@ -52,6 +52,14 @@ high by ``scan_mode``.
 ``pse_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gclk``) contains one
 ``ICGx1_ASAP7_75t_R`` named ``u_icg``.
 
+Register groups of 16 bits or more that load under one condition are
+clocked through a gate of their own inside their unit. The gate takes the
+unit's ``clk`` and ``scan_en``. Its enable is the group's load condition or
+any synchronous reset that the group's registers respond to, so a gated
+register loads or resets at every edge that reaches it and has no enable of
+its own. A group without a reset gets no reset term. Smaller groups keep
+their enable on ``core_clk``.
+
 ``pse_ingest``
 --------------
 
@@ -113,6 +121,22 @@ Table fields, for label ``l = i + 1`` with ``i`` from 0 to 4: ``tbl_valid[i]``
 surviving plane, ``tbl_count`` 12 bits, ``tbl_normal`` 51 bits ``{nz, ny,
 nx}``, ``tbl_offset`` 30 bits signed (the descriptor carries bits 28:0),
 ``tbl_flat_mant`` 16 bits, ``tbl_flat_exp`` 5 bits, ``tbl_remap`` 3 bits.
+
+The output has four register clock gates.
+
+============  ==============================================  ====  ============================
+gate          registers                                       bits  enable
+============  ==============================================  ====  ============================
+u_copy_gate   ``copy_seq``, ``copy_err``, ``copy_valid``,     602   ``take``
+              ``copy_beat0``, ``copy_beat1``, ``copy_remap``
+u_word_gate   ``label_word``, ``label_odd``, ``label_last``   34    ``read_wait2``
+u_even_gate   ``label_even``                                  32    ``label_valid & ~label_odd``
+u_count_gate  ``tiles_sent``                                  16    ``reset | drain_done``
+============  ==============================================  ====  ============================
+
+The output register (``dsc_tdata``) and the skid register keep their
+enables on ``core_clk``. They load in every cycle in which ``dsc_tready`` is
+high, so a gate would rarely stop their clock.
 
 ``pse_plane_table``
 -------------------

@@ -51,17 +51,24 @@ module pse_output (
 
     integer i;
 
-    always @(posedge clk) begin
-        if (take) begin
-            copy_seq <= hdr_seq;
-            copy_err <= hdr_err;
-            copy_valid <= tbl_valid;
-            copy_remap <= tbl_remap;
-            for (i = 0; i < 5; i = i + 1) begin
-                copy_beat0[63*i +: 63] <= {tbl_normal[51*i +: 51], tbl_count[12*i +: 12]};
-                copy_beat1[50*i +: 50] <= {tbl_flat_mant[16*i +: 16], tbl_offset[30*i +: 29],
-                                           tbl_flat_exp[5*i +: 5]};
-            end
+    wire copy_clk;
+
+    pse_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gclk        (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        copy_seq <= hdr_seq;
+        copy_err <= hdr_err;
+        copy_valid <= tbl_valid;
+        copy_remap <= tbl_remap;
+        for (i = 0; i < 5; i = i + 1) begin
+            copy_beat0[63*i +: 63] <= {tbl_normal[51*i +: 51], tbl_count[12*i +: 12]};
+            copy_beat1[50*i +: 50] <= {tbl_flat_mant[16*i +: 16], tbl_offset[30*i +: 29],
+                                       tbl_flat_exp[5*i +: 5]};
         end
     end
 
@@ -204,18 +211,38 @@ module pse_output (
         end else if (label_valid & (~label_odd | up_take)) begin
             label_valid <= 1'b0;
         end
-        if (read_wait2) begin
-            for (i = 0; i < 8; i = i + 1)
-                label_word[4*i +: 4] <= bank_rdata[64*i + 44 +: 4];
-            label_odd <= read_wait2_odd;
-            label_last <= read_wait2_last;
-        end
-        if (label_valid & ~label_odd)
-            label_even <= label_word;
+    end
+
+    // label word and even half, each on its own gate
+    wire word_clk;
+    wire even_clk;
+
+    pse_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_wait2),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+    );
+
+    pse_clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (label_valid & ~label_odd),
+        .test_enable (scan_en),
+        .gclk        (even_clk)
+    );
+
+    always @(posedge word_clk) begin
+        for (i = 0; i < 8; i = i + 1)
+            label_word[4*i +: 4] <= bank_rdata[64*i + 44 +: 4];
+        label_odd <= read_wait2_odd;
+        label_last <= read_wait2_last;
+    end
+
+    always @(posedge even_clk) begin
+        label_even <= label_word;
     end
 
     // sequence state
-    // The tile counter counts the registered drain_done, so the port's ready reaches only single flops.
     wire port_take = dsc_tvalid & dsc_tready;
     wire tile_sent = port_take & dsc_tlast;
     wire beat_added = (up_take & (phase != PHASE_LABEL)) | read_first;
@@ -227,7 +254,6 @@ module pse_output (
             read_second <= 1'b0;
             occupancy <= 2'd0;
             drain_done <= 1'b0;
-            tiles_sent <= 16'd0;
         end else begin
             if (take)
                 busy <= 1'b1;
@@ -248,8 +274,6 @@ module pse_output (
             read_second <= read_first;
             occupancy <= occupancy + {1'b0, beat_added} - {1'b0, port_take};
             drain_done <= tile_sent;
-            if (drain_done)
-                tiles_sent <= tiles_sent + 16'd1;
         end
 
         if (take) begin
@@ -265,6 +289,24 @@ module pse_output (
             if (bank_ce)
                 read_addr <= read_addr + 9'd1;
         end
+    end
+
+    // tile counter
+    // The counter counts the registered drain_done, so the port's ready reaches only single flops.
+    wire count_clk;
+
+    pse_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (reset | drain_done),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (reset)
+            tiles_sent <= 16'd0;
+        else
+            tiles_sent <= tiles_sent + 16'd1;
     end
 
     // output register and skid register

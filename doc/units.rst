@@ -318,3 +318,22 @@ units:
   ``tile_start`` or of the last ``dec_valid``.
 * The point buffer sees ``in_ready`` in the cycle a read is issued, and
   ``in_valid`` follows exactly three cycles later.
+
+Register clock gates of the control and the label unit:
+
+===========  ================  ============================================  ====  ==========================
+unit         gate              registers                                     bits  enable
+===========  ================  ============================================  ====  ==========================
+pse_control  u_stream_gate     ``strm_points``, ``strm_kind``, ``strm_end``  515   ``read_valid[1]``
+pse_control  u_broadcast_gate  ``lane_normal``, ``lane_offset``,             86    ``hyp_take | label_start``
+                               ``lane_cmin``, ``lane_degenerate``
+pse_control  u_result_gate     ``result_index``, ``result_m``                17    ``hyp_take``
+pse_control  u_limit_gate      ``lane_limit``                                16    ``tile_start``
+pse_label    u_hold_gate       ``hold``                                      416   ``hold_move``
+===========  ================  ============================================  ====  ==========================
+
+``u_limit_gate`` clocks 16 flops, because synthesis removes the low 11 bits
+of ``lane_limit``, which are always 0. The broadcast registers take the
+hypothesis when ``hyp_take`` is high and the accepted plane otherwise. The
+label unit's moment and class outputs (``mom_point``, ``dec_class``) load in
+every cycle and have no gate.

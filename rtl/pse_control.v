@@ -342,24 +342,53 @@ module pse_control #(
     end
 
     // hypothesis broadcast, constant during a pass
-    always @(posedge clk) begin
-        if (tile_start) begin
-            lane_limit <= {dist_next, 11'd0};
-        end
+    wire limit_clk;
+    wire broadcast_clk;
+    wire result_clk;
 
+    pse_clock_gate u_limit_gate (
+        .clk         (clk),
+        .enable      (tile_start),
+        .test_enable (scan_en),
+        .gclk        (limit_clk)
+    );
+
+    pse_clock_gate u_broadcast_gate (
+        .clk         (clk),
+        .enable      (hyp_take | label_start),
+        .test_enable (scan_en),
+        .gclk        (broadcast_clk)
+    );
+
+    pse_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (hyp_take),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge limit_clk) begin
+        lane_limit <= {dist_next, 11'd0};
+    end
+
+    // hypothesis, or the accepted plane at label_start
+    always @(posedge broadcast_clk) begin
         if (hyp_take) begin
             lane_normal <= hyp_normal;
             lane_offset <= hyp_offset;
             lane_cmin <= hyp_cmin;
             lane_degenerate <= hyp_degenerate;
-            result_index <= hyp_index;
-            result_m <= hyp_m;
-        end else if (label_start) begin
+        end else begin
             lane_normal <= best_normal;
             lane_offset <= best_offset;
             lane_cmin <= 4'd0;
             lane_degenerate <= 1'b0;
         end
+    end
+
+    always @(posedge result_clk) begin
+        result_index <= hyp_index;
+        result_m <= hyp_m;
     end
 
     // pass engine
@@ -430,11 +459,22 @@ module pse_control #(
     always @(posedge clk) begin
         read_kind <= {read_kind[1:0], issue_kind};
         read_last <= {read_last[0], issue_last};
-        if (read_valid[1]) begin
-            strm_points <= core_bank_rdata;
-            strm_kind <= read_kind[3:2];
-            strm_end <= read_last[1];
-        end
+    end
+
+    // read register
+    wire stream_clk;
+
+    pse_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (read_valid[1]),
+        .test_enable (scan_en),
+        .gclk        (stream_clk)
+    );
+
+    always @(posedge stream_clk) begin
+        strm_points <= core_bank_rdata;
+        strm_kind <= read_kind[3:2];
+        strm_end <= read_last[1];
     end
 
     assign strm_last = strm_valid & strm_end;

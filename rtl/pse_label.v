@@ -98,14 +98,20 @@ module pse_label #(
 
     wire word_waiting = word_valid | word_pending;
     wire hold_move = word_waiting & (~hold_full | feed_done);
+    wire hold_clk;
+
+    pse_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_move),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
 
     genvar slot;
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_hold
-            always @(posedge clk) begin
-                if (hold_move) begin
-                    hold[52 * slot +: 52] <= word[64 * slot +: 52];
-                end
+            always @(posedge hold_clk) begin
+                hold[52 * slot +: 52] <= word[64 * slot +: 52];
             end
         end
     endgenerate

@@ -295,6 +295,22 @@ Timing of the scoring datapath:
   cycles after ``result_valid``. ``best_*`` hold until the next
   ``plane_start`` or a better result.
 
+Register clock gates of the scoring datapath:
+
+================  ===========  ================================  ====  =========================
+unit              gate         registers                         bits  enable
+================  ===========  ================================  ====  =========================
+pse_point_buffer  u_held_gate  ``held``                          384   ``in_valid``
+pse_stop          u_best_gate  ``best_normal``, ``best_offset``  81    ``result_valid & better``
+================  ===========  ================================  ====  =========================
+
+``held`` has 64 ``LANES`` bits, 384 at six lanes, and the point buffer has
+no register and no gate at eight lanes. The enable of ``u_best_gate``
+contains the 12-bit comparison of ``inliers`` with ``best_inliers``.
+``best_inliers`` and ``best_non_random`` (13 bits) keep their enable on
+``core_clk``. ``pse_score`` and the maximality pipeline of ``pse_stop`` load
+in every cycle and have no gate.
+
 Core control
 ------------
 

@@ -60,11 +60,17 @@ module pse_point_buffer #(
 
             // tail of the last read
             reg [64*LANES-1:0] held;
+            wire               held_clk;
 
-            always @(posedge clk) begin
-                if (in_valid) begin
-                    held <= in_points[511 -: 64*LANES];
-                end
+            pse_clock_gate u_held_gate (
+                .clk         (clk),
+                .enable      (in_valid),
+                .test_enable (scan_en),
+                .gclk        (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                held <= in_points[511 -: 64*LANES];
             end
 
             // held points go out first, then the new read in order

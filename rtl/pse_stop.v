@@ -90,11 +90,18 @@ module pse_stop (
         end
     end
 
-    always @(posedge clk) begin
-        if (result_valid && better) begin
-            best_normal <= result_normal;
-            best_offset <= result_offset;
-        end
+    wire best_clk;
+
+    pse_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (result_valid & better),
+        .test_enable (scan_en),
+        .gclk        (best_clk)
+    );
+
+    always @(posedge best_clk) begin
+        best_normal <= result_normal;
+        best_offset <= result_offset;
     end
 
     // maximality, 1024 I(b) >= E[h] Utot

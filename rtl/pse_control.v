@@ -348,21 +348,21 @@ module pse_control #(
 
     pse_clock_gate u_limit_gate (
         .clk         (clk),
-        .enable      (tile_start),
+        .enable      (reset | tile_start),
         .test_enable (scan_en),
         .gclk        (limit_clk)
     );
 
     pse_clock_gate u_broadcast_gate (
         .clk         (clk),
-        .enable      (hyp_take | label_start),
+        .enable      (reset | hyp_take | label_start),
         .test_enable (scan_en),
         .gclk        (broadcast_clk)
     );
 
     pse_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (hyp_take),
+        .enable      (reset | hyp_take),
         .test_enable (scan_en),
         .gclk        (result_clk)
     );
@@ -466,7 +466,7 @@ module pse_control #(
 
     pse_clock_gate u_stream_gate (
         .clk         (clk),
-        .enable      (read_valid[1]),
+        .enable      (reset | read_valid[1]),
         .test_enable (scan_en),
         .gclk        (stream_clk)
     );

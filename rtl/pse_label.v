@@ -102,7 +102,7 @@ module pse_label #(
 
     pse_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (hold_move),
+        .enable      (reset | hold_move),
         .test_enable (scan_en),
         .gclk        (hold_clk)
     );

@@ -55,7 +55,7 @@ module pse_output (
 
     pse_clock_gate u_copy_gate (
         .clk         (clk),
-        .enable      (take),
+        .enable      (reset | take),
         .test_enable (scan_en),
         .gclk        (copy_clk)
     );
@@ -219,14 +219,14 @@ module pse_output (
 
     pse_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (read_wait2),
+        .enable      (reset | read_wait2),
         .test_enable (scan_en),
         .gclk        (word_clk)
     );
 
     pse_clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (label_valid & ~label_odd),
+        .enable      (reset | (label_valid & ~label_odd)),
         .test_enable (scan_en),
         .gclk        (even_clk)
     );

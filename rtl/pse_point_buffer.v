@@ -64,7 +64,7 @@ module pse_point_buffer #(
 
             pse_clock_gate u_held_gate (
                 .clk         (clk),
-                .enable      (in_valid),
+                .enable      (reset | in_valid),
                 .test_enable (scan_en),
                 .gclk        (held_clk)
             );

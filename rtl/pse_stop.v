@@ -94,7 +94,7 @@ module pse_stop (
 
     pse_clock_gate u_best_gate (
         .clk         (clk),
-        .enable      (result_valid & better),
+        .enable      (reset | (result_valid & better)),
         .test_enable (scan_en),
         .gclk        (best_clk)
     );

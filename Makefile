@@ -278,7 +278,7 @@ clocks: $(FINAL)/pse.odb
 	for corner in SS FF; do \
 		PSE_CLOCK_DB=$< PSE_CLOCK_CORNER=$$corner $(OPENROAD) flow/clocks.tcl > $(OWN)/clocks_$$corner.rpt \
 			|| { tail -5 $(OWN)/clocks_$$corner.rpt; exit 1; }; \
-		grep '^CLOCK\|^SKEW\|^AIM' $(OWN)/clocks_$$corner.rpt; \
+		grep '^CLOCK\|^SKEW\|^KIND\|^AIM' $(OWN)/clocks_$$corner.rpt; \
 	done
 
 # static drop of each rail against the block's aim

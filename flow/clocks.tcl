@@ -92,6 +92,34 @@ foreach check {setup hold} {
     }
 }
 
+# registers behind a clock gate
+proc gated {pin} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set driver ""
+        foreach term [[$input getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 # sinks
 # The sinks are the registers' and memories' clock pins. Clock gates are not sinks, and registers behind them are.
 # A sink's latency is taken midway between its early and late arrival, so the SDC's derates cancel. The SDC has
@@ -102,6 +130,7 @@ foreach clock [all_clocks] {
     set sinks {}
     set registers {}
     set memories 0
+    set kinds [dict create gated {} ungated {} memory {}]
     foreach pin [all_registers -clock $name -clock_pins] {
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         if {![dict exists $arrivals $name]} {
@@ -114,8 +143,10 @@ foreach clock [all_clocks] {
         lappend sinks [list $latency [get_full_name $pin]]
         if {[[[$pin instance] cell] name] eq "fakeram_256x128"} {
             incr memories
+            dict lappend kinds memory $latency
         } else {
             lappend registers $latency
+            dict lappend kinds [expr {[gated $pin] ? "gated" : "ungated"}] $latency
         }
     }
     if {![llength $sinks]} {
@@ -143,6 +174,19 @@ foreach clock [all_clocks] {
     if {[llength $registers]} {
         set registers [lsort -real $registers]
         puts [format "%-10s registers alone %.1f to %.1f ps" $name [lindex $registers 0] [lindex $registers end]]
+    }
+
+    # Gated and ungated registers apart, and the memories, which take their clock earlier on purpose.
+    set register_mean [expr {[llength $registers] ? [tcl::mathop::+ {*}$registers] / [llength $registers] : 0.0}]
+    dict for {kind values} $kinds {
+        if {![llength $values]} {
+            continue
+        }
+        set values [lsort -real $values]
+        set kind_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "KIND %s %s %s count %d min_ps %.1f mean_ps %.1f max_ps %.1f spread_ps %.1f offset_ps %.1f" \
+            $name $corner $kind [llength $values] [lindex $values 0] $kind_mean [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}] [expr {$kind_mean - $register_mean}]]
     }
     puts [format "CLOCK %s %s sinks %d insertion_min_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f" \
         $name $corner [llength $sinks] $minimum $mean $maximum [expr {$maximum - $minimum}]]

@@ -20,6 +20,26 @@ owns (specification, Buffers and ownership).
 Banks are always grouped by buffer: bus bits ``128 b + 127 : 128 b`` are bank
 ``b`` (0 to 3) of the buffer that the unit owns.
 
+The SRAM ignores ``addr`` and ``wdata`` while its ``ce`` is low, so
+``pse_bank_mux`` loads a memory's write data only for a write and a buffer's
+addresses only for an access to one of its five memories. Between accesses
+these registers hold their last value. Each group is clocked through its own
+gate, with the group's next ``ce`` and ``we`` as the enable.
+
+======================================  ===================================  ====  ===============================
+gate                                    registers                            bits  enable
+======================================  ===================================  ====  ===============================
+``g_buffer[i].g_bank[b].u_write_gate``  ``write_data``, write data of bank   128   next ``ce & we`` of the bank
+                                        ``b`` of buffer ``i``
+``g_buffer[i].u_address_gate``          ``bank_address``, ``index_address``  40    any next ``ce`` of buffer ``i``
+``g_buffer[i].u_index_write_gate``      ``index_data``, write data of index  128   next ``ce & we`` of the index
+                                        ``i``
+======================================  ===================================  ====  ===============================
+
+There are eight write gates, two address gates and two index write gates.
+The chip selects and write enables themselves load in every cycle and stay
+on ``core_clk``.
+
 ``pse_sram``
 ------------
 

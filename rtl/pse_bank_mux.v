@@ -33,13 +33,13 @@ module pse_bank_mux (
 
     output reg  [7:0]    bank_ce,
     output reg  [7:0]    bank_we,
-    output reg  [63:0]   bank_addr,
-    output reg  [1023:0] bank_wdata,
+    output wire [63:0]   bank_addr,
+    output wire [1023:0] bank_wdata,
     input  wire [1023:0] bank_rdata,
     output reg  [1:0]    index_ce,
     output reg  [1:0]    index_we,
-    output reg  [15:0]   index_addr,
-    output reg  [255:0]  index_wdata,
+    output wire [15:0]   index_addr,
+    output wire [255:0]  index_wdata,
     input  wire [255:0]  index_rdata
 );
 
@@ -64,6 +64,8 @@ module pse_bank_mux (
     assign own_output[1] = (buf_state_b == DRAINING);
 
     // request select
+    // Write data loads only for a write and the addresses only for an access
+    // of their buffer, because the SRAM ignores both while its chip select is low.
     wire [7:0]    bank_ce_next;
     wire [7:0]    bank_we_next;
     wire [63:0]   bank_addr_next;
@@ -88,6 +90,23 @@ module pse_bank_mux (
                                                                    | ({8{own_output[buffer]}} & out_bank_addr);
                 assign bank_wdata_next[512 * buffer + 128 * bank +: 128] = ({128{own_ingest[buffer]}} & ing_bank_wdata[128 * bank +: 128])
                                                                          | ({128{own_core[buffer]}} & core_bank_wdata[128 * bank +: 128]);
+
+                // write data of one bank
+                wire        write_clk;
+                reg [127:0] write_data;
+
+                pse_clock_gate u_write_gate (
+                    .clk         (clk),
+                    .enable      (bank_ce_next[4 * buffer + bank] & bank_we_next[4 * buffer + bank]),
+                    .test_enable (scan_en),
+                    .gclk        (write_clk)
+                );
+
+                always @(posedge write_clk) begin
+                    write_data <= bank_wdata_next[512 * buffer + 128 * bank +: 128];
+                end
+
+                assign bank_wdata[512 * buffer + 128 * bank +: 128] = write_data;
             end
 
             assign index_ce_next[buffer] = (own_ingest[buffer] & ing_index_ce) | (own_core[buffer] & core_index_ce);
@@ -95,6 +114,43 @@ module pse_bank_mux (
             assign index_addr_next[8 * buffer +: 8] = ({8{own_ingest[buffer]}} & ing_index_addr)
                                                     | ({8{own_core[buffer]}} & core_index_addr);
             assign index_wdata_next[128 * buffer +: 128] = {128{own_ingest[buffer]}} & ing_index_wdata;
+
+            // addresses of the buffer's five memories
+            wire        address_clk;
+            reg  [31:0] bank_address;
+            reg  [7:0]  index_address;
+
+            pse_clock_gate u_address_gate (
+                .clk         (clk),
+                .enable      ((|bank_ce_next[4 * buffer +: 4]) | index_ce_next[buffer]),
+                .test_enable (scan_en),
+                .gclk        (address_clk)
+            );
+
+            always @(posedge address_clk) begin
+                bank_address <= bank_addr_next[32 * buffer +: 32];
+                index_address <= index_addr_next[8 * buffer +: 8];
+            end
+
+            assign bank_addr[32 * buffer +: 32] = bank_address;
+            assign index_addr[8 * buffer +: 8] = index_address;
+
+            // index write data
+            wire         index_write_clk;
+            reg  [127:0] index_data;
+
+            pse_clock_gate u_index_write_gate (
+                .clk         (clk),
+                .enable      (index_ce_next[buffer] & index_we_next[buffer]),
+                .test_enable (scan_en),
+                .gclk        (index_write_clk)
+            );
+
+            always @(posedge index_write_clk) begin
+                index_data <= index_wdata_next[128 * buffer +: 128];
+            end
+
+            assign index_wdata[128 * buffer +: 128] = index_data;
         end
     endgenerate
 
@@ -111,13 +167,6 @@ module pse_bank_mux (
             index_ce <= index_ce_next;
             index_we <= index_we_next;
         end
-    end
-
-    always @(posedge clk) begin
-        bank_addr <= bank_addr_next;
-        bank_wdata <= bank_wdata_next;
-        index_addr <= index_addr_next;
-        index_wdata <= index_wdata_next;
     end
 
     // read data returns to the unit that owned the buffer when the read was

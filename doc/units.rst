@@ -26,15 +26,15 @@ addresses only for an access to one of its five memories. Between accesses
 these registers hold their last value. Each group is clocked through its own
 gate, with the group's next ``ce`` and ``we`` as the enable.
 
-======================================  ===================================  ====  ===============================
-gate                                    registers                            bits  enable
-======================================  ===================================  ====  ===============================
-``g_buffer[i].g_bank[b].u_write_gate``  ``write_data``, write data of bank   128   next ``ce & we`` of the bank
-                                        ``b`` of buffer ``i``
-``g_buffer[i].u_address_gate``          ``bank_address``, ``index_address``  40    any next ``ce`` of buffer ``i``
-``g_buffer[i].u_index_write_gate``      ``index_data``, write data of index  128   next ``ce & we`` of the index
-                                        ``i``
-======================================  ===================================  ====  ===============================
+==================================  ===================================  ====  ===============================
+gate                                registers                            bits  enable
+==================================  ===================================  ====  ===============================
+g_buffer[i].g_bank[b].u_write_gate  ``write_data``, write data of bank   128   next ``ce & we`` of the bank
+                                    ``b`` of buffer ``i``
+g_buffer[i].u_address_gate          ``bank_address``, ``index_address``  40    any next ``ce`` of buffer ``i``
+g_buffer[i].u_index_write_gate      ``index_data``, write data of index  128   next ``ce & we`` of the index
+                                    ``i``
+==================================  ===================================  ====  ===============================
 
 There are eight write gates, two address gates and two index write gates.
 The chip selects and write enables themselves load in every cycle and stay
@@ -86,6 +86,7 @@ their enable on ``core_clk``.
 =================  ===  ==========================================================
 port               dir  function
 =================  ===  ==========================================================
+scan_en            in   test enable of the register clock gates
 port_reset         in   early reset for ``pts_tready`` (one cycle before ``reset``)
 pts_*              -    point stream
 cfg_core           in   committed configuration set
@@ -110,6 +111,29 @@ Buffers are filled in turn, A first. The ingest waits for ``fill_buf``'s
 buffer to be EMPTY before it accepts a first beat, so ``pts_tready`` is low
 then. ``fill_buf`` moves to the other buffer after ``index_done``, not after
 ``fill_abort``. At most one buffer is FILLING or INDEXING at a time.
+
+The ingest has eight register clock gates.
+
+=================  ===========================================  ====  ======================
+gate               registers                                    bits  enable
+=================  ===========================================  ====  ======================
+u_capture_a_gate   ``cfg_buf_a``, ``seq_buf_a``, ``err_buf_a``  218   ``capture_a``
+u_capture_b_gate   ``cfg_buf_b``, ``seq_buf_b``, ``err_buf_b``  218   ``capture_b``
+u_hist_gate        ``hist``                                     192   ``req_we``
+u_last_gate        ``last_addr``, ``last_word``                 136   ``s3_valid``
+u_write_data_gate  ``req_wdata``                                96    ``fill_write``
+u_class_gate       ``class_word``                               32    ``read_wait2``
+u_sequence_gate    ``seq_count``                                16    ``reset | fill_start``
+u_dropped_gate     ``dropped``                                  16    ``reset | fill_abort``
+=================  ===========================================  ====  ======================
+
+``capture_a`` and ``capture_b`` are registered, high in every cycle in which
+a first beat into that buffer can be taken, so the enable of the
+configuration copies does not depend on ``pts_tvalid``. ``req_wdata`` has 128
+bits, of which 96 are not constant. The input, compare and index pipelines
+load in every cycle and have no gate. The 16 position counters
+(``next_pos``, 12 bits each) load under a condition of their own and keep
+their enables on ``core_clk``.
 
 ``pse_output``
 --------------

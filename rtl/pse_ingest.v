@@ -85,8 +85,6 @@ module pse_ingest (
             busy <= 1'b0;
             fill_buf <= 1'b0;
             fill_start <= 1'b0;
-            seq_count <= 16'd0;
-            dropped <= 16'd0;
             discard_seen <= 1'b0;
         end else begin
             frame_beat <= frame_beat_next;
@@ -94,15 +92,43 @@ module pse_ingest (
             busy <= busy_next;
             fill_buf <= fill_buf_next;
             fill_start <= first_beat;
-            if (fill_start)
-                seq_count <= seq_count + 16'd1;
-            if (fill_abort)
-                dropped <= dropped + 16'd1;
             if (fill_abort)
                 discard_seen <= 1'b1;
             else if (fill_done)
                 discard_seen <= 1'b0;
         end
+    end
+
+    // tile and discard counters
+    wire sequence_clk;
+    wire dropped_clk;
+
+    pse_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (reset | fill_start),
+        .test_enable (scan_en),
+        .gclk        (sequence_clk)
+    );
+
+    always @(posedge sequence_clk) begin
+        if (reset)
+            seq_count <= 16'd0;
+        else
+            seq_count <= seq_count + 16'd1;
+    end
+
+    pse_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      (reset | fill_abort),
+        .test_enable (scan_en),
+        .gclk        (dropped_clk)
+    );
+
+    always @(posedge dropped_clk) begin
+        if (reset)
+            dropped <= 16'd0;
+        else
+            dropped <= dropped + 16'd1;
     end
 
     // tile configuration, sequence number and error flag
@@ -124,17 +150,33 @@ module pse_ingest (
         end
     end
 
-    always @(posedge clk) begin
-        if (capture_a) begin
-            cfg_buf_a <= cfg_core;
-            seq_buf_a <= seq_count;
-            err_buf_a <= discard_seen;
-        end
-        if (capture_b) begin
-            cfg_buf_b <= cfg_core;
-            seq_buf_b <= seq_count;
-            err_buf_b <= discard_seen;
-        end
+    wire capture_a_clk;
+    wire capture_b_clk;
+
+    pse_clock_gate u_capture_a_gate (
+        .clk         (clk),
+        .enable      (capture_a),
+        .test_enable (scan_en),
+        .gclk        (capture_a_clk)
+    );
+
+    always @(posedge capture_a_clk) begin
+        cfg_buf_a <= cfg_core;
+        seq_buf_a <= seq_count;
+        err_buf_a <= discard_seen;
+    end
+
+    pse_clock_gate u_capture_b_gate (
+        .clk         (clk),
+        .enable      (capture_b),
+        .test_enable (scan_en),
+        .gclk        (capture_b_clk)
+    );
+
+    always @(posedge capture_b_clk) begin
+        cfg_buf_b <= cfg_core;
+        seq_buf_b <= seq_count;
+        err_buf_b <= discard_seen;
     end
 
     // input register
@@ -245,9 +287,20 @@ module pse_ingest (
             fill_done <= cmp_valid & cmp_done;
         end
         req_addr <= fill_write ? cmp_beat[9:2] : read_beat[9:2];
-        if (fill_write)
-            req_wdata <= {12'd0, class1, 4'd0, cmp_point1, 12'd0, class0, 4'd0, cmp_point0};
         hist_first <= cmp_first;
+    end
+
+    wire write_data_clk;
+
+    pse_clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (fill_write),
+        .test_enable (scan_en),
+        .gclk        (write_data_clk)
+    );
+
+    always @(posedge write_data_clk) begin
+        req_wdata <= {12'd0, class1, 4'd0, cmp_point1, 12'd0, class0, 4'd0, cmp_point0};
     end
 
     assign bank_ce = req_ce;
@@ -256,15 +309,23 @@ module pse_ingest (
     assign bank_wdata = {4{req_wdata}};
 
     // class histogram, cleared by the first beat of the next tile
+    wire hist_clk;
+
+    pse_clock_gate u_hist_gate (
+        .clk         (clk),
+        .enable      (req_we),
+        .test_enable (scan_en),
+        .gclk        (hist_clk)
+    );
+
     genvar c;
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_hist
             wire [1:0] hits = {1'b0, req_wdata[51:48] == c} + {1'b0, req_wdata[115:112] == c};
 
-            always @(posedge clk) begin
-                if (req_we)
-                    hist[12*c +: 12] <= (hist_first ? 12'd0 : hist[12*c +: 12]) + {10'd0, hits};
+            always @(posedge hist_clk) begin
+                hist[12*c +: 12] <= (hist_first ? 12'd0 : hist[12*c +: 12]) + {10'd0, hits};
             end
         end
     endgenerate
@@ -336,9 +397,20 @@ module pse_ingest (
             class_next <= class_valid;
             class_second <= class_next;
         end
-        if (read_wait2)
-            class_word <= {bank_rdata[499:496], bank_rdata[435:432], bank_rdata[371:368], bank_rdata[307:304],
-                           bank_rdata[243:240], bank_rdata[179:176], bank_rdata[115:112], bank_rdata[51:48]};
+    end
+
+    wire class_clk;
+
+    pse_clock_gate u_class_gate (
+        .clk         (clk),
+        .enable      (read_wait2),
+        .test_enable (scan_en),
+        .gclk        (class_clk)
+    );
+
+    always @(posedge class_clk) begin
+        class_word <= {bank_rdata[499:496], bank_rdata[435:432], bank_rdata[371:368], bank_rdata[307:304],
+                       bank_rdata[243:240], bank_rdata[179:176], bank_rdata[115:112], bank_rdata[51:48]};
     end
 
     // entries in arrival order, one every two cycles
@@ -455,10 +527,20 @@ module pse_ingest (
             last_valid <= 1'b0;
         else if (s3_valid)
             last_valid <= 1'b1;
-        if (s3_valid) begin
-            last_addr <= s3_pos[10:3];
-            last_word <= merged_word;
-        end
+    end
+
+    wire last_clk;
+
+    pse_clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gclk        (last_clk)
+    );
+
+    always @(posedge last_clk) begin
+        last_addr <= s3_pos[10:3];
+        last_word <= merged_word;
     end
 
     assign index_ce = e2_valid | s3_valid;

@@ -1,6 +1,7 @@
 module pse_centroid (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        clear,
     input  wire        start,
     input  wire [71:0] sums,
@@ -54,24 +55,41 @@ module pse_centroid (
         end
     end
 
-    always @(posedge clk) begin
-        if (running) begin
-            if (bit_count == 5'd0) begin
-                dividend <= magnitude;
-                remainder <= 12'd0;
-                negative <= sum_axis[23];
-            end else begin
-                dividend <= {dividend[21:0], fits};
-                remainder <= fits ? reduced : trial[11:0];
-                if (bit_count == 5'd23) begin
-                    case (axis)
-                        2'd0: centroid[11:0] <= result;
-                        2'd1: centroid[23:12] <= result;
-                        default: centroid[35:24] <= result;
-                    endcase
-                end
-            end
+    wire divide_clk;
+    wire result_clk;
+
+    pse_clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (running),
+        .test_enable (scan_en),
+        .gclk        (divide_clk)
+    );
+
+    always @(posedge divide_clk) begin
+        if (bit_count == 5'd0) begin
+            dividend <= magnitude;
+            remainder <= 12'd0;
+            negative <= sum_axis[23];
+        end else begin
+            dividend <= {dividend[21:0], fits};
+            remainder <= fits ? reduced : trial[11:0];
         end
+    end
+
+    // centroid of each axis
+    pse_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (running & (bit_count == 5'd23)),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        case (axis)
+            2'd0: centroid[11:0] <= result;
+            2'd1: centroid[23:12] <= result;
+            default: centroid[35:24] <= result;
+        endcase
     end
 
 endmodule

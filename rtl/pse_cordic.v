@@ -2,6 +2,7 @@ module pse_cordic #(
     parameter WIDTH = 34
 ) (
     input  wire                    clk,
+    input  wire                    scan_en,
     input  wire                    enable,
     input  wire                    vectoring,
     input  wire                    z_negative,
@@ -41,7 +42,17 @@ module pse_cordic #(
     wire signed [WIDTH-1:0] sum_x = add_x + operand_y + {{(WIDTH-1){1'b0}}, invert_x};
     wire signed [WIDTH-1:0] sum_y = add_y + operand_x + {{(WIDTH-1){1'b0}}, invert_y};
 
-    always @(posedge clk) begin
+    wire add_clk;
+    wire shift_clk;
+
+    pse_clock_gate u_add_gate (
+        .clk         (clk),
+        .enable      (load_add | enable),
+        .test_enable (scan_en),
+        .gclk        (add_clk)
+    );
+
+    always @(posedge add_clk) begin
         if (load_add) begin
             add_x <= load_x;
             add_y <= load_y;
@@ -49,7 +60,7 @@ module pse_cordic #(
             operand_y <= load_y_operand ^ {WIDTH{load_invert_x}};
             invert_x <= load_invert_x;
             invert_y <= load_invert_y;
-        end else if (enable) begin
+        end else begin
             add_x <= shift_x;
             add_y <= shift_y;
             operand_x <= shifted_x ^ {WIDTH{~next_invert_x}};
@@ -59,11 +70,18 @@ module pse_cordic #(
         end
     end
 
-    always @(posedge clk) begin
+    pse_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (load_shift | enable),
+        .test_enable (scan_en),
+        .gclk        (shift_clk)
+    );
+
+    always @(posedge shift_clk) begin
         if (load_shift) begin
             shift_x <= load_shift_x;
             shift_y <= load_shift_y;
-        end else if (enable) begin
+        end else begin
             shift_x <= sum_x;
             shift_y <= sum_y;
         end

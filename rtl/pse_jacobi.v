@@ -1,6 +1,7 @@
 module pse_jacobi (
     input  wire               clk,
     input  wire               reset,
+    input  wire               scan_en,
     input  wire               clear,
 
     input  wire               a_write,
@@ -206,6 +207,7 @@ module pse_jacobi (
         .WIDTH (34)
     ) u_dp0 (
         .clk            (clk),
+        .scan_en        (scan_en),
         .enable         (dp0_enable),
         .vectoring      (state == S_VRUN),
         .z_negative     (angle_negative),
@@ -230,6 +232,7 @@ module pse_jacobi (
         .WIDTH (27)
     ) u_dp1 (
         .clk            (clk),
+        .scan_en        (scan_en),
         .enable         (dp1_enable),
         .vectoring      (1'b0),
         .z_negative     (angle_negative),
@@ -297,21 +300,36 @@ module pse_jacobi (
     wire               angle_add = (state == S_VRUN) ? ~turn_clockwise : angle_negative;
     wire               angle_step = count_odd & (((state == S_VRUN) & (count != 6'd1)) | (state == S_RRUN));
 
-    always @(posedge clk) begin
+    wire angle_clk;
+    wire table_clk;
+
+    pse_clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (vector_load | rotate_load | angle_step),
+        .test_enable (scan_en),
+        .gclk        (angle_clk)
+    );
+
+    always @(posedge angle_clk) begin
         if (vector_load) begin
             angle <= y_negative ? (x_negative ? -HALF_PI_ATAN_0 : -ATAN_0) : (x_negative ? HALF_PI_ATAN_0 : ATAN_0);
         end else if (rotate_load) begin
             angle <= angle >>> 1;
-        end else if (angle_step) begin
+        end else begin
             angle <= angle_add ? angle_plus : angle_minus;
         end
     end
 
-    always @(posedge clk) begin
-        if (vector_load | rotate_load | (dp0_enable & count_odd)) begin
-            shift_amount <= next_amount;
-            atan <= atan_next;
-        end
+    pse_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (vector_load | rotate_load | (dp0_enable & count_odd)),
+        .test_enable (scan_en),
+        .gclk        (table_clk)
+    );
+
+    always @(posedge table_clk) begin
+        shift_amount <= next_amount;
+        atan <= atan_next;
     end
 
     // scaling of results by INVK, two products a value
@@ -489,32 +507,65 @@ module pse_jacobi (
     end
 
     // datapath registers
-    always @(posedge clk) begin
-        if (rotate_load) begin
-            low_hold <= dp0_shift_x[16:0];
-        end
+    wire low_clk;
+    wire radius_clk;
+    wire prepare_clk;
+    wire vector_clk;
+    wire matrix_clk;
 
-        if (result_valid & (mac_out_tag == 4'd8)) begin
-            big_r <= result_value;
-        end
+    pse_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (rotate_load),
+        .test_enable (scan_en),
+        .gclk        (low_clk)
+    );
 
+    always @(posedge low_clk) begin
+        low_hold <= dp0_shift_x[16:0];
+    end
+
+    pse_clock_gate u_radius_gate (
+        .clk         (clk),
+        .enable      (result_valid & (mac_out_tag == 4'd8)),
+        .test_enable (scan_en),
+        .gclk        (radius_clk)
+    );
+
+    always @(posedge radius_clk) begin
+        big_r <= result_value;
+    end
+
+    pse_clock_gate u_prepare_gate (
+        .clk         (clk),
+        .enable      ((alu_op == 3'd4) | (alu_op == 3'd5) | (alu_op == 3'd6)),
+        .test_enable (scan_en),
+        .gclk        (prepare_clk)
+    );
+
+    always @(posedge prepare_clk) begin
         case (alu_op)
             3'd4: diff <= alu_result[33:0];
             3'd5: diff_negated <= alu_result[33:0];
-            3'd6: diag_sum <= alu_result[34:0];
-            default: begin
-            end
+            default: diag_sum <= alu_result[34:0];
         endcase
     end
 
+    // eigenvectors
     integer n;
 
-    always @(posedge clk) begin
+    pse_clock_gate u_vector_gate (
+        .clk         (clk),
+        .enable      ((start & ~busy) | (result_valid & (mac_out_tag >= 4'd2) & (mac_out_tag <= 4'd7))),
+        .test_enable (scan_en),
+        .gclk        (vector_clk)
+    );
+
+    always @(posedge vector_clk) begin
         if (start & ~busy) begin
             for (n = 0; n < 9; n = n + 1) begin
                 v[n] <= (n % 4 == 0) ? ONE : 27'sd0;
             end
-        end else if (result_valid) begin
+        end else begin
             case (mac_out_tag)
                 4'd2: v[col_of(result_pair, 1'b0)] <= result_value[26:0];
                 4'd3: v[col_of(result_pair, 1'b1)] <= result_value[26:0];
@@ -541,7 +592,14 @@ module pse_jacobi (
     endfunction
 
     // matrix registers
-    always @(posedge clk) begin
+    pse_clock_gate u_matrix_gate (
+        .clk         (clk),
+        .enable      ((a_write & ~busy) | vector_load | (alu_op == 3'd1) | (alu_op == 3'd2) | (result_valid & (mac_out_tag[3:1] == 3'd0))),
+        .test_enable (scan_en),
+        .gclk        (matrix_clk)
+    );
+
+    always @(posedge matrix_clk) begin
         if (a_write & ~busy) begin
             case (a_index)
                 3'd0: a00 <= {{7{a_data[26]}}, a_data};

@@ -1,6 +1,7 @@
 module pse_mac (
     input  wire               clk,
     input  wire               reset,
+    input  wire               scan_en,
     input  wire               in_valid,
     input  wire signed [17:0] in_a,
     input  wire signed [17:0] in_b,
@@ -115,20 +116,39 @@ module pse_mac (
     wire [WIDTH-2:0] level2_majority = (level1_sum[WIDTH-2:0] & level1_carry[WIDTH-2:0]) | (level1_sum[WIDTH-2:0] & row_carry[WIDTH-2:0]) | (level1_carry[WIDTH-2:0] & row_carry[WIDTH-2:0]);
     wire [WIDTH-1:0] level_carry = {level2_majority, negate_m1};
 
+    wire accumulate_clk;
+    wire result_clk;
+
+    pse_clock_gate u_accumulate_gate (
+        .clk         (clk),
+        .enable      (valid_m1),
+        .test_enable (scan_en),
+        .gclk        (accumulate_clk)
+    );
+
+    always @(posedge accumulate_clk) begin
+        acc_sum <= level_sum;
+        acc_carry <= level_carry;
+    end
+
     always @(posedge clk) begin
-        if (valid_m1) begin
-            acc_sum <= level_sum;
-            acc_carry <= level_carry;
-        end
         last_m2 <= last_m1;
         tag_m2 <= tag_m1;
     end
 
     // final addition
+    pse_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (valid_m2 & last_m2),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        out_value <= acc_sum + acc_carry;
+    end
+
     always @(posedge clk) begin
-        if (valid_m2 & last_m2) begin
-            out_value <= acc_sum + acc_carry;
-        end
         out_tag <= tag_m2;
     end
 

@@ -1,6 +1,7 @@
 module pse_moments (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        clear,
 
     input  wire        mom_start,
@@ -241,25 +242,41 @@ module pse_moments (
     wire [1:0] minus_first = (select_step == 3'd5) ? 2'd1 : 2'd0;
     wire [1:0] minus_second = (select_step == 3'd3) ? 2'd1 : 2'd2;
 
-    always @(posedge clk) begin
-        if (selecting) begin
-            if (select_cross) begin
-                term_a <= cross_acc[select_index];
-                term_b <= cross_carry[select_index];
-                term_c <= square_total[minus_first];
-                term_d <= square_total[minus_second];
-            end else begin
-                term_a <= {1'b0, square_acc[select_index]};
-                term_b <= {1'b0, square_carry[select_index]};
-                term_c <= {SQ_W{1'b0}};
-                term_d <= {SQ_W{1'b0}};
-            end
-            term_cross <= select_cross;
+    wire select_clk;
+    wire select_sum_clk;
+
+    pse_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (selecting),
+        .test_enable (scan_en),
+        .gclk        (select_clk)
+    );
+
+    always @(posedge select_clk) begin
+        if (select_cross) begin
+            term_a <= cross_acc[select_index];
+            term_b <= cross_carry[select_index];
+            term_c <= square_total[minus_first];
+            term_d <= square_total[minus_second];
+        end else begin
+            term_a <= {1'b0, square_acc[select_index]};
+            term_b <= {1'b0, square_carry[select_index]};
+            term_c <= {SQ_W{1'b0}};
+            term_d <= {SQ_W{1'b0}};
         end
-        if (selecting & ~select_cross) begin
-            term_sum <= sum_acc[select_index];
-            term_sum_carry <= sum_carry[select_index];
-        end
+        term_cross <= select_cross;
+    end
+
+    pse_clock_gate u_select_sum_gate (
+        .clk         (clk),
+        .enable      (selecting & ~select_cross),
+        .test_enable (scan_en),
+        .gclk        (select_sum_clk)
+    );
+
+    always @(posedge select_sum_clk) begin
+        term_sum <= sum_acc[select_index];
+        term_sum_carry <= sum_carry[select_index];
     end
 
     // term_a + term_b - term_c - term_d; the two units of the subtractions
@@ -277,15 +294,32 @@ module pse_moments (
     wire [1:0]       out_index = add_step[1:0];
     wire [SUM_W-1:0] sum_resolved = term_sum + term_sum_carry;
 
-    always @(posedge clk) begin
-        if (adding) begin
-            out_square <= term_cross ? resolved[SQ_W:1] : resolved[SQ_W-1:0];
-            out_sum <= sum_resolved;
-            out_count <= count;
-            if (~term_cross) begin
-                square_total[out_index] <= resolved[SQ_W-1:0];
-            end
-        end
+    wire out_clk;
+    wire total_clk;
+
+    pse_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (adding),
+        .test_enable (scan_en),
+        .gclk        (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_square <= term_cross ? resolved[SQ_W:1] : resolved[SQ_W-1:0];
+        out_sum <= sum_resolved;
+        out_count <= count;
+    end
+
+    // squares kept for the cross moments
+    pse_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (adding & ~term_cross),
+        .test_enable (scan_en),
+        .gclk        (total_clk)
+    );
+
+    always @(posedge total_clk) begin
+        square_total[out_index] <= resolved[SQ_W-1:0];
     end
 
     // control

@@ -43,7 +43,17 @@ module pse_plane_table (
         end
     end
 
-    always @(posedge clk) begin
+    // counts change only with dec_valid, so the gate closes in other cycles
+    wire count_clk;
+
+    pse_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (reset | tile_start | dec_valid[0] | dec_valid[1]),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    always @(posedge count_clk) begin
         if (reset) begin
             unlabelled <= 192'd0;
             unlabelled_total <= 12'd0;
@@ -95,17 +105,13 @@ module pse_plane_table (
     wire [4:0]  remap_write;
     wire [2:0]  remap_value;
 
-    reg  [34:0] square_ring [0:29];
-    reg  [23:0] sum_ring [0:14];
-    reg  [11:0] count [0:4];
-    reg  [50:0] normal [0:4];
-    reg  [29:0] offset [0:4];
-    reg  [15:0] flat_mant [0:4];
-    reg  [4:0]  flat_exp [0:4];
+    wire [174:0] head_squares;
+    wire [119:0] head_sums;
 
     pse_refit u_refit (
         .clk             (refit_clk),
         .reset           (reset),
+        .scan_en         (scan_en),
         .clear           (tile_start),
         .merge_cos       (merge_cos),
         .merge_dist      (merge_dist),
@@ -122,13 +128,13 @@ module pse_plane_table (
         .ring_sum        (ring_sum),
         .ring_count      (ring_count),
         .ring_select     (ring_select),
-        .head_square     (square_ring[6*ring_select]),
-        .head_sum        (sum_ring[3*ring_select]),
-        .head_count      (count[ring_select]),
+        .head_square     (head_squares[35*ring_select +: 35]),
+        .head_sum        (head_sums[24*ring_select +: 24]),
+        .head_count      (tbl_count[12*ring_select +: 12]),
         .entry_valid     (tbl_valid),
         .normal_select   (normal_select),
-        .selected_normal (normal[normal_select]),
-        .selected_offset (offset[normal_select]),
+        .selected_normal (tbl_normal[51*normal_select +: 51]),
+        .selected_offset (tbl_offset[30*normal_select +: 30]),
         .desc_write      (desc_write),
         .desc_normal     (desc_normal),
         .desc_offset     (desc_offset),
@@ -141,35 +147,76 @@ module pse_plane_table (
 
     // each entry keeps its moments in rings that turn one field a step, so
     // the refit reads and writes them through the head and the tail only.
-    integer e;
-    integer f;
+    // Field 0 of a ring is its head.
+    genvar g;
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : g_entry
+            wire        square_clk;
+            wire        sum_clk;
+            wire        desc_clk;
+            reg [209:0] square_ring;
+            reg [71:0]  sum_ring;
+            reg [11:0]  count;
+            reg [50:0]  normal;
+            reg [29:0]  offset;
+            reg [15:0]  flat_mant;
+            reg [4:0]   flat_exp;
 
-    always @(posedge refit_clk) begin
-        for (e = 0; e < 5; e = e + 1) begin
-            if (ring_rotate[e]) begin
-                for (f = 0; f < 5; f = f + 1) begin
-                    square_ring[6*e+f] <= square_ring[6*e+f+1];
-                end
-                square_ring[6*e+5] <= ring_write ? ring_square : square_ring[6*e];
-                if (ring_step < 3'd3) begin
-                    sum_ring[3*e] <= sum_ring[3*e+1];
-                    sum_ring[3*e+1] <= sum_ring[3*e+2];
-                    sum_ring[3*e+2] <= ring_write ? ring_sum : sum_ring[3*e];
-                end
+            // squares and cross moments
+            pse_clock_gate u_square_gate (
+                .clk         (refit_clk),
+                .enable      (ring_rotate[g]),
+                .test_enable (scan_en),
+                .gclk        (square_clk)
+            );
+
+            always @(posedge square_clk) begin
+                square_ring <= {ring_write ? ring_square : square_ring[34:0], square_ring[209:35]};
+            end
+
+            // first moments and count
+            pse_clock_gate u_sum_gate (
+                .clk         (refit_clk),
+                .enable      (ring_rotate[g] & (ring_step < 3'd3)),
+                .test_enable (scan_en),
+                .gclk        (sum_clk)
+            );
+
+            always @(posedge sum_clk) begin
+                sum_ring <= {ring_write ? ring_sum : sum_ring[23:0], sum_ring[71:24]};
                 if (ring_write & (ring_step == 3'd0)) begin
-                    count[e] <= ring_count;
+                    count <= ring_count;
                 end
             end
-            if (desc_write[e]) begin
-                normal[e] <= desc_normal;
-                offset[e] <= desc_offset;
-                flat_mant[e] <= desc_flat_mant;
-                flat_exp[e] <= desc_flat_exp;
+
+            // plane descriptor
+            pse_clock_gate u_desc_gate (
+                .clk         (refit_clk),
+                .enable      (desc_write[g]),
+                .test_enable (scan_en),
+                .gclk        (desc_clk)
+            );
+
+            always @(posedge desc_clk) begin
+                normal <= desc_normal;
+                offset <= desc_offset;
+                flat_mant <= desc_flat_mant;
+                flat_exp <= desc_flat_exp;
             end
+
+            assign head_squares[35*g +: 35] = square_ring[34:0];
+            assign head_sums[24*g +: 24] = sum_ring[23:0];
+            assign tbl_count[12*g +: 12] = count;
+            assign tbl_normal[51*g +: 51] = normal;
+            assign tbl_offset[30*g +: 30] = offset;
+            assign tbl_flat_mant[16*g +: 16] = flat_mant;
+            assign tbl_flat_exp[5*g +: 5] = flat_exp;
         end
-    end
+    endgenerate
 
     // valid bits and remap; a label l leaves as remap entry l - 1
+    integer e;
+
     always @(posedge refit_clk) begin
         if (reset | tile_start) begin
             tbl_valid <= 5'd0;
@@ -183,16 +230,5 @@ module pse_plane_table (
             end
         end
     end
-
-    genvar g;
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : outputs
-            assign tbl_count[12*g +: 12] = count[g];
-            assign tbl_normal[51*g +: 51] = normal[g];
-            assign tbl_offset[30*g +: 30] = offset[g];
-            assign tbl_flat_mant[16*g +: 16] = flat_mant[g];
-            assign tbl_flat_exp[5*g +: 5] = flat_exp[g];
-        end
-    endgenerate
 
 endmodule

@@ -1,6 +1,7 @@
 module pse_refit (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
     input  wire         clear,
     input  wire [15:0]  merge_cos,
     input  wire [15:0]  merge_dist,
@@ -80,6 +81,7 @@ module pse_refit (
     pse_moments u_moments (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .clear      (clear),
         .mom_start  (mom_start),
         .mom_plane  (mom_plane),
@@ -98,10 +100,11 @@ module pse_refit (
         .out_count  (moments_count)
     );
 
-    // working copy of the moments being solved
-    reg [11:0] work_count;
-    reg [23:0] work_sum [0:2];
-    reg [34:0] work_square [0:5];
+    // working copy of the moments being solved, field f of the squares at
+    // 35 f and of the first moments at 24 f
+    wire [209:0] work_squares;
+    wire [71:0]  work_sums;
+    wire [11:0]  work_count;
 
     // Ring commands are registered on their way to the table, and the head
     // is registered on its way back, so field t of a load or merge arrives
@@ -117,8 +120,8 @@ module pse_refit (
     end
 
     wire [2:0]  field = step[2:0];
-    wire [34:0] field_square = work_square[field];
-    wire [23:0] field_sum = (field < 3'd3) ? work_sum[field[1:0]] : 24'd0;
+    wire [34:0] field_square = work_squares[35*field +: 35];
+    wire [23:0] field_sum = (field < 3'd3) ? work_sums[24*field[1:0] +: 24] : 24'd0;
     reg  [2:0]  read_field;
     reg  [2:0]  load_field;
     reg  [34:0] load_square;
@@ -127,31 +130,57 @@ module pse_refit (
     always @(posedge clk) begin
         read_field <= field;
         load_field <= read_field;
-        load_square <= work_square[read_field];
-        load_sum <= (read_field < 3'd3) ? work_sum[read_field[1:0]] : 24'd0;
+        load_square <= work_squares[35*read_field +: 35];
+        load_sum <= (read_field < 3'd3) ? work_sums[24*read_field[1:0] +: 24] : 24'd0;
     end
 
     wire load_write = (step > 4'd1);
+    wire work_load = ((state == S_LOAD) | (state == S_MERGE_ADD)) & load_write;
+    wire merging = (state == S_MERGE_ADD);
 
-    always @(posedge clk) begin
-        if ((state == S_LOAD) & load_write) begin
-            work_square[load_field] <= head_square_q;
-            if (load_field < 3'd3) begin
-                work_sum[load_field[1:0]] <= head_sum_q;
+    // one gate for each field
+    genvar f;
+    generate
+        for (f = 0; f < 6; f = f + 1) begin : g_work
+            localparam [2:0] FIELD = f;
+
+            wire        work_clk;
+            reg  [34:0] square;
+
+            pse_clock_gate u_work_gate (
+                .clk         (clk),
+                .enable      (work_load & (load_field == FIELD)),
+                .test_enable (scan_en),
+                .gclk        (work_clk)
+            );
+
+            always @(posedge work_clk) begin
+                square <= merging ? head_square_q + load_square : head_square_q;
             end
-            if (load_field == 3'd0) begin
-                work_count <= head_count_q;
+
+            assign work_squares[35*f +: 35] = square;
+
+            if (f < 3) begin : g_sum
+                reg [23:0] sum;
+
+                always @(posedge work_clk) begin
+                    sum <= merging ? head_sum_q + load_sum : head_sum_q;
+                end
+
+                assign work_sums[24*f +: 24] = sum;
             end
-        end else if ((state == S_MERGE_ADD) & load_write) begin
-            work_square[load_field] <= head_square_q + load_square;
-            if (load_field < 3'd3) begin
-                work_sum[load_field[1:0]] <= head_sum_q + load_sum;
-            end
-            if (load_field == 3'd0) begin
-                work_count <= head_count_q + work_count;
+
+            if (f == 0) begin : g_count
+                reg [11:0] count;
+
+                always @(posedge work_clk) begin
+                    count <= merging ? head_count_q + count : head_count_q;
+                end
+
+                assign work_count = count;
             end
         end
-    end
+    endgenerate
 
     // moment rings of the plane table
     reg [4:0]  rotate_next;
@@ -231,6 +260,7 @@ module pse_refit (
     pse_mac u_mac (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (jacobi_busy ? jacobi_mac_valid : own_valid),
         .in_a      (jacobi_busy ? jacobi_mac_a : own_a),
         .in_b      (jacobi_busy ? jacobi_mac_b : own_b),
@@ -287,9 +317,9 @@ module pse_refit (
         endcase
     end
 
-    wire [23:0] sum_a = work_sum[axis_a];
-    wire [23:0] sum_b = work_sum[axis_b];
-    wire [34:0] square_ab = work_square[cov_entry];
+    wire [23:0] sum_a = work_sums[24*axis_a +: 24];
+    wire [23:0] sum_b = work_sums[24*axis_b +: 24];
+    wire [34:0] square_ab = work_squares[35*cov_entry +: 35];
     wire [17:0] sum_a_high = {{11{sum_a[23]}}, sum_a[23:17]};
     wire [17:0] sum_b_high = {{11{sum_b[23]}}, sum_b[23:17]};
     wire [17:0] sum_a_low = {1'b0, sum_a[16:0]};
@@ -439,6 +469,7 @@ module pse_refit (
     pse_jacobi u_jacobi (
         .clk            (clk),
         .reset          (reset),
+        .scan_en        (scan_en),
         .clear          (clear),
         .a_write        (jacobi_write),
         .a_index        (cov_written),
@@ -469,9 +500,10 @@ module pse_refit (
     pse_centroid u_centroid (
         .clk      (clk),
         .reset    (reset),
+        .scan_en  (scan_en),
         .clear    (clear),
         .start    (((state == S_LOAD) | (state == S_MERGE_ADD)) & (step == 4'd7)),
-        .sums     ({work_sum[2], work_sum[1], work_sum[0]}),
+        .sums     (work_sums),
         .count    (work_count),
         .done     (centroid_done),
         .centroid (centroid)
@@ -578,53 +610,77 @@ module pse_refit (
 
     // result: column of the smallest diagonal entry, rounding, and the sign
     // that makes the largest component positive
-    always @(posedge clk) begin
-        if ((state == S_RESULT) & phase) begin
-            case (step)
-                4'd0: column <= alu_negative ? 2'd1 : 2'd0;
-                4'd1: begin
-                    if (alu_negative) begin
-                        column <= 2'd2;
-                    end
-                end
-                4'd2, 4'd3, 4'd4: normal[element] <= alu_result[25:9];
-                4'd5: begin
-                    best <= alu_result[16:0];
-                    lead <= 2'd0;
-                    flat_mant <= diag_column[33] ? 16'd0 : ((diag_column[32:16] != 17'd0) ? 16'hffff : diag_column[15:0]);
-                end
-                4'd6, 4'd8: magnitude <= alu_result[16:0];
-                4'd7, 4'd9: begin
-                    if (alu_negative) begin
-                        best <= magnitude;
-                        lead <= element;
-                    end
-                end
-                4'd10: flip <= lead_negative;
-                default: begin
-                    if (flip) begin
-                        normal[element] <= alu_result[16:0];
-                    end
-                end
-            endcase
-        end
+    wire result_clk;
+    wire offset_clk;
+    wire compare_clk;
 
-        if (own_result & (mac_tag == TAG_OFFSET)) begin
-            offset <= mac_value[29:0];
-        end
+    pse_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      ((state == S_RESULT) & phase),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
 
-        if ((state == S_COMPARE) & phase) begin
-            case (step)
-                4'd0: begin
-                    dot_magnitude <= alu_result[33:15];
-                    dot_positive <= ~mac_value[32];
+    always @(posedge result_clk) begin
+        case (step)
+            4'd0: column <= alu_negative ? 2'd1 : 2'd0;
+            4'd1: begin
+                if (alu_negative) begin
+                    column <= 2'd2;
                 end
-                4'd1: cos_pass <= ~alu_negative;
-                4'd2, 4'd3: offset_gap <= alu_result[30:0];
-                default: begin
+            end
+            4'd2, 4'd3, 4'd4: normal[element] <= alu_result[25:9];
+            4'd5: begin
+                best <= alu_result[16:0];
+                lead <= 2'd0;
+                flat_mant <= diag_column[33] ? 16'd0 : ((diag_column[32:16] != 17'd0) ? 16'hffff : diag_column[15:0]);
+            end
+            4'd6, 4'd8: magnitude <= alu_result[16:0];
+            4'd7, 4'd9: begin
+                if (alu_negative) begin
+                    best <= magnitude;
+                    lead <= element;
                 end
-            endcase
-        end
+            end
+            4'd10: flip <= lead_negative;
+            default: begin
+                if (flip) begin
+                    normal[element] <= alu_result[16:0];
+                end
+            end
+        endcase
+    end
+
+    pse_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (own_result & (mac_tag == TAG_OFFSET)),
+        .test_enable (scan_en),
+        .gclk        (offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
+        offset <= mac_value[29:0];
+    end
+
+    // merge test
+    pse_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      ((state == S_COMPARE) & phase),
+        .test_enable (scan_en),
+        .gclk        (compare_clk)
+    );
+
+    always @(posedge compare_clk) begin
+        case (step)
+            4'd0: begin
+                dot_magnitude <= alu_result[33:15];
+                dot_positive <= ~mac_value[32];
+            end
+            4'd1: cos_pass <= ~alu_negative;
+            4'd2, 4'd3: offset_gap <= alu_result[30:0];
+            default: begin
+            end
+        endcase
     end
 
     // sequence

@@ -112,28 +112,29 @@ buffer to be EMPTY before it accepts a first beat, so ``pts_tready`` is low
 then. ``fill_buf`` moves to the other buffer after ``index_done``, not after
 ``fill_abort``. At most one buffer is FILLING or INDEXING at a time.
 
-The ingest has eight register clock gates.
+The ingest has nine register clock gates.
 
-=================  ===========================================  ====  ======================
+=================  ===========================================  ====  =========================
 gate               registers                                    bits  enable
-=================  ===========================================  ====  ======================
+=================  ===========================================  ====  =========================
 u_capture_a_gate   ``cfg_buf_a``, ``seq_buf_a``, ``err_buf_a``  218   ``capture_a``
 u_capture_b_gate   ``cfg_buf_b``, ``seq_buf_b``, ``err_buf_b``  218   ``capture_b``
 u_hist_gate        ``hist``                                     192   ``req_we``
+u_position_gate    ``next_pos`` (*)                             192   ``base_write | e1_valid``
 u_last_gate        ``last_addr``, ``last_word``                 136   ``s3_valid``
 u_write_data_gate  ``req_wdata``                                96    ``fill_write``
 u_class_gate       ``class_word``                               32    ``read_wait2``
 u_sequence_gate    ``seq_count``                                16    ``reset | fill_start``
 u_dropped_gate     ``dropped``                                  16    ``reset | fill_abort``
-=================  ===========================================  ====  ======================
+=================  ===========================================  ====  =========================
 
 ``capture_a`` and ``capture_b`` are registered, high in every cycle in which
 a first beat into that buffer can be taken, so the enable of the
 configuration copies does not depend on ``pts_tvalid``. ``req_wdata`` has 128
-bits, of which 96 are not constant. The input, compare and index pipelines
-load in every cycle and have no gate. The 16 position counters
-(``next_pos``, 12 bits each) load under a condition of their own and keep
-their enables on ``core_clk``.
+bits, of which 96 are not constant. Each of the 16 position counters
+(``next_pos``, 12 bits each) loads under its own class match, which stays
+inside the group as an enable (*). The input, compare and index pipelines
+load in every cycle and have no gate.
 
 ``pse_output``
 --------------
@@ -236,7 +237,7 @@ g_entry[i].u_desc_gate    ``normal``, ``offset``, ``flat_mant``,  102   ``desc_w
                           ``flat_exp``
 ========================  ======================================  ====  ====================================
 
-The refit unit has 28 gates, two of them in each of the two CORDIC
+The refit unit has 29 gates, two of them in each of the two CORDIC
 datapaths of ``pse_jacobi`` (``u_dp0`` 34 bits and ``u_dp1`` 27 bits wide).
 ``work_load`` is ``(state == S_LOAD) | (state == S_MERGE_ADD)`` in steps 2 to
 7, and field 0 of the working copy holds the count and fields 0 to 2 the
@@ -252,6 +253,8 @@ pse_refit     u_result_gate          ``column``, ``normal``, ``best``,     106  
 pse_refit     u_offset_gate          ``offset``                            30          ``own_result & (mac_tag == TAG_OFFSET)``
 pse_refit     u_compare_gate         ``dot_magnitude``, ``dot_positive``,  52          ``(state == S_COMPARE) & phase``
                                      ``cos_pass``, ``offset_gap`` (*)
+pse_refit     u_exponent_gate        ``high_bits``, ``exponent`` (*)       25          ``~(reset | clear) &``
+                                                                                       ``(diagonal_result | solve_start)``
 pse_moments   u_select_gate          ``term_a`` to ``term_d``,             143         ``selecting``
                                      ``term_cross``
 pse_moments   u_select_sum_gate      ``term_sum``, ``term_sum_carry``      48          ``selecting & ~select_cross``
@@ -286,8 +289,7 @@ which stays inside the group as an enable. The other registers of the refit
 unit load in every cycle of ``refit_clk`` and have no gate of their own (the
 moment accumulators and their input registers, the multiplier's operand and
 product registers, the adder operands, and the ring commands and ring head).
-``high_bits`` (20 bits) keeps its enable, because it loads on a diagonal
-result and is cleared at the start of every solve.
+``solve_start`` is the last step of a load or merge, where a solve begins.
 
 ``pse_sampler``
 ---------------

@@ -439,10 +439,18 @@ module pse_ingest (
     // position in the quality order
     reg  [191:0] next_pos;
     wire [11:0]  class_pos = next_pos[12*e1_class +: 12];
+    wire         position_clk;
+
+    pse_clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (base_write | e1_valid),
+        .test_enable (scan_en),
+        .gclk        (position_clk)
+    );
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_pos
-            always @(posedge clk) begin
+            always @(posedge position_clk) begin
                 if (base_write & (base_write_class == c))
                     next_pos[12*c +: 12] <= base_sum;
                 else if (e1_valid & (e1_class == c))

@@ -737,11 +737,6 @@ module pse_refit (
                 end
             end
 
-            if (own_result & (mac_tag == TAG_DIAGONAL)) begin
-                high_bits <= high_bits | mac_value[45:26];
-                exponent <= exponent_of(high_bits | mac_value[45:26]);
-            end
-
             if (jacobi_write) begin
                 cov_written <= cov_written + 3'd1;
             end
@@ -768,7 +763,6 @@ module pse_refit (
                             cov_entry <= 3'd0;
                             cov_part <= 3'd0;
                             cov_written <= 3'd0;
-                            high_bits <= 20'd0;
                         end
                     end
                 end
@@ -786,7 +780,6 @@ module pse_refit (
                         cov_entry <= 3'd0;
                         cov_part <= 3'd0;
                         cov_written <= 3'd0;
-                        high_bits <= 20'd0;
                     end
                 end
                 S_COV: begin
@@ -867,6 +860,29 @@ module pse_refit (
                     state <= S_IDLE;
                 end
             endcase
+        end
+    end
+
+    // exponent of the largest diagonal entry, restarted with each solve
+    wire diagonal_result = own_result & (mac_tag == TAG_DIAGONAL);
+    wire solve_start = ((state == S_LOAD) & (step == 4'd7)) | ((state == S_MERGE_WRITE) & (step == 4'd5));
+    wire exponent_clk;
+
+    pse_clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (~(reset | clear) & (diagonal_result | solve_start)),
+        .test_enable (scan_en),
+        .gclk        (exponent_clk)
+    );
+
+    always @(posedge exponent_clk) begin
+        if (solve_start) begin
+            high_bits <= 20'd0;
+        end else begin
+            high_bits <= high_bits | mac_value[45:26];
+        end
+        if (diagonal_result) begin
+            exponent <= exponent_of(high_bits | mac_value[45:26]);
         end
     end
 

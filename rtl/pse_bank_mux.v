@@ -97,7 +97,7 @@ module pse_bank_mux (
 
                 pse_clock_gate u_write_gate (
                     .clk         (clk),
-                    .enable      (bank_ce_next[4 * buffer + bank] & bank_we_next[4 * buffer + bank]),
+                    .enable      (reset | (bank_ce_next[4 * buffer + bank] & bank_we_next[4 * buffer + bank])),
                     .test_enable (scan_en),
                     .gclk        (write_clk)
                 );
@@ -122,7 +122,7 @@ module pse_bank_mux (
 
             pse_clock_gate u_address_gate (
                 .clk         (clk),
-                .enable      ((|bank_ce_next[4 * buffer +: 4]) | index_ce_next[buffer]),
+                .enable      (reset | ((|bank_ce_next[4 * buffer +: 4]) | index_ce_next[buffer])),
                 .test_enable (scan_en),
                 .gclk        (address_clk)
             );
@@ -141,7 +141,7 @@ module pse_bank_mux (
 
             pse_clock_gate u_index_write_gate (
                 .clk         (clk),
-                .enable      (index_ce_next[buffer] & index_we_next[buffer]),
+                .enable      (reset | (index_ce_next[buffer] & index_we_next[buffer])),
                 .test_enable (scan_en),
                 .gclk        (index_write_clk)
             );

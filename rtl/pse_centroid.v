@@ -60,7 +60,7 @@ module pse_centroid (
 
     pse_clock_gate u_divide_gate (
         .clk         (clk),
-        .enable      (running),
+        .enable      (reset | running),
         .test_enable (scan_en),
         .gclk        (divide_clk)
     );
@@ -79,7 +79,7 @@ module pse_centroid (
     // centroid of each axis
     pse_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (running & (bit_count == 5'd23)),
+        .enable      (reset | (running & (bit_count == 5'd23))),
         .test_enable (scan_en),
         .gclk        (result_clk)
     );

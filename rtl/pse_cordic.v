@@ -2,6 +2,7 @@ module pse_cordic #(
     parameter WIDTH = 34
 ) (
     input  wire                    clk,
+    input  wire                    reset,
     input  wire                    scan_en,
     input  wire                    enable,
     input  wire                    vectoring,
@@ -47,7 +48,7 @@ module pse_cordic #(
 
     pse_clock_gate u_add_gate (
         .clk         (clk),
-        .enable      (load_add | enable),
+        .enable      (reset | load_add | enable),
         .test_enable (scan_en),
         .gclk        (add_clk)
     );
@@ -72,7 +73,7 @@ module pse_cordic #(
 
     pse_clock_gate u_shift_gate (
         .clk         (clk),
-        .enable      (load_shift | enable),
+        .enable      (reset | load_shift | enable),
         .test_enable (scan_en),
         .gclk        (shift_clk)
     );

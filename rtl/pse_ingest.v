@@ -155,7 +155,7 @@ module pse_ingest (
 
     pse_clock_gate u_capture_a_gate (
         .clk         (clk),
-        .enable      (capture_a),
+        .enable      (reset | capture_a),
         .test_enable (scan_en),
         .gclk        (capture_a_clk)
     );
@@ -168,7 +168,7 @@ module pse_ingest (
 
     pse_clock_gate u_capture_b_gate (
         .clk         (clk),
-        .enable      (capture_b),
+        .enable      (reset | capture_b),
         .test_enable (scan_en),
         .gclk        (capture_b_clk)
     );
@@ -294,7 +294,7 @@ module pse_ingest (
 
     pse_clock_gate u_write_data_gate (
         .clk         (clk),
-        .enable      (fill_write),
+        .enable      (reset | fill_write),
         .test_enable (scan_en),
         .gclk        (write_data_clk)
     );
@@ -313,7 +313,7 @@ module pse_ingest (
 
     pse_clock_gate u_hist_gate (
         .clk         (clk),
-        .enable      (req_we),
+        .enable      (reset | req_we),
         .test_enable (scan_en),
         .gclk        (hist_clk)
     );
@@ -403,7 +403,7 @@ module pse_ingest (
 
     pse_clock_gate u_class_gate (
         .clk         (clk),
-        .enable      (read_wait2),
+        .enable      (reset | read_wait2),
         .test_enable (scan_en),
         .gclk        (class_clk)
     );
@@ -443,7 +443,7 @@ module pse_ingest (
 
     pse_clock_gate u_position_gate (
         .clk         (clk),
-        .enable      (base_write | e1_valid),
+        .enable      (reset | (base_write | e1_valid)),
         .test_enable (scan_en),
         .gclk        (position_clk)
     );
@@ -541,7 +541,7 @@ module pse_ingest (
 
     pse_clock_gate u_last_gate (
         .clk         (clk),
-        .enable      (s3_valid),
+        .enable      (reset | s3_valid),
         .test_enable (scan_en),
         .gclk        (last_clk)
     );

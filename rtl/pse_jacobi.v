@@ -207,6 +207,7 @@ module pse_jacobi (
         .WIDTH (34)
     ) u_dp0 (
         .clk            (clk),
+        .reset          (reset),
         .scan_en        (scan_en),
         .enable         (dp0_enable),
         .vectoring      (state == S_VRUN),
@@ -232,6 +233,7 @@ module pse_jacobi (
         .WIDTH (27)
     ) u_dp1 (
         .clk            (clk),
+        .reset          (reset),
         .scan_en        (scan_en),
         .enable         (dp1_enable),
         .vectoring      (1'b0),
@@ -305,7 +307,7 @@ module pse_jacobi (
 
     pse_clock_gate u_angle_gate (
         .clk         (clk),
-        .enable      (vector_load | rotate_load | angle_step),
+        .enable      (reset | (vector_load | rotate_load | angle_step)),
         .test_enable (scan_en),
         .gclk        (angle_clk)
     );
@@ -322,7 +324,7 @@ module pse_jacobi (
 
     pse_clock_gate u_table_gate (
         .clk         (clk),
-        .enable      (vector_load | rotate_load | (dp0_enable & count_odd)),
+        .enable      (reset | (vector_load | rotate_load | (dp0_enable & count_odd))),
         .test_enable (scan_en),
         .gclk        (table_clk)
     );
@@ -515,7 +517,7 @@ module pse_jacobi (
 
     pse_clock_gate u_low_gate (
         .clk         (clk),
-        .enable      (rotate_load),
+        .enable      (reset | rotate_load),
         .test_enable (scan_en),
         .gclk        (low_clk)
     );
@@ -526,7 +528,7 @@ module pse_jacobi (
 
     pse_clock_gate u_radius_gate (
         .clk         (clk),
-        .enable      (result_valid & (mac_out_tag == 4'd8)),
+        .enable      (reset | (result_valid & (mac_out_tag == 4'd8))),
         .test_enable (scan_en),
         .gclk        (radius_clk)
     );
@@ -537,7 +539,7 @@ module pse_jacobi (
 
     pse_clock_gate u_prepare_gate (
         .clk         (clk),
-        .enable      ((alu_op == 3'd4) | (alu_op == 3'd5) | (alu_op == 3'd6)),
+        .enable      (reset | ((alu_op == 3'd4) | (alu_op == 3'd5) | (alu_op == 3'd6))),
         .test_enable (scan_en),
         .gclk        (prepare_clk)
     );
@@ -555,7 +557,7 @@ module pse_jacobi (
 
     pse_clock_gate u_vector_gate (
         .clk         (clk),
-        .enable      ((start & ~busy) | (result_valid & (mac_out_tag >= 4'd2) & (mac_out_tag <= 4'd7))),
+        .enable      (reset | ((start & ~busy) | (result_valid & (mac_out_tag >= 4'd2) & (mac_out_tag <= 4'd7)))),
         .test_enable (scan_en),
         .gclk        (vector_clk)
     );
@@ -594,7 +596,7 @@ module pse_jacobi (
     // matrix registers
     pse_clock_gate u_matrix_gate (
         .clk         (clk),
-        .enable      ((a_write & ~busy) | vector_load | (alu_op == 3'd1) | (alu_op == 3'd2) | (result_valid & (mac_out_tag[3:1] == 3'd0))),
+        .enable      (reset | ((a_write & ~busy) | vector_load | (alu_op == 3'd1) | (alu_op == 3'd2) | (result_valid & (mac_out_tag[3:1] == 3'd0)))),
         .test_enable (scan_en),
         .gclk        (matrix_clk)
     );

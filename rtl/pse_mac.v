@@ -121,7 +121,7 @@ module pse_mac (
 
     pse_clock_gate u_accumulate_gate (
         .clk         (clk),
-        .enable      (valid_m1),
+        .enable      (reset | valid_m1),
         .test_enable (scan_en),
         .gclk        (accumulate_clk)
     );
@@ -139,7 +139,7 @@ module pse_mac (
     // final addition
     pse_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (valid_m2 & last_m2),
+        .enable      (reset | (valid_m2 & last_m2)),
         .test_enable (scan_en),
         .gclk        (result_clk)
     );

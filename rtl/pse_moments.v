@@ -247,7 +247,7 @@ module pse_moments (
 
     pse_clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (selecting),
+        .enable      (reset | selecting),
         .test_enable (scan_en),
         .gclk        (select_clk)
     );
@@ -269,7 +269,7 @@ module pse_moments (
 
     pse_clock_gate u_select_sum_gate (
         .clk         (clk),
-        .enable      (selecting & ~select_cross),
+        .enable      (reset | (selecting & ~select_cross)),
         .test_enable (scan_en),
         .gclk        (select_sum_clk)
     );
@@ -299,7 +299,7 @@ module pse_moments (
 
     pse_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (adding),
+        .enable      (reset | adding),
         .test_enable (scan_en),
         .gclk        (out_clk)
     );
@@ -313,7 +313,7 @@ module pse_moments (
     // squares kept for the cross moments
     pse_clock_gate u_total_gate (
         .clk         (clk),
-        .enable      (adding & ~term_cross),
+        .enable      (reset | (adding & ~term_cross)),
         .test_enable (scan_en),
         .gclk        (total_clk)
     );

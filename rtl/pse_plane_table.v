@@ -165,7 +165,7 @@ module pse_plane_table (
             // squares and cross moments
             pse_clock_gate u_square_gate (
                 .clk         (refit_clk),
-                .enable      (ring_rotate[g]),
+                .enable      (reset | ring_rotate[g]),
                 .test_enable (scan_en),
                 .gclk        (square_clk)
             );
@@ -177,7 +177,7 @@ module pse_plane_table (
             // first moments and count
             pse_clock_gate u_sum_gate (
                 .clk         (refit_clk),
-                .enable      (ring_rotate[g] & (ring_step < 3'd3)),
+                .enable      (reset | (ring_rotate[g] & (ring_step < 3'd3))),
                 .test_enable (scan_en),
                 .gclk        (sum_clk)
             );
@@ -192,7 +192,7 @@ module pse_plane_table (
             // plane descriptor
             pse_clock_gate u_desc_gate (
                 .clk         (refit_clk),
-                .enable      (desc_write[g]),
+                .enable      (reset | desc_write[g]),
                 .test_enable (scan_en),
                 .gclk        (desc_clk)
             );

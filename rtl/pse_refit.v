@@ -149,7 +149,7 @@ module pse_refit (
 
             pse_clock_gate u_work_gate (
                 .clk         (clk),
-                .enable      (work_load & (load_field == FIELD)),
+                .enable      (reset | (work_load & (load_field == FIELD))),
                 .test_enable (scan_en),
                 .gclk        (work_clk)
             );
@@ -616,7 +616,7 @@ module pse_refit (
 
     pse_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      ((state == S_RESULT) & phase),
+        .enable      (reset | ((state == S_RESULT) & phase)),
         .test_enable (scan_en),
         .gclk        (result_clk)
     );
@@ -653,7 +653,7 @@ module pse_refit (
 
     pse_clock_gate u_offset_gate (
         .clk         (clk),
-        .enable      (own_result & (mac_tag == TAG_OFFSET)),
+        .enable      (reset | (own_result & (mac_tag == TAG_OFFSET))),
         .test_enable (scan_en),
         .gclk        (offset_clk)
     );
@@ -665,7 +665,7 @@ module pse_refit (
     // merge test
     pse_clock_gate u_compare_gate (
         .clk         (clk),
-        .enable      ((state == S_COMPARE) & phase),
+        .enable      (reset | ((state == S_COMPARE) & phase)),
         .test_enable (scan_en),
         .gclk        (compare_clk)
     );
@@ -870,7 +870,7 @@ module pse_refit (
 
     pse_clock_gate u_exponent_gate (
         .clk         (clk),
-        .enable      (~(reset | clear) & (diagonal_result | solve_start)),
+        .enable      (reset | (~clear & (diagonal_result | solve_start))),
         .test_enable (scan_en),
         .gclk        (exponent_clk)
     );

@@ -272,3 +272,79 @@ first showed a fault.
        before the scan flops are swapped in (``flow/synth_sweep.tcl``, 201
        cells, 32 of them flops).
      - release 1.0: ``rtl`` passes on the final netlist, 6 of 6 items (pass)
+
+Power recovery
+--------------
+
+The plan for register clock gates and a new clock tree after release 1.0 was
+read against the requirements, the plan and the released block before the
+work started. Each fault below was shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The scan shift and four-state scripts compiled the project's model of
+       ``ICGx1_ASAP7_75t_R`` only, and the kit's other gate models race the
+       gated clocks in a zero-delay netlist, so a larger gate ends in a
+       failed build or a false scan failure.
+     - high
+     - Models of ICGx2 to ICGx5 and ICGx8DC (RVT) beside the ICGx1 model.
+       Both scripts compile every gate model under ``tb/models`` and drop
+       the kit's models of those cells.
+     - scan shift and four-state simulation of the final netlist of the
+       release that carries the new gates
+   * - L2
+     - An ICGx1 driving a 13 to 17 fF cluster needs a buffer under it, so
+       gated registers sit a level or two below the ungated ones. The tree
+       stage protected every ancestor of every gate, so with gates across
+       the block the late-leaf move finds no candidate, and the memory-tap
+       walk, which followed buffers only, took a net that feeds only gates
+       for a leaf.
+     - high
+     - A gate over one buffer level and at most 24 registers drives them
+       itself, sized to them (ICGx3, ICGx5 or ICGx8DC), and each gate hangs
+       from the nearest register-tree net at its own level, as a tree buffer
+       of that level would. Only the memory taps are protected, gates move
+       like leaf buffers, and tree heights count gates as levels while the
+       memory-tap walk still follows buffers only.
+     - clock levels, skew and insertion from the extracted final database,
+       gated and ungated registers reported apart
+   * - L3
+     - The clock tree is built after placement and stitching, so a placement
+       estimate holds no tree power, and in the flat netlist only registers
+       carry unit names, so most combinational and clock power has no unit.
+     - medium
+     - Each change is judged on the database after the clock tree and its
+       repair, with propagated clocks and the workload's activity, checked
+       once against sign-off's figure. Other cells go to the unit whose
+       registers or gate they feed.
+     - the power breakdown and its script
+   * - L4
+     - The memory's Liberty charges its clock energy on every edge whatever
+       the chip select, and sign-off adds a fixed figure per memory, so fewer
+       accesses move no figure.
+     - medium
+     - SRAM power is outside the recovery target and is reported as
+       modelled.
+     - the power breakdown's memory line
+   * - L5
+     - The mutant draw follows the RTL's text, so rewritten register enables
+       move it, and a new survivor under the locked testbench could fail a
+       bar of 30 of 30.
+     - medium
+     - Mutants are held to sign-off's bars on the new draw, with release
+       1.0's score beside them. A new survivor gets a directed case in new
+       files beside the locked ones where the testbench can take it, and is
+       listed otherwise.
+     - the release record's mutant figures on the new draw
+
+The first bar of 80% of release 1.0's logic power was judged borderline,
+since it needs most of the idle registers gated off all the time. The bar is
+85%, with 80% as an aim.

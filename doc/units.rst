@@ -70,15 +70,19 @@ high by ``scan_mode``.
 ``WIDTH`` parameter, reset to 0.
 
 ``pse_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gclk``) contains one
-``ICGx1_ASAP7_75t_R`` named ``u_icg``.
+``ICGx1_ASAP7_75t_R`` named ``u_icg``. The clock tree stage sizes it to its
+load.
 
 Register groups of 16 bits or more that load under one condition are
 clocked through a gate of their own inside their unit. The gate takes the
 unit's ``clk`` and ``scan_en``. Its enable is the group's load condition or
-any synchronous reset that the group's registers respond to, so a gated
-register loads or resets at every edge that reaches it and has no enable of
-its own. A group without a reset gets no reset term. Smaller groups keep
-their enable on ``core_clk``.
+the core reset, so a gated register loads or resets at every edge that
+reaches it and has no enable of its own, and every gate is open while the
+core reset is asserted. A register without a reset loads its input during
+reset and is not read before its next load. Where a group keeps a narrower
+condition inside (marked (*) in the tables), the bits outside it hold through
+that condition. Smaller groups keep their enable on the unit's clock. The
+tables below give each gate's enable without the reset term.
 
 ``pse_ingest``
 --------------

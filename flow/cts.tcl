@@ -19,17 +19,32 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# gates off the tree
+# The tree builder would hang the gates' clock pins on a macro tree of their own, build a tree under each gate, and
+# balance them with chains of delay buffers (83 in a trial, with registers up to 19 levels deep). The gates leave
+# the net here, so the tree builder sees the ungated registers alone, and each gate gets a tree of its own below.
+set gate_feeds [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm CLK]
+        dict set gate_feeds [$inst getName] [$pin getNet]
+        $pin disconnect
+    }
+}
+
 # tree
 # The tree runs on M5, whose resistance is well under the platform's estimate for clock wires. Sinks are clustered
 # by 24 within 24 um. At 0.25 flops per um2 of core a cluster of 24 spans about 11 um, so the size binds in the
 # dense datapath and the diameter in the sparse control logic, and each leaf wire stays short enough for the 45 ps
 # slew target of the flow constraints. The trunk uses BUFx12 and BUFx16f under a BUFx24 root at the south-edge pin.
+# A cluster loads its leaf buffer with 13 to 17 fF, which a BUFx12 drives within the target, so the leaves are
+# BUFx12 in place of the BUFx16f that the tree builder picks by itself.
 # Dummy loads are left out, because the tree builder stops on them with CTS-0118 in this session.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 24 \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L -repair_clock_nets -dont_use_dummy_load
 
 # bottom of the register tree
 # Run route_04 read 108 ps of skew at SS, and the register arrivals at the placement estimate show why: the gated
@@ -55,16 +70,48 @@ proc pse_loads {net} {
     }
     return $loads
 }
+proc pse_clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+# the instance and the tree above it, through buffers and clock gates
+proc pse_ancestors {inst} {
+    set insts {}
+    for {set depth 0} {$depth < 40 && $inst ne ""} {incr depth} {
+        lappend insts $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set inst [pse_driver [$input getNet]]
+    }
+    return $insts
+}
+# the clock gate above an instance, empty on the ungated branch
+proc pse_domain {inst} {
+    foreach ancestor [pse_ancestors $inst] {
+        if {[string match ICG* [[$ancestor getMaster] getName]]} {
+            return [$ancestor getName]
+        }
+    }
+    return ""
+}
+proc pse_centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
 
 # A repair buffer behind a branch buffer that drives nothing else: the branch buffer moves to its place and takes
 # its loads, so that the long net is the single one above the branch buffer and the level count stays that of the
 # other branches.
-set tree_buffers {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-        lappend tree_buffers $inst
-    }
-}
 foreach inst [$block getInsts] {
     if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
@@ -88,10 +135,196 @@ foreach inst [$block getInsts] {
     $driver setPlacementStatus PLACED
 }
 
-# A branch buffer over 10 leaf buffers is split in two along the longer side of its loads' spread, the new half
-# driven from the same net, so that every branch buffer of the level drives at most 10.
+# clock gates in the register tree
+# Each gate drives its registers itself where they are at most 24 within a half perimeter of 36 um, sized to them as
+# a leaf buffer is. Larger groups are split at the median of their longer side into such clusters under BUFx12 leaf
+# buffers, and those into groups of at most 10 within 80 um under BUFx16f, until the gate drives one such group. A gate under another gate joins the others
+# of its level in its parent's tree, as a buffer of that level. Each other gate then hangs from the nearest net of the
+# register tree whose other loads are at its own level, as a tree buffer of that level would, with at most 12 loads a
+# net where the tree has room.
+proc pse_tree_cell {inst} {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [$inst getFirstOutput]
+    return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+proc pse_level {inst} {
+    if {![pse_tree_cell $inst]} {
+        return 0
+    }
+    set level 0
+    foreach pin [pse_loads [[$inst getFirstOutput] getNet]] {
+        set level [expr {max($level, [pse_level [$pin getInst]])}]
+    }
+    return [expr {$level + 1}]
+}
+proc pse_height {net skip} {
+    set height 0
+    foreach pin [pse_loads $net] {
+        if {[$pin getInst] ne $skip} {
+            set height [expr {max($height, [pse_level [$pin getInst]] + 1)}]
+        }
+    }
+    return $height
+}
+proc pse_split {pins most reach} {
+    set points {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend points [list $x $y $pin]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $most && $width + $height <= $reach || [llength $pins] < 2} {
+        return [list $pins]
+    }
+    set pins [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
+    set half [expr {[llength $pins] / 2}]
+    return [concat [pse_split [lrange $pins 0 [expr {$half - 1}]] $most $reach] \
+        [pse_split [lrange $pins $half end] $most $reach]]
+}
+
+# Gates under another gate join their parent's net first, so that the parent's tree takes them in at their level.
+set gate_index 0
+set parents [dict create]
+foreach {name feed} $gate_feeds {
+    set feeder [pse_driver $feed]
+    if {$feeder ne "" && [string match ICG* [[$feeder getMaster] getName]]} {
+        dict set parents $name $feeder
+    }
+}
+set order [dict keys $parents]
+foreach name [dict keys $gate_feeds] {
+    if {![dict exists $parents $name]} {
+        lappend order $name
+    }
+}
+foreach name $order {
+    set gate [$block findInst $name]
+    set out_net [[$gate getFirstOutput] getNet]
+    $out_net setSigType CLOCK
+    set waiting [dict create]
+    set nodes {}
+    foreach pin [pse_loads $out_net] {
+        set level [pse_level [$pin getInst]]
+        if {$level == 0} {
+            lappend nodes $pin
+        } else {
+            dict lappend waiting $level $pin
+        }
+    }
+    if {![llength $nodes] && ![dict size $waiting]} {
+        utl::error FLW 13 "$name drives no register"
+    }
+    set stage 0
+    while {1} {
+        if {[dict exists $waiting $stage]} {
+            lappend nodes {*}[dict get $waiting $stage]
+            dict unset waiting $stage
+        }
+        set most [expr {$stage == 0 ? 24 : 10}]
+        set reach [expr {($stage == 0 ? 36 : 80) * [$block getDbUnitsPerMicron]}]
+        set groups {}
+        if {[llength $nodes]} {
+            set groups [pse_split $nodes $most $reach]
+        }
+        if {![dict size $waiting] && ([llength $groups] == 1 || $stage > 0 && [llength $groups] == [llength $nodes])} {
+            break
+        }
+        set master [expr {$stage == 0 ? "BUFx12_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}]
+        set next {}
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_gate_$gate_index]
+            set net [odb::dbNet_create $block clknet_gate_$gate_index]
+            incr gate_index
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $out_net
+            [$buffer findITerm Y] connect $net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $net
+            }
+            lassign [pse_centre [lmap pin $group {$pin getInst}]] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+        }
+        set nodes $next
+        incr stage
+    }
+    set count [llength $nodes]
+    if {$stage == 0} {
+        set master [expr {$count <= 8 ? "ICGx3_ASAP7_75t_R" : $count <= 14 ? "ICGx5_ASAP7_75t_R" : "ICGx8DC_ASAP7_75t_R"}]
+    } else {
+        set master ICGx8DC_ASAP7_75t_R
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    lassign [pse_centre [lmap pin $nodes {$pin getInst}]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    if {[dict exists $parents $name]} {
+        [$gate findITerm CLK] connect [[[dict get $parents $name] getFirstOutput] getNet]
+    }
+}
+
+# the taps of the register tree
+set gate_taps [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [pse_driver $net]
+    if {$driver eq "" || ![pse_tree_cell $driver]} {
+        continue
+    }
+    dict set gate_taps [$net getName] [list $net [pse_domain $driver] [llength [pse_loads $net]] [pse_height $net ""]]
+}
+set tap_fanout 12
+foreach name [dict keys $gate_feeds] {
+    if {[dict exists $parents $name]} {
+        continue
+    }
+    set gate [$block findInst $name]
+    set domain ""
+    set level [pse_level $gate]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_cost 1e30
+    dict for {tap_name tap} $gate_taps {
+        lassign $tap net tap_domain loads height
+        if {$tap_domain ne $domain} {
+            continue
+        }
+        lassign [[pse_driver $net] getLocation] tap_x tap_y
+        set cost [expr {abs($tap_x - $x) + abs($tap_y - $y) + 1e9 * abs($height - $level - 1)
+            + 1e7 * max(0, $loads + 1 - $tap_fanout)}]
+        if {$cost < $best_cost} {
+            set best $tap_name
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 12 "no tap in the tree of '$domain' for $name"
+    }
+    lassign [dict get $gate_taps $best] net tap_domain loads height
+    [$gate findITerm CLK] connect $net
+    dict set gate_taps $best [list $net $tap_domain [expr {$loads + 1}] $height]
+    puts [format "tree: %s at level %d on %s at height %d" $name $level $best $height]
+}
+
+# A branch buffer over 10 leaf buffers or leaf gates is split in two along the longer side of its loads' spread,
+# the new half driven from the same net, so that every branch buffer of the level drives at most 10.
 set most_leaves 10
 set split_index 0
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers $inst
+    }
+}
 foreach inst $tree_buffers {
     set out_net [[$inst findITerm Y] getNet]
     set loads [pse_loads $out_net]
@@ -101,7 +334,9 @@ foreach inst $tree_buffers {
     set leaves 1
     set points {}
     foreach pin $loads {
-        if {![string match clkbuf_leaf_* [[$pin getInst] getName]]} {
+        set load [$pin getInst]
+        if {![string match clkbuf_leaf_* [$load getName]]
+                && !([string match ICG* [[$load getMaster] getName]] && [pse_level $load] == 1)} {
             set leaves 0
             break
         }
@@ -146,24 +381,17 @@ global_connect
 # memories onto the register tree
 # A memory's inputs need 50 ps of hold, so each memory takes its clock three buffer levels above the leaves,
 # through a buffer of its own next to its clock pin (25 fF), and it arrives before the clock of the registers that
-# launch into it. Its input paths have several hundred ps of setup to spare. The walk follows buffers only, so a
-# memory never lands behind a clock gate.
+# launch into it. Its input paths have several hundred ps of setup to spare. Heights count gates as tree levels,
+# but the walk follows buffers only, so a memory never lands behind a clock gate.
 proc tree_heights {net heights_name} {
     upvar 1 $heights_name heights
-    set height 0
-    foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} {
-            continue
-        }
+    dict set heights $net [expr {[pse_height $net ""] - 1}]
+    foreach pin [pse_loads $net] {
         set inst [$pin getInst]
-        if {![string match BUFx* [[$inst getMaster] getName]]} {
-            continue
+        if {[pse_tree_cell $inst] && [string match BUF* [[$inst getMaster] getName]]} {
+            tree_heights [[$inst findITerm Y] getNet] heights
         }
-        set below [tree_heights [[$inst findITerm Y] getNet] heights]
-        set height [expr {max($height, $below + 1)}]
     }
-    dict set heights $net $height
-    return $height
 }
 
 set memory_level 3
@@ -229,32 +457,7 @@ set adopted [dict create]
 set offsets [dict create]
 set late_index 0
 
-# the instance and the tree above it, through buffers and clock gates
-proc pse_ancestors {inst} {
-    set insts {}
-    for {set depth 0} {$depth < 40 && $inst ne ""} {incr depth} {
-        lappend insts $inst
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm CLK]
-        }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            break
-        }
-        set inst [pse_driver [$input getNet]]
-    }
-    return $insts
-}
 
-# the clock gate above an instance, empty on the ungated branch
-proc pse_domain {inst} {
-    foreach ancestor [pse_ancestors $inst] {
-        if {[string match ICG* [[$ancestor getMaster] getName]]} {
-            return [$ancestor getName]
-        }
-    }
-    return ""
-}
 
 proc pse_leaf_times {} {
     estimate_parasitics -placement
@@ -297,16 +500,6 @@ proc pse_leaf_times {} {
     return $times
 }
 
-proc pse_centre {insts} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
 
 proc pse_mean {times names} {
     set sum 0.0
@@ -316,10 +509,104 @@ proc pse_mean {times names} {
     return [expr {$sum / [llength $names]}]
 }
 
-# The memories' taps and the clock gates' feeds keep their timing, so nothing above them takes new loads.
+# gates by arrival
+# A gate whose registers spread over the die, such as the bank addresses beside their memories, has long wires in its
+# own tree, and its registers arrive late though they sit at the common level. Such a gate moves to the register-tree
+# net whose arrival, plus the delay through the gate's own tree, brings its registers nearest the median. A move that
+# does not bring them closer is undone.
+proc pse_gate_arrivals {times} {
+    set sums [dict create]
+    dict for {name mean} [dict get $times leaf] {
+        foreach ancestor [pse_ancestors [[ord::get_db_block] findInst $name]] {
+            if {[string match ICG* [[$ancestor getMaster] getName]]} {
+                set gate $ancestor
+            }
+        }
+        if {[info exists gate]} {
+            dict lappend sums [$gate getName] $mean
+            unset gate
+        }
+    }
+    set arrivals [dict create]
+    dict for {name values} $sums {
+        dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $arrivals
+}
+set times [pse_leaf_times]
+for {set round 1} {$round <= 3} {incr round} {
+    set median [dict get $times median]
+    set arrivals [pse_gate_arrivals $times]
+    set moves {}
+    dict for {name arrival} $arrivals {
+        set gate [$block findInst $name]
+        set pin [$gate findITerm CLK]
+        set feed [$pin getNet]
+        set driver [pse_driver $feed]
+        if {[dict exists $parents $name] || abs($arrival - $median) < 10.0 || $driver eq ""
+                || ![dict exists $times out [$driver getName]]
+                || ![string is double -strict [dict get $times out [$driver getName]]]} {
+            continue
+        }
+        set through [expr {$arrival - [dict get $times out [$driver getName]]}]
+        lassign [$gate getLocation] x y
+        set best ""
+        set best_cost [expr {abs($arrival - $median)}]
+        dict for {tap_name tap} $gate_taps {
+            lassign $tap net tap_domain loads height
+            set tap_driver [pse_driver $net]
+            if {$tap_domain ne "" || $loads >= $tap_fanout || ![dict exists $times out [$tap_driver getName]]
+                    || ![string is double -strict [dict get $times out [$tap_driver getName]]]} {
+                continue
+            }
+            lassign [$tap_driver getLocation] tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron])}]
+            if {$distance > 150} {
+                continue
+            }
+            set predicted [expr {[dict get $times out [$tap_driver getName]] + $through + 0.1 * $distance}]
+            if {abs($predicted - $median) < $best_cost} {
+                set best $tap_name
+                set best_cost [expr {abs($predicted - $median)}]
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set tap [dict get $gate_taps $best]
+        $pin disconnect
+        $pin connect [lindex $tap 0]
+        lappend moves [list $name $feed $best $arrival $tap]
+    }
+    if {![llength $moves]} {
+        break
+    }
+    set times [pse_leaf_times]
+    set median [dict get $times median]
+    set arrivals [pse_gate_arrivals $times]
+    set kept 0
+    foreach move $moves {
+        lassign $move name feed best before tap
+        set now [dict get $arrivals $name]
+        if {abs($now - $median) < abs($before - $median) - 2.0} {
+            dict set gate_taps $best [lreplace $tap 2 2 [expr {[lindex $tap 2] + 1}]]
+            puts [format "tree: %s to %s, registers %.1f to %.1f ps" $name $best $before $now]
+            incr kept
+            continue
+        }
+        set pin [[$block findInst $name] findITerm CLK]
+        $pin disconnect
+        $pin connect $feed
+    }
+    puts "gates: round $round kept $kept of [llength $moves] moves"
+    set times [pse_leaf_times]
+}
+
+# The memories' taps keep their timing, so nothing above them takes new loads. Gates stand in the tree as leaf
+# buffers do and are moved like them.
 set protected [dict create]
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_memory_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match clkbuf_memory_* [$inst getName]]} {
         foreach ancestor [pse_ancestors $inst] {
             dict set protected [$ancestor getName] 1
         }
@@ -339,10 +626,10 @@ for {set round 1} {$round <= 5} {incr round} {
             continue
         }
         set leaf [$block findInst $name]
-        set input [$leaf findITerm A]
-        if {$input eq "NULL" || ![string match BUFx* [[$leaf getMaster] getName]]} {
+        if {![regexp {^(BUFx|ICG)} [[$leaf getMaster] getName]]} {
             continue
         }
+        set input [pse_clock_input $leaf]
         set parent [pse_driver [$input getNet]]
         if {$parent ne "" && [dict exists $times out [$parent getName]]} {
             dict lappend groups [$parent getName] $leaf
@@ -395,7 +682,7 @@ for {set round 1} {$round <= 5} {incr round} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         foreach leaf $leaves {
-            set input [$leaf findITerm A]
+            set input [pse_clock_input $leaf]
             $input disconnect
             $input connect $net
         }
@@ -444,7 +731,7 @@ for {set round 1} {$round <= 5} {incr round} {
         puts [format "tree: %d leaves of %s stay, %.1f ps under %s would be %.1f ps" [llength $leaves] [$parent getName] \
             $mean [$best getName] $now]
         foreach leaf $leaves {
-            set input [$leaf findITerm A]
+            set input [pse_clock_input $leaf]
             $input disconnect
             $input connect [[$parent findITerm Y] getNet]
         }
@@ -458,6 +745,28 @@ for {set round 1} {$round <= 5} {incr round} {
         [dict get $times latest_leaf]]
 }
 global_connect
+
+# levels under the clock pins, gated and ungated registers apart
+set depths [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set kind [expr {[pse_domain $inst] eq "" ? "ungated" : "gated"}]
+    dict incr depths "$kind [expr {[llength [pse_ancestors $inst]] - 1}]"
+}
+foreach key [lsort [dict keys $depths]] {
+    puts "tree: [dict get $depths $key] [lindex $key 0] registers at level [lindex $key 1]"
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[pse_tree_cell $inst]} {
+        dict incr masters [[$inst getMaster] getName]
+    }
+}
+dict for {master count} $masters {
+    puts "tree: $count $master"
+}
 
 # legalize the tree buffers
 set_placement_padding -global -left 1 -right 1

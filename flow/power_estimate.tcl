@@ -81,8 +81,9 @@ read_saif -scope $scope $env(PSE_POWER_SAIF)
 # annotation
 # Pins of the clock network ahead of any gate take the clock's own activity whatever the SAIF says, which also
 # covers Verilator 5.046 tracing the testbench's core_clk with its first edge only. Case analysis fixes the scan
-# pins. Every other pin that the SAIF misses takes propagated activity, which is a guess, so a low share of known
-# pins stops the run.
+# pins. The timer leaves the memories' read data unknown whatever the SAIF says, which costs their output wires
+# and the input pins that they feed. Every other pin that the SAIF misses takes propagated activity, which is a
+# guess, so a low share of known pins stops the run.
 set cells [get_cells *]
 set origins [dict create saif 0 clock 0 constant 0]
 set pins 0
@@ -99,7 +100,9 @@ foreach pin [get_pins -of_objects $cells] {
         incr clock_known $known
     }
     if {!$known} {
-        puts $channel "[report_name [get_full_name $pin]] $origin"
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        puts $channel "[report_name [string range $name 0 $slash-1]][string range $name $slash end] $origin"
     }
 }
 close $channel

@@ -47,6 +47,7 @@ UNIT_COLUMNS = (
     ("clock", "clock tree and gates"),
     ("register_hold", "registers holding"),
     ("register_load", "registers loading"),
+    ("register_internal", "registers, not split"),
     ("logic", "logic and wires"),
     ("leakage", "leakage"),
 )
@@ -136,6 +137,8 @@ def read_power(path):
             continue
         name = plain(row[name_column])
         entry = {part: float(row[index]) * scales[part] for part, index in parts.items()}
+        if "fixed" in entry:
+            entry["fixed_column"] = True
         entry.setdefault("fixed", 0.0)
         summed = entry["internal"] + entry["switching"] + entry["leakage"] + entry["fixed"]
         if abs(summed - entry["total"]) > 1e-3 * max(abs(entry["total"]), 1e-6):
@@ -148,6 +151,16 @@ def read_power(path):
             raise BreakdownError(f"{path}: {name} is listed twice")
         table[name] = entry
     return table
+
+
+def read_fixed(path):
+    """Fixed milliwatts of each macro that sign-off adds to its Liberty power (macro_mw in the limits)."""
+    fixed = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^macro_mw\.(\S+)\s*=\s*([0-9.]+)", line)
+        if match:
+            fixed[match.group(1)] = float(match.group(2))
+    return fixed
 
 
 def read_nets(path):
@@ -270,7 +283,7 @@ def assign(nets):
     return shares, rules
 
 
-def breakdown(power, nets, registers):
+def breakdown(power, nets, registers, fixed):
     missing = [name for name, entry in nets.items() if name not in power and entry["class"] != "physical"]
     stray = [name for name in power if name not in nets]
     powered = sum(entry["total"] for entry in power.values())
@@ -294,6 +307,8 @@ def breakdown(power, nets, registers):
         parts = defaultdict(float)
         if kind == "macro":
             parts["sram"] = figures["total"]
+            if "fixed_column" not in figures:
+                parts["sram"] += fixed.get(entry["master"], 0.0)
         else:
             parts["leakage"] = figures["leakage"]
             if kind in ("clock_buffer", "clock_gate"):
@@ -320,8 +335,7 @@ def breakdown(power, nets, registers):
         for unit, share in shares[name].items():
             for part, value in parts.items():
                 column = {"clock_buffer": "clock", "clock_gate": "clock", "clock_wire": "clock",
-                          "register_internal": "register_load", "register_output": "logic",
-                          "logic_wire": "logic"}.get(part, part)
+                          "register_output": "logic", "logic_wire": "logic"}.get(part, part)
                 by_unit[unit][column] += share * value
     return {"class": by_class, "unit": by_unit, "rules": rules, "split": split_mw, "unassigned": unassigned,
             "unsplit": unsplit, "missing": len(missing), "stray": stray_mw}
@@ -352,11 +366,12 @@ def main():
     parser.add_argument("--nets", help="connectivity already exported by flow/power_nets.tcl")
     parser.add_argument("--registers", help="registers.tsv of flow/power_estimate.tcl, for the load and hold split")
     parser.add_argument("--source", help="what the figures come from, for the text")
+    parser.add_argument("--spec", default=str(ROOT / "doc" / "spec.rst"), help="specification with the size table")
     parser.add_argument("--out", help="reStructuredText output, else standard output")
     args = parser.parse_args()
 
     try:
-        listed = spec_units(ROOT / "doc" / "spec.rst")
+        listed = spec_units(args.spec)
         known = [unit for unit, _ in UNITS]
         if listed != known:
             raise BreakdownError(f"the specification's size table lists {listed}, this script {known}")
@@ -372,12 +387,13 @@ def main():
         power = read_power(args.instances)
         nets = read_nets(nets_path)
         registers = read_registers(args.registers) if args.registers else {}
-        result = breakdown(power, nets, registers)
+        fixed = read_fixed(ROOT / "signoff" / "pse.limits.toml")
+        result = breakdown(power, nets, registers, fixed)
     except (BreakdownError, OSError, ValueError, KeyError) as error:
         print(f"POWER_BREAKDOWN FAIL: {error}")
         return 1
 
-    output = report(result, nets, power, args, nets_path)
+    output = report(result, nets, power, fixed, args, nets_path)
     if args.out:
         Path(args.out).write_text(output)
     print(output, end="")
@@ -397,12 +413,13 @@ def source_text(args, power):
     return f"the per-instance table ``{args.instances}``"
 
 
-def report(result, nets, power, args, nets_path):
+def report(result, nets, power, fixed_mw, args, nets_path):
     by_class = result["class"]
     by_unit = result["unit"]
     total = sum(by_class.values())
     memories = [name for name, entry in nets.items() if entry["class"] == "macro"]
-    fixed = sum(power[name].get("fixed", 0.0) for name in memories if name in power)
+    fixed = sum(power[name]["fixed"] if power[name].get("fixed_column") else fixed_mw.get(nets[name]["master"], 0.0)
+                for name in memories if name in power)
     text = []
 
     paragraph = (f"Figures are in mW, from {source_text(args, power)}, with the connectivity of "
@@ -425,7 +442,8 @@ def report(result, nets, power, args, nets_path):
                  "energy on every edge whatever the chip select, so the figure follows neither accesses nor "
                  "gating")
     if fixed:
-        paragraph += f", and {fixed:.2f} mW of it is the fixed figure that sign-off adds to each memory"
+        paragraph += (f", and {fixed:.2f} mW of it is the fixed figure of the limits (macro_mw) that sign-off adds "
+                      "to each memory")
     text += [paragraph + ". The memories stay out of the units.", ""]
 
     text += ["Registers and clock gates belong to the unit of their instance name. Every other cell goes to the "
@@ -435,15 +453,16 @@ def report(result, nets, power, args, nets_path):
              "as top level.", ""]
 
     order = sorted((unit for unit in by_unit if unit != "sram"), key=lambda unit: -sum(by_unit[unit].values()))
+    columns = [(key, label) for key, label in UNIT_COLUMNS if any(by_unit[unit].get(key) for unit in order)]
     rows = []
     for unit in order:
         values = by_unit[unit]
-        rows.append([unit] + [f"{values.get(key, 0.0):.2f}" for key, _ in UNIT_COLUMNS]
+        rows.append([unit] + [f"{values.get(key, 0.0):.2f}" for key, _ in columns]
                     + [f"{sum(values.values()):.2f}"])
     logic_total = sum(sum(by_unit[unit].values()) for unit in order)
-    sums = [sum(by_unit[unit].get(key, 0.0) for unit in order) for key, _ in UNIT_COLUMNS]
+    sums = [sum(by_unit[unit].get(key, 0.0) for unit in order) for key, _ in columns]
     rows.append(["total without SRAMs"] + [f"{value:.2f}" for value in sums] + [f"{logic_total:.2f}"])
-    text += [table(["unit"] + [label for _, label in UNIT_COLUMNS] + ["total"], rows), ""]
+    text += [table(["unit"] + [label for _, label in columns] + ["total"], rows), ""]
 
     rules = result["rules"]
     unassigned = result["unassigned"]
@@ -457,8 +476,8 @@ def report(result, nets, power, args, nets_path):
                                                  sorted(rules.items())) + ".")
     text.append(paragraph)
     if result["unsplit"]:
-        text += ["", f"{result['unsplit']:,} registers have no clock-pin figure, so their internal power counts as "
-                 "loading."]
+        text += ["", f"{result['unsplit']:,} registers have no clock-pin figure, so their internal power is not "
+                 "split."]
     if result["missing"] or result["stray"]:
         text += ["", f"{result['missing']:,} instances of the database have no power figure, and "
                  f"{result['stray']:.3f} mW belong to instances that the database does not hold."]

@@ -74,14 +74,22 @@ fi
 sources+=(tb/models/ICG*.v tb/models/fakeram_256x128.v)
 
 # build
-# Synthesis names its cells _NNN_, which Verilator leaves out of the trace unless told.
-rm -rf "$out/obj"
-/usr/bin/time -v -o "$out/build.time" \
-    verilator --binary --timing -j 2 --top-module power_top -Wno-fatal -Wno-lint -Wno-style --trace-saif \
-    --trace-underscore -CFLAGS -O1 --output-split 20000 --Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 \
-    || { tail -20 "$out/build.log"; fail "the build stopped"; }
+# Synthesis names its cells _NNN_, which Verilator leaves out of the trace unless told. The trace code of a
+# netlist is several hundred files, which the compiler takes hours over when told to optimize them, so the
+# compiler keeps Verilator's defaults.
+# PSE_SAIF_REUSE=1 runs the workload again on the build already in OUT_DIR.
+if [ "${PSE_SAIF_REUSE:-0}" = 1 ] && [ -x "$out/obj/Vpower_top" ]; then
+    echo "build: reused $out/obj"
+else
+    rm -rf "$out/obj"
+    /usr/bin/time -v -o "$out/build.time" \
+        verilator --binary --timing -j 2 --top-module power_top -Wno-fatal -Wno-lint -Wno-style --trace-saif \
+        --trace-underscore --output-split 20000 --Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 \
+        || { tail -20 "$out/build.log"; fail "the build stopped"; }
+    echo "build: $(($(date +%s) - start)) s," \
+        "peak $(awk '/Maximum resident/ {printf "%.1f", $NF / 1048576}' "$out/build.time") GB"
+fi
 built=$(date +%s)
-echo "build: $((built - start)) s, peak $(awk '/Maximum resident/ {printf "%.1f", $NF / 1048576}' "$out/build.time") GB"
 
 # workload
 rm -f "$out/workload.saif" "$out/raw.saif"
@@ -124,3 +132,13 @@ awk '
 { print }' "$out/raw.saif" > "$out/workload.saif"
 rm "$out/raw.saif"
 echo "saif: $out/workload.saif, $(du -m "$out/workload.saif" | cut -f1) MB"
+
+# Every cell of a netlist must have a scope of its own in the SAIF, or its pins get no activity.
+if [ "$design" != rtl ]; then
+    cells=$(awk '$1 ~ /_ASAP7_75t_|^fakeram/ && $2 != "(" {count++} END {print count + 0}' "$design")
+    scopes=$(grep -c '(INSTANCE ' "$out/workload.saif" || true)
+    echo "cells in the netlist: $cells, scopes in the SAIF: $scopes"
+    if [ "$scopes" -lt "$cells" ]; then
+        fail "the SAIF holds $scopes scopes for $cells cells"
+    fi
+fi

@@ -23,7 +23,7 @@ skew 108.2 ps at SS and 81.0 ps at FF; insertion 293 to 401 ps at SS
 (registers alone 318 to 401 ps); clock slew 59.6 ps at TT.
 
 Attempt 2: the bottom of the register tree (run route_05)
---------------------------------------------------------
+---------------------------------------------------------
 
 Cause, read from the register arrivals of the route_04 tree at the placement
 estimate (SS, ``set_wire_rc -clock -layer M5``): the gated subtrees of the
@@ -155,3 +155,60 @@ skew aim cannot be met while the memories are counted as sinks and keep
 their early clock. The insertion aim would need one to two fewer buffer
 levels: every register sits nine or ten cells (buffers and clock gates)
 below the south-edge pin, at about 33 ps a level at SS.
+
+Attempt 4: register gates with trees of their own (trials at the tree stage)
+----------------------------------------------------------------------------
+
+Cause: the power recovery gates 84 register groups (the six lane gates and
+the refit gate among them). The tree builder hangs every gate's clock pin on
+a macro tree from the root and balances it with chains of delay buffers. In
+a trial on the gated RTL with the release tree stage, it inserted 83 delay
+buffers and 538 BUFx24, put registers up to 19 levels deep, and the median
+register arrived at 609 ps at the placement estimate. Every register of the
+release sits nine or ten levels below the south-edge pin.
+
+Change (``flow/cts.tcl``, commit ``ecef63a`` and the trials after it): the
+gates leave the clock net before the tree builder runs, so it builds the
+register tree over the 2,502 ungated registers alone. Each gate then gets a
+tree of its own: it drives up to 24 registers within a half perimeter of
+36 um itself, or such clusters under BUFx12 leaf buffers and groups of ten
+under BUFx16f, with the 45 gates under the refit gate taken in at their own
+level. Gates are sized to their load (ICGx3, ICGx5 or ICGx8DC, RVT) and hang
+from the nearest register-tree net at their level, then move to the net
+whose arrival brings their registers nearest the median. The memory taps are
+chosen by arrival, 45 ps ahead of the median, and the leaf moves of
+attempt 3 also take early leaves to later tree buffers. A trunk that drops
+the tree builder's fanout-1 and fanout-2 stages was tried on the release
+database: it took the registers from nine to four to six levels, but the
+median arrival rose from 361 to 375 ps, because those stages repeat long M5
+segments, so it was dropped.
+
+Results at the placement estimate, on the gated RTL placed and stitched
+in the main build (``make cts`` at 4 and 8 threads, ``make clocks`` logic on
+the tree database), against the release flow's own tree of run r10:
+
+================================  =============  =============  =============
+figure at SS, placement estimate  release (r10)  trial d        trial e
+================================  =============  =============  =============
+register levels                   8 to 10        5 to 8         5 to 9
+clock buffers                     858            1,153          1,201
+ungated registers, spread         71.6 ps        100.3 ps       114.3 ps
+gated registers, spread           39.8 ps        92.9 ps        106.0 ps
+memories, offset from mean        -39.2 ps       +18.6 ps       -41.2 ps
+skew, memories included           94.1 ps        129.7 ps       202.9 ps
+latest sink                       401.6 ps       424.5 ps       448.1 ps
+hold violators at FF, before      1,480          not read       4,044
+hold buffers after repair         7,141          16,225         14,632
+worst hold after repair           +15.0 ps       -58.6 ps       -89.9 ps
+================================  =============  =============  =============
+
+The hold violators before repair (FF, placement estimate) run from the
+plane table to the output's copy (821, 441 in the release), from the bank
+multiplexer into the memories (681 against 240), inside the ingest (425
+against 28), from the control into the point buffer (380) and from the
+configuration copy into the ingest (206): in each, the capture registers are
+now behind a gate, and a gate's clock-to-output (35 to 50 ps at SS) exceeds
+the leaf buffer it replaces (about 27 ps), while the gate trees differ in
+depth from the ungated tree. Attempt 4 is not closed: the tree must balance
+gated against ungated registers within the release's spread before a full
+run, and no routed database has it yet.

@@ -259,7 +259,7 @@ foreach name $order {
     if {$stage == 0} {
         set master [expr {$count <= 8 ? "ICGx3_ASAP7_75t_R" : $count <= 14 ? "ICGx5_ASAP7_75t_R" : "ICGx8DC_ASAP7_75t_R"}]
     } else {
-        set master ICGx8DC_ASAP7_75t_R
+        set master [expr {$count <= 6 ? "ICGx5_ASAP7_75t_R" : "ICGx8DC_ASAP7_75t_R"}]
     }
     $gate swapMaster [[ord::get_db] findMaster $master]
     lassign [pse_centre [lmap pin $nodes {$pin getInst}]] x y
@@ -378,74 +378,16 @@ foreach inst $tree_buffers {
 }
 global_connect
 
-# memories onto the register tree
-# A memory's inputs need 50 ps of hold, so each memory takes its clock three buffer levels above the leaves,
-# through a buffer of its own next to its clock pin (25 fF), and it arrives before the clock of the registers that
-# launch into it. Its input paths have several hundred ps of setup to spare. Heights count gates as tree levels,
-# but the walk follows buffers only, so a memory never lands behind a clock gate.
-proc tree_heights {net heights_name} {
-    upvar 1 $heights_name heights
-    dict set heights $net [expr {[pse_height $net ""] - 1}]
-    foreach pin [pse_loads $net] {
-        set inst [$pin getInst]
-        if {[pse_tree_cell $inst] && [string match BUF* [[$inst getMaster] getName]]} {
-            tree_heights [[$inst findITerm Y] getNet] heights
-        }
-    }
-}
-
-set memory_level 3
-set taps [dict create]
-dict for {name net} $memory_nets {
-    set heights [dict create]
-    tree_heights $net heights
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
-    dict for {tap height} $heights {
-        if {$height != $memory_level} {
-            continue
-        }
-        lassign [[$tap getFirstOutput] getAvgXY] found tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $tap
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 10 "no net $memory_level levels above the leaves of [$net getName] for $name"
-    }
-    dict set taps $name $best
-}
-
-# one buffer for each memory
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {name tap} $taps {
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
-    set net [odb::dbNet_create $block clknet_memory_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "memory $name through clkbuf_memory_$index on [$tap getName]"
-    incr index
-}
-global_connect
-
-# late leaves
+# late and early leaves
 # Extracted from the release run's final database, the register arrivals at SS spread from 305 to 376 ps, and the
 # tail is made of leaf buffers far from the branch buffer that drives them: the leaves in the east strip beyond the
 # memories hang on branch buffers that the tree builder moved west of the memories, up to 117 um away, and arrive
 # 40 to 50 ps after the median. The late leaves of each branch buffer get a buffer of their own at their centre,
 # driven from a tree buffer of the same gated or ungated branch that switches earlier, chosen so that the leaves
-# land near the median. A move that does not bring its leaves closer to the median, or that delays other leaves
-# to the latest arrival, is undone, and its error corrects the estimate for the next round.
+# land near the median. With the register gates, whose trees differ in depth from the ungated tree, early leaves
+# get the same treatment from a tree buffer that switches later. A move that does not bring its leaves closer to
+# the median, or that delays other leaves to the latest arrival, is undone, and its error corrects the estimate for
+# the next round.
 set_propagated_clock [all_clocks]
 set leaf_late 10.0
 set leaf_fanout 12
@@ -602,6 +544,65 @@ for {set round 1} {$round <= 3} {incr round} {
     set times [pse_leaf_times]
 }
 
+# memories onto the register tree
+# A memory's inputs need 50 ps of hold, so each memory takes its clock through a buffer of its own next to its clock
+# pin (25 fF) from the register-tree net whose arrival brings it about 45 ps ahead of the register
+# median, and it arrives before the clock of the registers that launch into it. An M5 wire of 100 um to the buffer
+# adds about 50 ps, which the estimate takes as quadratic in its length. Its input paths have several hundred ps of setup to
+# spare. Only nets of the ungated tree qualify, so a memory never lands behind a clock gate.
+set memory_lead 45.0
+set memory_stage 30.0
+set median [dict get $times median]
+set taps [dict create]
+dict for {name net} $memory_nets {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    set best ""
+    set best_cost 1e30
+    dict for {tap_name tap} $gate_taps {
+        lassign $tap net tap_domain loads height
+        set driver [pse_driver $net]
+        if {$tap_domain ne "" || ![string match BUF* [[$driver getMaster] getName]]
+                || ![dict exists $times out [$driver getName]]
+                || ![string is double -strict [dict get $times out [$driver getName]]]} {
+            continue
+        }
+        lassign [$driver getLocation] tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > 200} {
+            continue
+        }
+        set predicted [expr {[dict get $times out [$driver getName]] + $memory_stage + 0.005 * $distance * $distance}]
+        set cost [expr {abs($predicted - ($median - $memory_lead))}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 10 "no register-tree net within 200 um of $name"
+    }
+    dict set taps $name $best
+}
+
+# one buffer for each memory
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {name tap} $taps {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "memory $name through clkbuf_memory_$index on [$tap getName]"
+    incr index
+}
+global_connect
+
 # The memories' taps keep their timing, so nothing above them takes new loads. Gates stand in the tree as leaf
 # buffers do and are moved like them.
 set protected [dict create]
@@ -616,13 +617,13 @@ foreach inst [$block getInsts] {
 set times [pse_leaf_times]
 puts [format "leaves: median %.1f ps, latest %.1f ps at %s, placement estimate" [dict get $times median] \
     [dict get $times latest] [dict get $times latest_leaf]]
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     set median [dict get $times median]
 
-    # late leaves by branch buffer
+    # late and early leaves by branch buffer
     set groups [dict create]
     dict for {name mean} [dict get $times leaf] {
-        if {$mean < $median + $leaf_late} {
+        if {abs($mean - $median) < $leaf_late} {
             continue
         }
         set leaf [$block findInst $name]
@@ -632,12 +633,13 @@ for {set round 1} {$round <= 5} {incr round} {
         set input [pse_clock_input $leaf]
         set parent [pse_driver [$input getNet]]
         if {$parent ne "" && [dict exists $times out [$parent getName]]} {
-            dict lappend groups [$parent getName] $leaf
+            dict lappend groups [list [$parent getName] [expr {$mean > $median}]] $leaf
         }
     }
 
     set moves {}
-    dict for {parent_name leaves} $groups {
+    dict for {group leaves} $groups {
+        lassign $group parent_name late
         set parent [$block findInst $parent_name]
         set parent_time [dict get $times out $parent_name]
         set names [lmap leaf $leaves {$leaf getName}]
@@ -648,7 +650,9 @@ for {set round 1} {$round <= 5} {incr round} {
         set best ""
         set best_cost 1e30
         dict for {candidate_name candidate_time} [dict get $times out] {
-            if {$candidate_time > $parent_time - 10.0 || $candidate_time < $parent_time - 100.0 || $candidate_name in $names
+            set low [expr {$late ? $parent_time - 100.0 : $parent_time - 20.0}]
+            set high [expr {$late ? $parent_time - 10.0 : $parent_time + 75.0}]
+            if {$candidate_time > $high || $candidate_time < $low || $candidate_name in $names
                     || [dict exists $protected $candidate_name]
                     || ([dict exists $adopted $candidate_name] && [dict get $adopted $candidate_name] >= $leaf_adopted)} {
                 continue
@@ -670,7 +674,7 @@ for {set round 1} {$round <= 5} {incr round} {
                 set best_cost $cost
             }
         }
-        if {$best eq "" || $best_cost >= $mean - $median} {
+        if {$best eq "" || $best_cost >= abs($mean - $median)} {
             continue
         }
         set buffer [odb::dbInst_create $block $leaf_master clkbuf_late_$late_index]
@@ -720,7 +724,8 @@ for {set round 1} {$round <= 5} {incr round} {
     foreach move $moves {
         lassign $move leaves names parent best buffer net mean predicted
         set now [pse_mean $times $names]
-        if {abs($now - $median) < abs($mean - $median) - 2.0 && $now > $median - $leaf_late
+        set overshoot [expr {$mean > $median ? $now < $median - $leaf_late : $now > $median + $leaf_late}]
+        if {abs($now - $median) < abs($mean - $median) - 2.0 && !$overshoot
                 && ![dict exists $harmful [$best getName]]} {
             puts [format "tree: %d leaves of %s to %s under %s, %.1f to %.1f ps" [llength $leaves] [$parent getName] \
                 [$buffer getName] [$best getName] $mean $now]

@@ -420,8 +420,12 @@ and the lanes takes eight points a cycle while it has room and gives
 Clock gates
 ~~~~~~~~~~~
 
-Each lane, and the refit unit, is clocked through a ``pse_clock_gate``. A
-gate is enabled while its unit works and while the core reset is asserted,
+Each lane, and the refit unit, is clocked through a ``pse_clock_gate``. So
+is every group of 16 register bits or more that loads under one condition
+(84 gates in all, 45 of them below the refit gate). A register behind such a
+gate loads at every edge that reaches it and has no enable of its own. The
+unit contracts list each gate with its registers and enable. A gate is
+enabled while its unit or group works and while the core reset is asserted,
 so that reset reaches every gated flop. In scan shift ``scan_en`` enables
 every gate.
 
@@ -638,19 +642,27 @@ Clock trees and scan
 Both trees are built from LVT buffers of the approved list (BUFx8, BUFx12
 and BUFx16f, with a BUFx24 root), on M5 wires. ``core_clk`` enters on the
 south edge and ``ahb_clk`` on the west edge. Sinks are clustered by at most
-24 within a diameter of 24 um. At about 0.25 flops per um2 a cluster of 24
-spans some 11 um, so the count binds in the datapath and the diameter in the
-sparse control logic, and every leaf wire stays short. The flow constraints
-ask for 45 ps of clock slew at SS, which leaves room under the 60 ps limit at
-TT for extraction. Registers behind the seven clock gates (six lanes and the
-refit) get subtrees of their own, which the tree builder balances against
-the ungated registers with delay buffers.
+24 within a diameter of 24 um under BUFx12 leaf buffers. At about 0.25 flops
+per um2 a cluster of 24 spans some 11 um, so the count binds in the datapath
+and the diameter in the sparse control logic, and every leaf wire stays
+short. The flow constraints ask for 45 ps of clock slew at SS, which leaves
+room under the 60 ps limit at TT for extraction.
 
-The SRAM clock pins are taken off the clock net before the tree is built.
-Each SRAM then gets a BUFx12 of its own next to its clock pin, fed from the
-tree net three buffer levels above the leaves nearest to it, so the SRAMs are
-clocked about 45 ps ahead of the registers that launch into them and their
-50 ps input hold needs few buffers. The constraints are read again once the
+The clock gates and the SRAM clock pins are taken off the clock net before
+the tree is built, so the tree builder sees the ungated registers alone.
+Each gate then gets a tree of its own: it drives up to 24 registers within a
+half perimeter of 36 um itself, or such clusters under BUFx12 leaf buffers
+and groups of ten under BUFx16f, and gates below the refit gate join its
+tree at their level. A gate is sized to its load (ICGx3, ICGx5 or ICGx8DC,
+RVT) and hangs from the register-tree net nearest to it at its own level,
+then from the net whose arrival brings its registers nearest the median.
+Each SRAM gets a BUFx12 of its own next to its clock pin, fed from the
+register-tree net whose arrival brings it about 45 ps ahead of the register
+median, so the SRAMs are clocked ahead of the registers that launch into
+them and their 50 ps input hold needs few buffers. Leaves that arrive more
+than 10 ps from the median are then driven from an earlier or later tree
+buffer. This tree is the fourth attempt at the skew and insertion aims and
+has not yet been routed (``runs/clock_tree.rst``). The constraints are read again once the
 tree exists, so that the port budgets count from the registers' mean clock
 arrival. Setup and hold are repaired at SS and FF together, hold in both
 modes (the functional constraints with the scan enable free, then the shift

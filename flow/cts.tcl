@@ -644,7 +644,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set parent_time [dict get $times out $parent_name]
         set names [lmap leaf $leaves {$leaf getName}]
         set mean [pse_mean $times $names]
-        set domain [pse_domain [lindex $leaves 0]]
+        set domain [pse_domain $parent]
         lassign [pse_centre $leaves] x y
         set offset [expr {[dict exists $offsets $parent_name] ? [dict get $offsets $parent_name] : 0.0}]
         set best ""

@@ -245,22 +245,24 @@ include flow/views.mk
 
 # power of one database on the workload at TT: a SAIF from its own netlist, the estimate and the breakdown
 # These sessions run beside the main flow, so they keep to POWER_THREADS. A routed database is extracted unless
-# POWER_SPEF names a SPEF.
+# POWER_SPEF names a SPEF. The SAIF is simulated again only when the database is newer.
 POWER_DB ?= $(CTS)/pse.odb
 POWER_OUT ?= $(BUILD)/power/$(notdir $(patsubst %/,%,$(dir $(POWER_DB))))
 POWER_SPEF ?=
 POWER_THREADS ?= 2
 .PHONY: power-estimate
+$(POWER_OUT)/saif/workload.saif: $(POWER_DB)
+	tools/workload_saif.sh $(POWER_DB) $(@D)
 power-estimate: private THREADS = $(POWER_THREADS)
-power-estimate:
-	tools/workload_saif.sh $(POWER_DB) $(POWER_OUT)/saif
-	PSE_THREADS=$(POWER_THREADS) PSE_POWER_DB=$(POWER_DB) PSE_POWER_SAIF=$(POWER_OUT)/saif/workload.saif \
-		PSE_POWER_OUT=$(POWER_OUT) PSE_POWER_SPEF=$(POWER_SPEF) $(OPENROAD) flow/power_estimate.tcl \
-		> $(POWER_OUT)/estimate.log 2>&1 || (tail -20 $(POWER_OUT)/estimate.log; false)
+power-estimate: $(POWER_OUT)/saif/workload.saif
+	PSE_THREADS=$(POWER_THREADS) PSE_POWER_DB=$(POWER_DB) PSE_POWER_SAIF=$< PSE_POWER_OUT=$(POWER_OUT) \
+		PSE_POWER_SPEF=$(POWER_SPEF) $(OPENROAD) flow/power_estimate.tcl > $(POWER_OUT)/estimate.log 2>&1 \
+		|| (tail -20 $(POWER_OUT)/estimate.log; false)
 	grep -E '^(activity known|power_mw|clock_power|sequential_power|combinational_power|macro_power)' \
 		$(POWER_OUT)/estimate.log
 	PSE_THREADS=$(POWER_THREADS) python3 tools/power_breakdown.py --instances $(POWER_OUT)/instances.tsv \
-		--registers $(POWER_OUT)/registers.tsv --db $(POWER_DB) --out $(POWER_OUT)/breakdown.rst
+		--registers $(POWER_OUT)/registers.tsv --db $(POWER_DB) --out $(POWER_OUT)/breakdown.rst > /dev/null
+	head -20 $(POWER_OUT)/breakdown.rst
 
 # whole sign-off
 # The run goes on to the project's own checks when sign-off fails, and fails at the end if either did.

@@ -240,27 +240,24 @@ foreach class {clock_buffer clock_gate register combinational macro} {
     }
     set all [lmap a $all b $row {expr {$a + $b}}]
     lappend lines [format "%-14s %10.3f %10.3f %10.3f %10.3f %10.3f" $class {*}$row [tcl::mathop::+ {*}$row]]
-    dict set dynamic $class [expr {[lindex $row 0] + [lindex $row 1]}]
-    dict set other $class [expr {[lindex $row 2] + [lindex $row 3]}]
+    dict set class_total $class [tcl::mathop::+ {*}$row]
 }
 lappend lines [format "%-14s %10.3f %10.3f %10.3f %10.3f %10.3f" total {*}$all [tcl::mathop::+ {*}$all]]
 foreach line $lines {
     puts $line
 }
 
-# The groups follow sign-off's figures: clock, sequential and combinational without their leakage, which is a
-# figure of its own, and the memories with theirs and the fixed part.
+# The groups follow sign-off's figures, each with its leakage and the memories with their fixed part.
 set figures [list \
     power_mw [tcl::mathop::+ {*}$all] \
     internal_power_mw [lindex $all 0] \
     switching_power_mw [lindex $all 1] \
     leakage_power_mw [lindex $all 2] \
-    clock_power_mw [expr {[dict get $dynamic clock_buffer] + [dict get $dynamic clock_gate]}] \
-    sequential_power_mw [dict get $dynamic register] \
-    combinational_power_mw [dict get $dynamic combinational] \
-    macro_power_mw [expr {[dict get $dynamic macro] + [dict get $other macro]}] \
+    clock_power_mw [expr {[dict get $class_total clock_buffer] + [dict get $class_total clock_gate]}] \
+    sequential_power_mw [dict get $class_total register] \
+    combinational_power_mw [dict get $class_total combinational] \
+    macro_power_mw [dict get $class_total macro] \
     macro_fixed_mw [lindex $all 3] \
-    standard_cell_leakage_mw [expr {[lindex $all 2] - [dict get $totals macro,leakage] * 1e3}] \
     register_hold_mw [expr {$hold_total * 1e3}] \
     register_load_mw [expr {$load_total * 1e3}] \
     known_activity_pct [expr {100.0 * $match}] \
@@ -271,6 +268,7 @@ foreach {key value} $figures {
     puts [format "%s %.3f" $key $value]
 }
 puts $summary "parasitics $parasitics"
-puts $summary "saif $env(PSE_POWER_SAIF) scope $scope"
+puts $summary "saif $env(PSE_POWER_SAIF)"
+puts $summary "scope $scope"
 puts $summary "database $env(PSE_POWER_DB)"
 close $summary

@@ -51,8 +51,6 @@ UNIT_COLUMNS = (
     ("logic", "logic and wires"),
     ("leakage", "leakage"),
 )
-
-
 CLASS_NAMES = {"clock_buffer": "in clock buffers", "clock_gate": "in clock gates", "combinational": "in logic",
                "register": "in registers"}
 RULE_NAMES = {"fan-out": "by fan-out", "fan-out, split": "split by fan-out", "fan-in": "by fan-in",
@@ -90,7 +88,7 @@ def spec_units(path):
 def unit_of_name(name):
     for unit, prefixes in UNITS:
         for prefix in prefixes:
-            if name == prefix or (name.startswith(prefix) and name[len(prefix)] in "./["):
+            if name == prefix or (name.startswith(prefix) and name[len(prefix)] in "/.["):
                 return unit
     return None
 
@@ -297,6 +295,7 @@ def breakdown(power, nets, registers, fixed):
     by_class = defaultdict(float)
     by_unit = defaultdict(lambda: defaultdict(float))
     unassigned = defaultdict(float)
+    loadless = [0, 0.0, 0, 0.0]
     split_mw = 0.0
     unsplit = 0
     for name, entry in nets.items():
@@ -332,13 +331,19 @@ def breakdown(power, nets, registers, fixed):
             split_mw += figures["total"]
         if UNASSIGNED in shares[name]:
             unassigned[kind] += figures["total"]
+        if not entry["loads"] and kind != "register":
+            loadless[0] += 1
+            loadless[1] += figures["total"]
+            if kind == "clock_buffer":
+                loadless[2] += 1
+                loadless[3] += figures["total"]
         for unit, share in shares[name].items():
             for part, value in parts.items():
                 column = {"clock_buffer": "clock", "clock_gate": "clock", "clock_wire": "clock",
                           "register_output": "logic", "logic_wire": "logic"}.get(part, part)
                 by_unit[unit][column] += share * value
     return {"class": by_class, "unit": by_unit, "rules": rules, "split": split_mw, "unassigned": unassigned,
-            "unsplit": unsplit, "missing": len(missing), "stray": stray_mw}
+            "unsplit": unsplit, "missing": len(missing), "stray": stray_mw, "loadless": loadless}
 
 
 def table(header, rows, widths=None):
@@ -408,7 +413,8 @@ def source_text(args, power):
     if any("class" in entry for entry in power.values()) and summary.exists():
         lines = dict(line.split(" ", 1) for line in summary.read_text().splitlines() if " " in line)
         return (f"the power estimate of ``flow/power_estimate.tcl`` on ``{lines.get('database', '?')}`` at TT "
-                f"(parasitics {lines.get('parasitics', '?')}, activity from ``{lines.get('saif', '?')}``, "
+                f"(parasitics {lines.get('parasitics', '?')}, activity from ``{lines.get('saif', '?')}`` under "
+                f"``{lines.get('scope', '?')}``, "
                 f"known for {float(lines.get('known_activity_pct', 'nan')):.1f}% of the pins)")
     return f"the per-instance table ``{args.instances}``"
 
@@ -472,6 +478,10 @@ def report(result, nets, power, fixed_mw, args, nets_path):
                  f"is split between units, and {sum(unassigned.values()):.2f} mW stay unassigned in "
                  f"{rules.get(UNASSIGNED, 0):,} cells that reach no register and are reached by none")
     paragraph += f" ({kinds})." if kinds else "."
+    count, milliwatts, clocks, clock_mw = result["loadless"]
+    if count:
+        paragraph += (f" {count:,} cells other than registers drive no load at all and take {milliwatts:.2f} mW, "
+                      f"{clock_mw:.2f} mW of it in {clocks} clock buffers.")
     paragraph += (" Cells by rule: " + ", ".join(f"{RULE_NAMES[rule]} {count:,}" for rule, count in
                                                  sorted(rules.items())) + ".")
     text.append(paragraph)

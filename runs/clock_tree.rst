@@ -202,6 +202,14 @@ hold buffers after repair         7,141          16,225         14,632
 worst hold after repair           +15.0 ps       -58.6 ps       -89.9 ps
 ================================  =============  =============  =============
 
+The release tree stage itself (``flow/cts.tcl`` of ``3335ff7``, trial g on
+the same gated database) gives no better start: the tree builder's delay
+chains (79 delay buffers) put the registers at 465 to 607 ps, the gated ones
+spread over 142 ps and 31 ps ahead of the ungated ones, the memories 72 ps
+ahead of the register mean (skew 172.4 ps), and hold repair inserts 14,880
+buffers and ends at -39.5 ps. So the hold burden comes with the gates
+under either tree stage, not with attempt 4 alone.
+
 The hold violators before repair (FF, placement estimate) run from the
 plane table to the output's copy (821, 441 in the release), from the bank
 multiplexer into the memories (681 against 240), inside the ingest (425

@@ -20,8 +20,10 @@ Release 1.0 is made at commit `b0bf1fa` (run release_1_0, signed off with
 the hand-off below comes from it. Run route_09 then built the block from
 a fresh clone of commit `1f8b2e7` with an empty build folder, and `make
 signoff` ended in SIGNOFF PASS with every own check passing
-(`runs/route_09.rst`); the results table below comes from that run, whose
-flow is the current commit's. Its ECO routes incrementally: the edits' new
+(`runs/route_09.rst`); the results table below comes from that run. Run
+route_10 rebuilt the flow of commit `3335ff7` (route_09's flow, with
+documents only changed since) from a fresh clone on this machine and
+signed off with the same figures to the last digit (`runs/route_10.rst`). Its ECO routes incrementally: the edits' new
 nets are routed around the kept wires, and a stage then checks the changed
 wires in windows with the router's checker and routes the failing nets
 again until the check is clean. `signoff run --release` (pending list of
@@ -30,9 +32,36 @@ record 18 of 18. Detailed routing of
 route_09 was stopped once by the out-of-memory killer, with a sign-off job
 of a trial beside it, and `make signoff` was started again in the same
 build from that stage (the record says how). Open are the clock aims (skew
-and insertion delay at SS, missed after three attempts), the size against
-the requirements' estimate and CI's 20-minute aim, each listed below and,
-where the specification sets an aim, in `signoff/pending`.
+and insertion delay at SS, missed after three routed attempts, a fourth at
+the tree stage), the size against the requirements' estimate, CI's
+20-minute aim and the power recovery toward release 1.1, each listed below
+and, where a target or aim is set, in `signoff/pending`.
+
+## Power recovery toward release 1.1 (in progress)
+
+The current commit carries work toward release 1.1, which is to cut the
+block's logic power (power less the SRAMs, 29.97 mW on the workload at TT in
+run route_10) to at most 25.5 mW with every released target holding. Its
+flow has not been run through routing or sign-off, so none of the figures
+below come from it. Done so far:
+
+- Power breakdown of route_10 by class and by unit, with its scripts
+  (`runs/power_01.rst`, `tools/power_breakdown.py`, `make power-estimate`
+  for the estimate on the database after the clock tree).
+- 84 register clock gates in the RTL (every group of 16 bits or more that
+  loads under one condition, 45 of them below the refit gate), listed in
+  the unit contracts. The twelve testbench runs pass at 38,740 cycles a
+  tile, coverage is 99.4% of lines and 98.8% of branches, and mutants are
+  30 of 30 and 19 of 20 on the new draw, the one survivor being the one of
+  release 1.0.
+- The netlist simulations take every gate size, with models of ICGx2 to
+  ICGx5 and ICGx8DC beside the locked ICGx1 model.
+- A tree stage that gives every gate a tree of its own, as the fourth
+  attempt at the clock aims (`runs/clock_tree.rst`). In trials at the tree
+  stage it takes the registers from nine or ten levels to five to nine, but
+  gated and ungated registers spread over 106 to 114 ps and hold repair
+  needs about 15,000 buffers against 7,141 for the release tree, so it is
+  not ready for a full run.
 
 ## Hand-off
 
@@ -97,8 +126,9 @@ Closed:
 - Specification with the frozen outline, planned size, interface, unit
   contracts, verification notes and the review table (`doc/`).
 - Bit-accurate reference model with its generated cases.
-- Full RTL, frozen at `de1d341`. From here an RTL change needs a reason from
-  a report, a review or a failing test.
+- Full RTL, frozen at `de1d341` for release 1.0. From there an RTL change
+  needs a reason from a report, a review or a failing test; the register
+  gates since then come from the power breakdown (`runs/power_01.rst`).
 - Testbench with twelve runs, passing on the RTL and on both netlists.
 - Flow to GDS with the project's own stages: synthesis that keeps every
   register and maps register arrays before the memory pass, a sweep of the
@@ -151,6 +181,10 @@ Open:
   the last repair's nets was not tried.
 - Size: 115,457 placed cells (route_09) against the 50,000 estimate (specification,
   Planned size).
+- Power recovery (row `logic_power` of `signoff/pending`): release 1.1 is
+  not made. The register gates are in the RTL, but their clock tree needs
+  about twice the release's hold buffers at the tree stage and has not been
+  routed, so no signed-off figure of the gated block exists yet.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36

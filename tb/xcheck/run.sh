@@ -29,7 +29,7 @@ else
 
     # The kit has RVT models only, so each one is renamed for LVT and SLVT. The kit's clock gate models race
     # the gated clocks in a zero-delay netlist, so each gate with a model of the project's takes that one.
-    gates=$(basename -s .v tb/models/ICG*.v | tr '\n' ' ')
+    gates=$(sed -n 's/^module \(ICG[A-Za-z0-9_]*\).*/\1/p' tb/models/ICG*.v | tr '\n' ' ')
     for file in "$kit"/asap7sc7p5t_*_RVT_*.v; do
         awk -v gates=" $gates" '/^module / { name = $2; sub(/[ (].*/, "", name); if (index(gates, " " name " ")) skip = 1 }
             !skip { print } /^endmodule/ { skip = 0 }' "$file" > "$out/rvt.v"

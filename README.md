@@ -181,6 +181,11 @@ Open:
   the last repair's nets was not tried.
 - Size: 115,457 placed cells (route_09) against the 50,000 estimate (specification,
   Planned size).
+- Starting utilization: with the register gates the frozen outline starts
+  at 49.47% at the floorplan (main build of the gated RTL) against the
+  requirements' 52%, because the gates removed the recirculation logic of
+  every gated register. The floorplan check reports it as a miss and still
+  fails a start above 52.5%.
 - Power recovery (row `logic_power` of `signoff/pending`): release 1.1 is
   not made. The register gates are in the RTL, but their clock tree needs
   about twice the release's hold buffers at the tree stage and has not been

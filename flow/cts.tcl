@@ -98,6 +98,11 @@ proc pse_domain {inst} {
     }
     return ""
 }
+# the clock net at the top of an instance's tree
+proc pse_root {inst} {
+    set net [[pse_clock_input [lindex [pse_ancestors $inst] end]] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
 proc pse_centre {insts} {
     set sum_x 0
     set sum_y 0
@@ -280,7 +285,8 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![pse_tree_cell $driver]} {
         continue
     }
-    dict set gate_taps [$net getName] [list $net [pse_domain $driver] [llength [pse_loads $net]] [pse_height $net ""]]
+    dict set gate_taps [$net getName] [list $net [pse_domain $driver] [llength [pse_loads $net]] [pse_height $net ""] \
+        [pse_root $driver]]
 }
 set tap_fanout 12
 foreach name [dict keys $gate_feeds] {
@@ -289,13 +295,14 @@ foreach name [dict keys $gate_feeds] {
     }
     set gate [$block findInst $name]
     set domain ""
+    set root [[dict get $gate_feeds $name] getName]
     set level [pse_level $gate]
     lassign [$gate getLocation] x y
     set best ""
     set best_cost 1e30
     dict for {tap_name tap} $gate_taps {
-        lassign $tap net tap_domain loads height
-        if {$tap_domain ne $domain} {
+        lassign $tap net tap_domain loads height tap_root
+        if {$tap_domain ne $domain || $tap_root ne $root} {
             continue
         }
         lassign [[pse_driver $net] getLocation] tap_x tap_y
@@ -309,9 +316,9 @@ foreach name [dict keys $gate_feeds] {
     if {$best eq ""} {
         utl::error FLW 12 "no tap in the tree of '$domain' for $name"
     }
-    lassign [dict get $gate_taps $best] net tap_domain loads height
+    lassign [dict get $gate_taps $best] net tap_domain loads height tap_root
     [$gate findITerm CLK] connect $net
-    dict set gate_taps $best [list $net $tap_domain [expr {$loads + 1}] $height]
+    dict set gate_taps $best [list $net $tap_domain [expr {$loads + 1}] $height $tap_root]
     puts [format "tree: %s at level %d on %s at height %d" $name $level $best $height]
 }
 
@@ -494,10 +501,12 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [$gate getLocation] x y
         set best ""
         set best_cost [expr {abs($arrival - $median)}]
+        set root [[dict get $gate_feeds $name] getName]
         dict for {tap_name tap} $gate_taps {
-            lassign $tap net tap_domain loads height
+            lassign $tap net tap_domain loads height tap_root
             set tap_driver [pse_driver $net]
-            if {$tap_domain ne "" || $loads >= $tap_fanout || ![dict exists $times out [$tap_driver getName]]
+            if {$tap_domain ne "" || $tap_root ne $root || $loads >= $tap_fanout
+                    || ![dict exists $times out [$tap_driver getName]]
                     || ![string is double -strict [dict get $times out [$tap_driver getName]]]} {
                 continue
             }
@@ -559,9 +568,10 @@ dict for {name net} $memory_nets {
     set best ""
     set best_cost 1e30
     dict for {tap_name tap} $gate_taps {
-        lassign $tap net tap_domain loads height
+        lassign $tap net tap_domain loads height tap_root
         set driver [pse_driver $net]
-        if {$tap_domain ne "" || ![string match BUF* [[$driver getMaster] getName]]
+        if {$tap_domain ne "" || $tap_root ne [[dict get $memory_nets $name] getName]
+                || ![string match BUF* [[$driver getMaster] getName]]
                 || ![dict exists $times out [$driver getName]]
                 || ![string is double -strict [dict get $times out [$driver getName]]]} {
             continue

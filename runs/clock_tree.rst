@@ -184,23 +184,32 @@ median arrival rose from 361 to 375 ps, because those stages repeat long M5
 segments, so it was dropped.
 
 Results at the placement estimate, on the gated RTL placed and stitched
-in the main build (``make cts`` at 4 and 8 threads, ``make clocks`` logic on
-the tree database), against the release flow's own tree of run r10:
+in the main build (``make cts`` at 4 and 8 threads, ``flow/clocks.tcl`` on
+the tree database before repair), against the release flow's own tree of
+run route_10 on its own placement (read after the repair):
 
-================================  =============  =============  =============
-figure at SS, placement estimate  release (r10)  trial d        trial e
-================================  =============  =============  =============
-register levels                   8 to 10        5 to 8         5 to 9
-clock buffers                     858            1,153          1,201
-ungated registers, spread         71.6 ps        100.3 ps       114.3 ps
-gated registers, spread           39.8 ps        92.9 ps        106.0 ps
-memories, offset from mean        -39.2 ps       +18.6 ps       -41.2 ps
-skew, memories included           94.1 ps        129.7 ps       202.9 ps
-latest sink                       401.6 ps       424.5 ps       448.1 ps
-hold violators at FF, before      1,480          not read       4,044
-hold buffers after repair         7,141          16,225         14,632
-worst hold after repair           +15.0 ps       -58.6 ps       -89.9 ps
-================================  =============  =============  =============
+================================  =============  =============  =============  =============
+figure at SS, placement estimate  route_10       trial d        trial e        trial h
+================================  =============  =============  =============  =============
+register levels                   8 to 10        5 to 8         5 to 9         6 to 10
+clock buffers                     858            1,153          1,201          1,229
+ungated registers, spread         71.6 ps        100.3 ps       114.3 ps       117.1 ps
+gated registers, spread           39.8 ps        92.9 ps        106.0 ps       124.7 ps
+gated less ungated, mean          +0.8 ps        +14.9 ps       +5.3 ps        -0.1 ps
+memories, offset from mean        -39.2 ps       +18.6 ps       -41.2 ps       -65.9 ps
+skew, memories included           94.1 ps        129.7 ps       202.9 ps       221.6 ps
+latest sink                       401.6 ps       424.5 ps       448.1 ps       466.7 ps
+hold violators at FF, before      1,480          not read       4,044          not read
+hold buffers after repair         7,141          16,225         14,632         13,940
+worst setup after repair          +22.8 ps       +23.7 ps       not read       +5.8 ps
+worst hold after repair           +8.4 ps        -58.6 ps       -89.9 ps       -37.8 ps
+================================  =============  =============  =============  =============
+
+Trial h differs from trial e only in hanging gates and memories on the tree
+of their own clock: trial e had hung the ingest's discard-counter gate on
+the ``ahb_clk`` tree, which the four-state run caught on its netlist (two
+AHB counters read 0) and which made the workload fail there. The four-state
+run passes on trial h's netlist.
 
 The release tree stage itself (``flow/cts.tcl`` of ``3335ff7``, trial g on
 the same gated database) gives no better start: the tree builder's delay

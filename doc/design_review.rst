@@ -308,14 +308,17 @@ work started. Each fault below was shown with a failing case.
        walk, which followed buffers only, took a net that feeds only gates
        for a leaf.
      - high
-     - A gate over one buffer level and at most 24 registers drives them
-       itself, sized to them (ICGx3, ICGx5 or ICGx8DC), and each gate hangs
-       from the nearest register-tree net at its own level, as a tree buffer
-       of that level would. Only the memory taps are protected, gates move
-       like leaf buffers, and tree heights count gates as levels while the
-       memory-tap walk still follows buffers only.
+     - The gates leave the clock net while the tree builder runs. Each gate
+       then drives up to 24 registers itself, sized to them (ICGx3, ICGx5
+       or ICGx8DC), or a tree of its own, and hangs from the nearest net of
+       its clock's register tree at its own level, as a tree buffer of that
+       level would. Only the memory taps are protected, gates move like
+       leaf buffers, and the memory taps are chosen by arrival on the
+       ungated tree.
      - clock levels, skew and insertion from the extracted final database,
-       gated and ungated registers reported apart
+       gated and ungated registers reported apart; so far trials at the
+       tree stage only (``runs/clock_tree.rst``, attempt 4: open, about
+       14,000 hold buffers)
    * - L3
      - The clock tree is built after placement and stitching, so a placement
        estimate holds no tree power, and in the flat netlist only registers

@@ -58,10 +58,11 @@ below come from it. Done so far:
   ICGx5 and ICGx8DC beside the locked ICGx1 model.
 - A tree stage that gives every gate a tree of its own, as the fourth
   attempt at the clock aims (`runs/clock_tree.rst`). In trials at the tree
-  stage it takes the registers from nine or ten levels to five to nine, but
-  gated and ungated registers spread over 106 to 114 ps and hold repair
-  needs about 15,000 buffers against 7,141 for the release tree, so it is
-  not ready for a full run.
+  stage it takes the registers from nine or ten levels to six to ten, but
+  gated and ungated registers spread over 117 to 125 ps and hold repair
+  needs 13,940 buffers (trial h) against 7,141 for the release tree, so it
+  is not ready for a full run. The release tree stage does no better on the
+  gated RTL (14,880 hold buffers).
 
 ## Hand-off
 
@@ -193,7 +194,8 @@ Open:
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36
-  minutes one after the other. Global placement alone takes 18 minutes at 4
+  minutes one after the other, and 24 min 54 s at commit `6219d69` with the
+  register gates. Global placement alone takes 18 minutes at 4
   threads on this block.
 
 ## Use

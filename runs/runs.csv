@@ -21,3 +21,4 @@ eco_04,windowed router check and blockage repair route by hand on route_08's las
 eco_05,ECO check and repair loop of 1f8b2e7 on route_07's last ECO database (3 checks and 2 repairs to 0 markers); sign-off routing and drc PASS on it (no other check run),,,,,,
 route_09,sign-off PASS (GDS after incremental ECO with windowed check and repair; fresh clone of 1f8b2e7),36.3,0,5.3,0,0,29797
 route_10,sign-off PASS (fresh clone of 3335ff7 on this machine; figures equal route_09; power baseline of the recovery),36.3,0,5.3,0,0,
+power_02,tree stage of the gated RTL (trial h; power estimate at TT: 19.84 mW of logic against 29.88 mW for route_10 at the same stage),5.8,,-37.8,,,

@@ -50,7 +50,11 @@ below come from it. Done so far:
   for the estimate on the database after the clock tree).
 - 84 register clock gates in the RTL (every group of 16 bits or more that
   loads under one condition, 45 of them below the refit gate), listed in
-  the unit contracts. The twelve testbench runs pass at 38,740 cycles a
+  the unit contracts. On the database after the clock tree and its repair
+  (trial h), the power estimate on the workload at TT reads 19.84 mW of
+  logic, against 29.88 mW for the same estimate on route_10's tree stage
+  (`runs/power_02.rst`); that is an estimate before routing, with about
+  6,800 more hold buffers than the release, not a signed-off figure. The twelve testbench runs pass at 38,740 cycles a
   tile, coverage is 99.4% of lines and 98.8% of branches, and mutants are
   30 of 30 and 19 of 20 on the new draw, the one survivor being the one of
   release 1.0.

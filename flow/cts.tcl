@@ -761,6 +761,11 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 global_connect
 
+# early branches padded, in trials only (PSE_CTS_PAD=1 in the environment of make cts); see flow/cts_balance.tcl
+if {[info exists env(PSE_CTS_PAD)] && $env(PSE_CTS_PAD) eq "1"} {
+    source $env(PSE_ROOT)/flow/cts_balance.tcl
+}
+
 # levels under the clock pins, gated and ungated registers apart
 set depths [dict create]
 foreach inst [$block getInsts] {

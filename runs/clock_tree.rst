@@ -229,3 +229,68 @@ the leaf buffer it replaces (about 27 ps), while the gate trees differ in
 depth from the ungated tree. Attempt 4 is not closed: the tree must balance
 gated against ungated registers within the release's spread before a full
 run, and no routed database has it yet.
+
+Trial i: early branches padded at SS, and why the hold burden stays
+-------------------------------------------------------------------
+
+Cause, read from trial h's tree database at SS (placement estimate): each
+gate's registers arrive within a few ps of one another, but the gates'
+means lie from 56 ps before to 65 ps after the register median. A gate can
+only hang on a trunk net, whose arrivals step by 30 to 50 ps a level, and
+its own tree is one to three levels deep; the refit's nested gates all sit
+33 to 56 ps early, and so do many leaf buffers of the ungated tree.
+
+Change (``flow/cts_balance.tcl``, sourced by ``flow/cts.tcl`` only when
+``PSE_CTS_PAD=1`` is in the environment, so the flow's default is trial h):
+after the leaf moves, the core_clk tree is walked from the root down, and a
+tree cell whose latest register still arrives more than 10 ps before the
+target (the 90th percentile of register arrivals, 432.8 ps) gets a chain of
+BUFx2 (RVT) in front of its clock input, as many as fit below the target,
+so that one chain serves a whole early branch. The memory taps' ancestors
+are left alone, and a second round corrects the first with the delay each
+chain gave (23.1 ps a buffer at the median chain) and takes one buffer out
+of a chain that overshot.
+
+Trial i ran ``flow/cts.tcl`` with ``PSE_CTS_PAD=1`` and then
+``flow/cts_repair.tcl`` at 6 threads on the same stitched database as
+trial h, in a build folder of its own; the figures are from
+``flow/clocks.tcl`` at SS on the tree database (placement estimate) and
+from the repair's log:
+
+==================================  =============  =============
+figure at SS, placement estimate    trial h        trial i
+==================================  =============  =============
+register levels (tree log)          5 to 11 [#]_   6 to 12
+pad buffers (BUFx2, RVT)            0              248
+ungated registers, spread           117.1 ps       117.8 ps
+gated registers, spread             124.7 ps       76.9 ps
+registers, 1st to 99th percentile   354 to 463 ps  413 to 482 ps
+registers at FF, same percentiles   198 to 305 ps  233 to 302 ps
+memories, offset from mean          -65.9 ps       -73.1 ps
+skew, memories included             221.6 ps       152.2 ps
+latest sink                         466.7 ps       484.2 ps
+hold endpoints under 15 ps, before  7,838          8,130
+hold buffers after repair           13,940         12,758
+worst setup after repair            +5.8 ps        +24.3 ps
+worst hold after repair             -37.8 ps       -16.8 ps
+==================================  =============  =============
+
+.. [#] 6 to 10 for all but 82 registers, as the table of attempt 4 gives it.
+
+The percentile rows come from a dump of every register's arrival at SS and
+at FF on the two tree databases, in a scratch session with the same
+estimate. Padding cuts the spread between the 1st and 99th percentile from
+109 to 69 ps at SS and from 107 to 69 ps at FF, gives setup 18 ps more, and
+leaves the hold burden nearly as it was. A hold path read at FF on a
+padded database shows the second cause: the refit gate hangs near the root
+and its registers sit under a short chain of BUFx16f with short wires (12
+to 18 ps a stage at FF), while the ungated trunk has long M5 stages (25 to
+41 ps at FF). Cell delay shrinks from SS to FF much more than wire delay,
+so branches that agree at SS part again at FF, where hold is checked:
+registers of the refit launched 58 to 63 ps before the trunk's leaves
+captured (the worst hold paths were from the plane table into the output's
+copy and along the scan chains, Q to SI with no logic between). Padding by
+cells cannot close a gap that comes from wires; a tree whose gated branches
+have the trunk's mix of wire and cell delay, such as gates at the leaf
+level of one tree, can. Trial i is therefore not taken into the flow; its
+script stays for the next attempt.

@@ -22,3 +22,4 @@ eco_05,ECO check and repair loop of 1f8b2e7 on route_07's last ECO database (3 c
 route_09,sign-off PASS (GDS after incremental ECO with windowed check and repair; fresh clone of 1f8b2e7),36.3,0,5.3,0,0,29797
 route_10,sign-off PASS (fresh clone of 3335ff7 on this machine; figures equal route_09; power baseline of the recovery),36.3,0,5.3,0,0,
 power_02,tree stage of the gated RTL (trial h; power estimate at TT: 19.84 mW of logic against 29.88 mW for route_10 at the same stage),5.8,,-37.8,,,
+tree_i,tree stage of the gated RTL with early branches padded (trial i in clock_tree.rst; opt-in, not in the flow),24.3,,-16.8,,,29375

@@ -316,9 +316,11 @@ work started. Each fault below was shown with a failing case.
        leaf buffers, and the memory taps are chosen by arrival on the
        ungated tree.
      - clock levels, skew and insertion from the extracted final database,
-       gated and ungated registers reported apart; so far trials at the
-       tree stage only (``runs/clock_tree.rst``, attempt 4: open, about
-       14,000 hold buffers)
+       gated and ungated registers reported apart; open: the gated branches
+       agree with the trunk at SS but not at FF, so hold repair needs about
+       14,000 buffers at the tree stage (``runs/clock_tree.rst``, attempt 4
+       and trial i), and in run route_11 the ECO's thousand hold buffers
+       left the routing check with 19 markers after three repairs
    * - L3
      - The clock tree is built after placement and stitching, so a placement
        estimate holds no tree power, and in the flat netlist only registers

@@ -31,42 +31,52 @@ again until the check is clean. `signoff run --release` (pending list of
 record 18 of 18. Detailed routing of
 route_09 was stopped once by the out-of-memory killer, with a sign-off job
 of a trial beside it, and `make signoff` was started again in the same
-build from that stage (the record says how). Open are the clock aims (skew
-and insertion delay at SS, missed after three routed attempts, a fourth at
-the tree stage), the size against the requirements' estimate, CI's
-20-minute aim and the power recovery toward release 1.1, each listed below
-and, where a target or aim is set, in `signoff/pending`.
+build from that stage (the record says how). The current commit carries
+the register gates of the power recovery, so its flow does not reproduce
+these figures: release 1.0 stays buildable from `b0bf1fa`, and route_09's
+and route_10's figures from `3335ff7`. Open are the clock aims (skew and
+insertion delay at SS, missed after three routed attempts, a fourth routed
+once without a final database), the size against the requirements'
+estimate, CI's 20-minute aim, the ECO on a large edit and the power
+recovery toward release 1.1, each listed below and, where a target or aim
+is set, in `signoff/pending`.
 
 ## Power recovery toward release 1.1 (in progress)
 
 The current commit carries work toward release 1.1, which is to cut the
 block's logic power (power less the SRAMs, 29.97 mW on the workload at TT in
-run route_10) to at most 25.5 mW with every released target holding. Its
-flow has not been run through routing or sign-off, so none of the figures
-below come from it. Done so far:
+run route_10) to at most 25.5 mW with every released target holding.
+Release 1.1 is not made: its first full run (route_11) routed the block
+but stopped before sign-off, so none of the tables below come from it.
+Done so far:
 
 - Power breakdown of route_10 by class and by unit, with its scripts
   (`runs/power_01.rst`, `tools/power_breakdown.py`, `make power-estimate`
   for the estimate on the database after the clock tree).
 - 84 register clock gates in the RTL (every group of 16 bits or more that
   loads under one condition, 45 of them below the refit gate), listed in
-  the unit contracts. On the database after the clock tree and its repair
-  (trial h), the power estimate on the workload at TT reads 19.84 mW of
-  logic, against 29.88 mW for the same estimate on route_10's tree stage
-  (`runs/power_02.rst`); that is an estimate before routing, with about
-  6,800 more hold buffers than the release, not a signed-off figure. The twelve testbench runs pass at 38,740 cycles a
+  the unit contracts. The twelve testbench runs pass at 38,740 cycles a
   tile, coverage is 99.4% of lines and 98.8% of branches, and mutants are
   30 of 30 and 19 of 20 on the new draw, the one survivor being the one of
-  release 1.0.
-- The netlist simulations take every gate size, with models of ICGx2 to
-  ICGx5 and ICGx8DC beside the locked ICGx1 model.
+  release 1.0. The netlist simulations take every gate size, with models
+  of ICGx2 to ICGx5 and ICGx8DC beside the locked ICGx1 model.
 - A tree stage that gives every gate a tree of its own, as the fourth
-  attempt at the clock aims (`runs/clock_tree.rst`). In trials at the tree
-  stage it takes the registers from nine or ten levels to six to ten, but
-  gated and ungated registers spread over 117 to 125 ps and hold repair
-  needs 13,940 buffers (trial h) against 7,141 for the release tree, so it
-  is not ready for a full run. The release tree stage does no better on the
-  gated RTL (14,880 hold buffers).
+  attempt at the clock aims (`runs/clock_tree.rst`). At the tree stage its
+  hold repair needs 13,940 buffers (trial h) against 7,141 for the release
+  tree, and the release tree stage does no better on the gated RTL (14,880).
+  Trial i padded early branches at SS (`flow/cts_balance.tcl`, off unless
+  `PSE_CTS_PAD=1`): the spread of register arrivals fell from 109 to 69 ps,
+  but hold buffers only to 12,758, because the gates' trees of short
+  stages and the trunk's long M5 stages agree at SS and part at FF, where
+  hold is checked.
+- Run route_11 (`runs/route_11.rst`): `make signoff` from a fresh clone of
+  `d04911f`. Detailed routing was clean, but the ECO inserted 1,012 hold
+  buffers, which moved 7,489 nets, and its check and repair stage stopped
+  with 19 routing markers left after three repairs (369, 72, 37, 19).
+  Sign-off's power check alone on that last repaired database reads
+  75.90 mW, 20.23 mW of it logic (32.5% below release 1.0's flow, under the
+  24.0 mW aim), with the clock class at 4.77 mW against 8.95 mW. That is a
+  measurement of an unfinished database, not a signed-off figure.
 
 ## Hand-off
 
@@ -192,9 +202,15 @@ Open:
   every gated register. The floorplan check reports it as a miss and still
   fails a start above 52.5%.
 - Power recovery (row `logic_power` of `signoff/pending`): release 1.1 is
-  not made. The register gates are in the RTL, but their clock tree needs
-  about twice the release's hold buffers at the tree stage and has not been
-  routed, so no signed-off figure of the gated block exists yet.
+  not made. With the register gates, sign-off's power check reads 20.23 mW
+  of logic on route_11's routed database, but that run stopped at the ECO
+  check, so no signed-off figure of the gated block exists yet.
+- ECO on a large edit: the incremental ECO's check and repair halves its
+  markers each pass and fails after three repairs, which was enough for
+  route_09's 293 changed nets and not for route_11's 7,489. Release 1.0's
+  flow re-routed every signal net after its ECO instead (53 minutes at
+  41 GiB with 6,901 buffers); neither that fallback nor more passes is in
+  the flow yet.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36

@@ -183,7 +183,7 @@ ECO_REPAIR_PASSES ?= 3
 ECO_CHECK = mkdir -p $(@D) && PSE_CHECK_BEFORE=$(ROUTE)/pse.odb PSE_CHECK_IN=$$in \
 	PSE_CHECK_OUT=$(ECO)/check_$$pass.markers /usr/bin/time -v -o $(ECO)/check_$$pass.time \
 	$(OPENROAD) flow/eco_check.tcl > $(ECO)/check_$$pass.log 2>&1 || (tail -20 $(ECO)/check_$$pass.log; false)
-ECO_REPAIR = if [ $$pass -gt 1 ]; then export PSE_REPAIR_PREVIOUS=$(ECO)/check_$$((pass - 1)).markers; fi; \
+ECO_REPAIR = if [ $$pass -gt 1 ]; then export PSE_REPAIR_PREVIOUS="$$(seq -f '$(ECO)/check_%g.markers' -s ' ' 1 $$((pass - 1)))"; fi; \
 	PSE_REPAIR_IN=$$in PSE_REPAIR_DEF=$(ECO)/check_$$pass.def PSE_REPAIR_MARKERS=$(ECO)/check_$$pass.markers \
 	PSE_ROUTE_OUT=$(ECO)/repair_$$pass.odb /usr/bin/time -v -o $(ECO)/repair_$$pass.time \
 	$(OPENROAD) flow/eco_repair.tcl > $(ECO)/repair_$$pass.log 2>&1 || (tail -20 $(ECO)/repair_$$pass.log; false)

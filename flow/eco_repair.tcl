@@ -1,8 +1,8 @@
 # Repair route of the ECO: for each marker of the windowed check (flow/eco_check.tcl), the changed net that it
 # names (of several, the one with the fewest pins) loses its wire and is routed again inside guides drawn from that
 # wire, with a routing obstruction on the marker's box and layer so that the new wire leaves the spot; a net with a
-# wire above the top routing layer is routed again the same way without an obstruction; a marker left by the
-# previous pass has all its nets routed again (below). Every other wire stays, held
+# wire above the top routing layer is routed again the same way without an obstruction; a marker left by an
+# earlier pass has all its nets routed again (below). Every other wire stays, held
 # as a fixed shape. In trial eco_04 this cleared the 7 markers that sign-off's routing check had reported, in under
 # 2 minutes and 9 GB. The router works on the DEF copy that the check wrote, as in the ECO route
 # (flow/eco_route.tcl), and the new wires are copied into the database, which is what the stage writes.
@@ -17,21 +17,44 @@ set dbu [$block getDbUnitsPerMicron]
 set top_level [[$tech findLayer M7] getRoutingLevel]
 
 # nets to route again and the obstructions
-# A marker that the previous pass's check had reported at the same place, on the same layer and by the same rule,
-# has outlived a repair with an obstruction: in run eco_05's first pass the changed net kept a shape inside the
-# obstruction (its pin's access), and the router ended with 3 violations against it. Such a marker has every net
+# A marker that an earlier pass's check had reported for the same nets, on the same layer and by the same rule,
+# within a micron, has outlived a repair with an obstruction: in run eco_05's first pass the changed net kept a shape
+# inside the obstruction (its pin's access), and the router ended with 3 violations against it. In run route_11 such
+# markers came back a few tens of nm from where they were, by the same pair of nets. Such a marker has every net
 # that it names routed again, without an obstruction, so that the router judges the pair between two of its own
 # wires.
-proc marker_place {line} {
-    return [lrange $line 2 end]
+proc marker_key {line} {
+    lassign $line candidates others layer x1 y1 x2 y2 rule
+    return [list [lsort [concat $candidates $others]] $layer $rule]
 }
+proc marker_repeated {previous line} {
+    set key [marker_key $line]
+    if {![dict exists $previous $key]} {
+        return 0
+    }
+    lassign $line candidates others layer x1 y1 x2 y2 rule
+    foreach place [dict get $previous $key] {
+        lassign $place px1 py1 px2 py2
+        if {abs($px1 - $x1) <= 1.0 && abs($py1 - $y1) <= 1.0 && abs($px2 - $x2) <= 1.0 && abs($py2 - $y2) <= 1.0} {
+            return 1
+        }
+    }
+    return 0
+}
+# Markers of every earlier pass count, because one that a repair cleared with an obstruction can come back two
+# passes later (route_11's trial passes 5 to 7).
 set previous [dict create]
 if {[info exists env(PSE_REPAIR_PREVIOUS)]} {
-    set channel [open $env(PSE_REPAIR_PREVIOUS)]
-    foreach line [split [string trim [read $channel]] "\n"] {
-        dict set previous [marker_place $line] 1
+    foreach path $env(PSE_REPAIR_PREVIOUS) {
+        set channel [open $path]
+        foreach line [split [string trim [read $channel]] "\n"] {
+            if {[llength $line] != 8} {
+                utl::error FLW 105 "previous marker line does not parse: $line"
+            }
+            dict lappend previous [marker_key $line] [lrange $line 3 6]
+        }
+        close $channel
     }
-    close $channel
 }
 set reroute [dict create]
 set blockages {}
@@ -55,7 +78,7 @@ foreach line $lines {
         }
         lappend nets $net
     }
-    if {[dict exists $previous [marker_place $line]] && $rule ne "above"} {
+    if {$rule ne "above" && [marker_repeated $previous $line]} {
         foreach net $nets {
             dict set reroute $net 1
         }
@@ -74,7 +97,7 @@ foreach line $lines {
             [expr {int(round($x2 * $dbu))}] [expr {int(round($y2 * $dbu))}]]
     }
 }
-puts "ECO repair: [llength $lines] markers, $again of them left by the previous pass"
+puts "ECO repair: [llength $lines] markers, $again of them left by an earlier pass"
 
 # guides from the removed wires, on the routing grid of the database; the rest held fixed
 set grid [$source_block getGCellGrid]

@@ -95,6 +95,43 @@ Placement, the tree stage and their repair ran beside trials of the tree
 stage at 6 threads (trial i), so they took longer than they would alone;
 nothing else ran beside detailed routing.
 
+Further repair passes (trial after the run)
+-------------------------------------------
+
+After the run stopped, the stage's own scripts were run by hand on its
+last database for more passes, each repair and check in a session of its
+own at 10 threads, with their files in a folder of their own
+(``eco_more``). The marker counts after each pass:
+
+=====  ==========================================  =======  =========
+pass   repair as run                               markers  left over
+                                                   after    found
+=====  ==========================================  =======  =========
+4      as in d04911f (same place only)             12       0 of 19
+5      as in d04911f                               13       0 of 12
+6      same nets, layer and rule within 1 um       6        7 of 13
+7      as pass 6                                   7        1 of 6
+8      as pass 6, every earlier pass counted       3        7 of 7
+=====  ==========================================  =======  =========
+
+At ``d04911f`` the repair treats a marker as left over from the previous
+pass only at exactly the same place. Seven of pass 5's twelve markers had
+been reported by pass 4 for the same pair of nets, a few tens of nm away,
+so none was escalated, and each got another obstruction and came back.
+Counted by nets, layer and rule within a micron (``flow/eco_repair.tcl``
+since this run), pass 6 routed both nets of the seven without an
+obstruction and left 6 markers. Five of those had been reported two passes
+earlier and cleared in between, so the repair now counts the markers of
+every earlier pass (the Makefile passes their files): pass 8 then routed
+all seven of its markers' nets again without an obstruction and left 3,
+each one that earlier passes had reported (corner spacing of ``net5644``
+and ``net7129`` on M2, and of ``net6610`` against no other net on M4).
+These changed nets meet a different neighbour in each pass, so the loop
+moves a few conflicts around more than it clears them, and it was not run
+further. The stage still allows three repairs. Repair 7 stopped with a
+Tcl error after writing its database, because the script was edited while
+it ran; the check read that database.
+
 Power of the routed block
 -------------------------
 
@@ -132,10 +169,10 @@ Next
 The ECO needs a way through a large edit. Release 1.0's flow re-routed
 every signal net after its ECO (6,901 buffers, 53 min at 41 GiB) and
 signed off, so the check and repair stage could hand over to such a
-re-route when its first pass finds more markers than a few repairs clear,
-or the repair passes could continue, since each halved the markers. The
-lasting fix is a tree whose gated branches track the trunk from SS to FF,
-which would cut the hold buffers at the tree stage and in the ECO alike.
+re-route when its first pass finds more markers than a few repairs clear;
+more repair passes alone did not converge in the trial above. The lasting
+fix is a tree whose gated branches track the trunk from SS to FF, which
+would cut the hold buffers at the tree stage and in the ECO alike.
 
 The layout picture of that database (``route_11_layout.png``, no fill yet)
 was made by ``flow/layout.tcl`` with ``PSE_PICTURE_DB`` naming it.

@@ -24,3 +24,4 @@ route_10,sign-off PASS (fresh clone of 3335ff7 on this machine; figures equal ro
 power_02,tree stage of the gated RTL (trial h; power estimate at TT: 19.84 mW of logic against 29.88 mW for route_10 at the same stage),5.8,,-37.8,,,
 tree_i,tree stage of the gated RTL with early branches padded (trial i in clock_tree.rst; opt-in, not in the flow),24.3,,-16.8,,,29375
 route_11,ECO check and repair (stopped with 19 markers after 3 repairs; fresh clone of d04911f; sign-off power check alone on the last repaired database: 75.90 mW of which 20.23 mW logic),6.9,0,3.8,0,19,
+power_03,power breakdown of route_11's last repaired database (sign-off power check alone: 75.90 mW; logic 20.23 mW against 29.97 mW for route_10),,,,,,

@@ -76,7 +76,10 @@ Done so far:
   Sign-off's power check alone on that last repaired database reads
   75.90 mW, 20.23 mW of it logic (32.5% below release 1.0's flow, under the
   24.0 mW aim), with the clock class at 4.77 mW against 8.95 mW. That is a
-  measurement of an unfinished database, not a signed-off figure.
+  measurement of an unfinished database, not a signed-off figure. Its
+  breakdown beside route_10's is in `runs/power_03.rst`: the gates took
+  4.67 mW from registers that hold and 4.20 mW from the clock tree, and the
+  scoring lanes' logic (6.81 mW) is now the largest line.
 
 ## Hand-off
 
@@ -205,12 +208,15 @@ Open:
   not made. With the register gates, sign-off's power check reads 20.23 mW
   of logic on route_11's routed database, but that run stopped at the ECO
   check, so no signed-off figure of the gated block exists yet.
-- ECO on a large edit: the incremental ECO's check and repair halves its
-  markers each pass and fails after three repairs, which was enough for
-  route_09's 293 changed nets and not for route_11's 7,489. Release 1.0's
-  flow re-routed every signal net after its ECO instead (53 minutes at
-  41 GiB with 6,901 buffers); neither that fallback nor more passes is in
-  the flow yet.
+- ECO on a large edit: the incremental ECO's check and repair fails after
+  three repairs, which was enough for route_09's 293 changed nets and not
+  for route_11's 7,489 (369, 72, 37 and 19 markers). In a trial of further
+  passes on route_11's database, the repair now escalates a marker that an
+  earlier pass reported for the same nets (13 to 6 markers in one pass,
+  and 7 to 3 once every earlier pass counts), but a few changed nets keep
+  meeting new neighbours and the loop did not reach zero (`runs/route_11.rst`). Release 1.0's flow re-routed every
+  signal net after its ECO instead (53 minutes at 41 GiB with 6,901
+  buffers); that fallback is not in the flow yet.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36

@@ -71,8 +71,9 @@ Done so far:
   hold is checked.
 - Run route_11 (`runs/route_11.rst`): `make signoff` from a fresh clone of
   `d04911f`. Detailed routing was clean, but the ECO inserted 1,012 hold
-  buffers, which moved 7,489 nets, and its check and repair stage stopped
-  with 19 routing markers left after three repairs (369, 72, 37, 19).
+  buffers, which changed the wires of 7,489 nets, and its check and repair
+  stage stopped with 19 routing markers left after three repairs (369, 72,
+  37, 19).
   Sign-off's power check alone on that last repaired database reads
   75.90 mW, 20.23 mW of it logic (32.5% below release 1.0's flow, under the
   24.0 mW aim), with the clock class at 4.77 mW against 8.95 mW. That is a

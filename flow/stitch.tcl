@@ -47,7 +47,12 @@ foreach inst $scan_flops {
         utl::error FLW 22 "$name is clocked by [expr {[llength $clocks] ? [join $clocks { and }] : {no clock}}]"
     }
     set box [$inst getBBox]
-    set flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        utl::error FLW 32 "[$inst getName] has no clock net"
+    }
+    set flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+        [$clock_net getName]]
     if {$clocks eq "core_clk"} {
         lappend core_flops $flop
     } else {
@@ -96,6 +101,35 @@ proc serpentine {flops from_top} {
     return $order
 }
 
+# Orders flops by clock branch: the flops of one clock net (the root clock, or one clock gate's output before the
+# tree exists) follow each other, each branch along its own serpentine, and the branches in order of their mean
+# height. A shift from a flop on one branch to a flop on another meets the skew between the two branches, which
+# the register gates' trees and the ungated trunk part at FF (up to 127 ps on a scan hop after the tree in run
+# route_11, where the tree stage's repair still left 55 such hops short of hold). Grouped, a chain crosses between
+# branches once per branch in a strip instead of at every neighbour from another branch: on route_11's placement
+# (trial j, runs/clock_tree.rst) the tree stage's hold buffers fell from 14,058 to 10,716 and the endpoints short of
+# hold at FF on the global route from 2,496 to 323, for twice the chains' wire (50 mm against 26 mm).
+proc serpentine_by_branch {flops from_top} {
+    set branches [dict create]
+    foreach flop $flops {
+        dict lappend branches [lindex $flop 3] $flop
+    }
+    set ordered {}
+    dict for {net members} $branches {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 1]
+        }
+        set mean [expr {double($sum) / [llength $members]}]
+        lappend ordered [list [expr {$from_top ? -$mean : $mean}] $net $members]
+    }
+    set order {}
+    foreach branch [lsort -real -index 0 $ordered] {
+        lappend order {*}[serpentine [lindex $branch 2] $from_top]
+    }
+    return $order
+}
+
 # core chains
 # The core flops are cut by height into seven strips of equal count. The strips go to chains 0 to 6 in the order
 # of their ports along the west edge, so no two chains cross.
@@ -116,13 +150,13 @@ for {set strip 0} {$strip < $core_chains} {incr strip} {
     lassign [lindex $ports $strip] chain - from_top
     set first [expr {$strip * $count / $core_chains}]
     set last [expr {($strip + 1) * $count / $core_chains - 1}]
-    dict set chains $chain [serpentine [lrange $core_flops $first $last] $from_top]
+    dict set chains $chain [serpentine_by_branch [lrange $core_flops $first $last] $from_top]
 }
 
 # fabric chain
 set in [pin_centre $block "scan_in\[7\]"]
 set out [pin_centre $block "scan_out\[7\]"]
-dict set chains 7 [serpentine $fabric_flops [expr {[lindex $in 1] > [lindex $out 1]}]]
+dict set chains 7 [serpentine_by_branch $fabric_flops [expr {[lindex $in 1] > [lindex $out 1]}]]
 
 # port buffers
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]

@@ -135,8 +135,11 @@ ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 ECO2 := $(BUILD)/eco_2
 route: $(ROUTE)/pse.odb
-$(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/modes.tcl constraints/pse_flow.sdc \
-		constraints/pse_shift.sdc) $(CTS)/pse.odb
+$(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/global_routing.tcl constraints/pse_flow.sdc) $(CTS)/pse.odb
+	$(RUN)
+# hold on the global route's parasitics, in a session of its own, then the global route again
+$(ROUTE)/hold.odb: $(call stamp,flow/hold_repair.tcl flow/global_routing.tcl flow/modes.tcl constraints/pse_flow.sdc \
+		constraints/pse_shift.sdc) $(ROUTE)/global.odb
 	$(RUN)
 # The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
 # goes to a .time file beside its log.
@@ -144,9 +147,9 @@ ROUTE_STAGES := $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb $(ECO2)/edited
 	$(ECO)/checked.odb
 $(ROUTE_STAGES): private THREADS = $(ROUTE_THREADS)
 $(ROUTE_STAGES): private export PSE_THREADS = $(ROUTE_THREADS)
-$(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/global.odb
+$(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/hold.odb
 $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
-$(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/global.odb
+$(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/hold.odb
 	$(ROUTE_RUN)
 
 # ECO on the routed database, in two rounds: extraction, timing edits on it, then an incremental route of the nets

@@ -661,8 +661,8 @@ register-tree net whose arrival brings it about 45 ps ahead of the register
 median, so the SRAMs are clocked ahead of the registers that launch into
 them and their 50 ps input hold needs few buffers. Leaves that arrive more
 than 10 ps from the median are then driven from an earlier or later tree
-buffer. This tree is the fourth attempt at the skew and insertion aims and
-has not yet been routed (``runs/clock_tree.rst``). The constraints are read again once the
+buffer. This tree is the fourth attempt at the skew and insertion aims
+(``runs/clock_tree.rst``). The constraints are read again once the
 tree exists, so that the port budgets count from the registers' mean clock
 arrival. Setup and hold are repaired at SS and FF together, hold in both
 modes (the functional constraints with the scan enable free, then the shift
@@ -671,12 +671,24 @@ because a capture register late in the tree loses hold at an input by its
 distance from the mean arrival, which moves between the placement estimate
 and extraction.
 
+The placement estimate takes every clock wire at M5's resistance, and on
+routed wires the gated branches and the ungated trunk part further at FF.
+Hold is therefore repaired once more before detailed routing, in both modes
+with a 5 ps margin, on the parasitics of the global route (a stage of its
+own, ``flow/hold_repair.tcl``): the buffers are placed among locked cells
+and routed by the incremental router, so that detailed routing takes them
+with every other net and the ECO on the routed block has few to add.
+
 Scan flops replace every flop at the floorplan except the synchronizer and
-reset-synchronizer flops. After placement the flops are stitched by location
-into eight chains: the ``core_clk`` flops are cut by height into seven strips
-of equal count (chains 0 to 6), ordered in bands so that each chain starts and
-ends on the west edge, and the ``ahb_clk`` flops form chain 7. SDFHx flops
-have only QN, so every stage inverts the shifted data.
+reset-synchronizer flops. After placement the flops are stitched into eight
+chains: the ``core_clk`` flops are cut by height into seven strips of equal
+count (chains 0 to 6), and the ``ahb_clk`` flops form chain 7. Within a
+chain the flops of one clock branch (the root clock or one clock gate's
+output) follow each other, each branch ordered in bands so that it starts
+and ends on the west edge, and the branches in order of their mean height,
+so that a shift crosses from one branch's tree to another's only once per
+branch and strip. SDFHx flops have only QN, so every stage inverts the
+shifted data.
 
 Each chain ends in an AND2 with the scan enable and a BUFx2 at its
 ``scan_out`` port, so that ``scan_out`` is 0 outside shift even where a chain

@@ -294,3 +294,73 @@ cells cannot close a gap that comes from wires; a tree whose gated branches
 have the trunk's mix of wire and cell delay, such as gates at the leaf
 level of one tree, can. Trial i is therefore not taken into the flow; its
 script stays for the next attempt.
+
+Trial j: scan chains by clock branch, and hold before detailed routing
+----------------------------------------------------------------------
+
+Cause, read from route_11's databases at FF (functional mode, flow
+constraints). After the tree stage's repair (placement estimate) 64
+endpoints were still short of hold, 55 of them scan inputs, each on a
+shift from a flop of one branch to a flop of another with the capture
+clock 90 to 127 ps later; the repair had stopped there (RSZ-0064, worst
+-37.8 ps). On the global route's parasitics the same database gave 2,496
+endpoints short of hold (worst -88.9 ps, skew on the worst scan hop
+-182 ps): 1,599 data inputs, 509 scan inputs and 388 memory inputs. The
+ECO, which repairs hold on the routed block's extraction, then met 1,580
+endpoints under its 5 ps margin and inserted 2,461 buffer cells in its
+first round (its log counts 776 insertions, each a chain of buffers), and
+their wires are what its check and repair did not bring clean.
+
+Changes:
+
+- ``flow/stitch.tcl`` orders each chain by clock branch: within a strip,
+  the flops of one clock net (the root clock, or one gate's output, as the
+  stitched netlist has them before the tree) follow each other along a
+  serpentine of their own, and the branches follow in order of their mean
+  height. A chain then crosses between branches once per branch in its
+  strip, instead of at every neighbour on another branch.
+- ``flow/hold_repair.tcl`` (stage ``route/hold.odb`` between global and
+  detailed routing) repairs hold in both modes with the ECO's 5 ps margin
+  on the global route's parasitics, which the global route stage writes as
+  one SPEF a corner; new nets are estimated from placement, the buffers are
+  placed among locked cells and the incremental router routes their nets.
+  Inside the global route stage itself the resizer sends every buffer
+  through the incremental router (755 endpoints had 67 buffers after
+  35 minutes in the release run), so the repair has a session of its own.
+
+Trial j ran the stitching, tree and global route stages with the first
+change at 6 threads, in a build folder of its own, from the placement of
+the run that followed (commit ``90ae446``'s flow up to placement, whose
+placement wire length differs from route_11's by 0.1 um in 542,512 um),
+and then the hold stage with the second change. The figures are from the
+stages' logs, from a count of the buffer cells in the databases, and from
+scratch sessions that read each database alone with the global route's
+estimate:
+
+==========================================  ===============  ===============
+figure                                      route_11         trial j
+==========================================  ===============  ===============
+chain wire between flops, chains 0 to 7     27.2 mm          50.8 mm
+tree stage: hold endpoints under 15 ps      7,838            4,937
+tree stage: hold buffer cells               14,058           10,716
+tree stage: worst setup, hold after repair  +5.8, -37.8 ps   +22.8, +6.2 ps
+tree stage: design area                     29,449 um2       29,222 um2
+global route, after its setup repair:       -31.8, -88.9 ps  +4.9, -34.1 ps
+worst setup, hold
+global route: endpoints short of hold, FF   2,496            323
+hold stage: endpoints repaired, buffers     (no stage)       509, 968
+after the hold stage: worst setup, hold     (no stage)       +4.9, +5.4 ps
+==========================================  ===============  ===============
+
+The chains carry twice the wire, but on M2 and M3 between neighbours of
+one branch, and their nets switch in shift only. Both changes are in the
+flow from commits ``cf11418`` and ``da82511``; the hold stage was also
+tried on route_11's own global route database (chains by location): there
+2,904 endpoints took 5,910 buffer cells, and a session of its own then read
+setup -44.8 ps and hold +3.5 ps on the global route's parasitics. Timed
+inside the hold stage's session after the incremental route, the same
+database read setup +52.3 ps and hold -101.9 ps, because the global route's
+estimate there mixes with the SPEF that the session read; the stage
+therefore reports no figure after its repair. With no estimate at all, new
+nets are timed by wire load, and the repair inserted 6,486 buffer cells
+instead of 5,910.

@@ -18,7 +18,10 @@ Detailed routing itself was clean (0 violations in 38 min 16 s at
 runs. On the extraction of the routed block it found 1,580 hold endpoints
 under its 5 ps margin and inserted 776 hold buffers and 16 slew buffers in
 round 1, and 236 hold buffers and 5 slew buffers in round 2, against 89
-buffers in all in route_09. Because the new buffers land among dense logic,
+buffers in all in route_09, as the ECO's log counts them. A count of the
+cells in the databases after the run gives more for round 1: 2,477 new
+cells, 2,461 of them hold buffers (the log's 776 counts insertions, and
+most were chains of buffers), and 241 for round 2, as logged. Because the new buffers land among dense logic,
 legalisation moves their neighbours, and every net on a moved cell or
 under an M1 or M2 change loses its wire: round 1 routed 6,921 nets around
 108,303 kept wires, and the windowed check saw 7,489 changed nets in 42

@@ -85,6 +85,49 @@ dict for {name net} $slow {
 # of the slew limit, 5 ps of hold and 5 ps of setup. A full re-route moved hold by up to 16 ps (run route_03), which
 # took a 20 ps margin and about 6,800 hold buffers (run route_06); the incremental route needs neither.
 repair_design -slew_margin 10
+
+# long nets that repair_design leaves over the slew limit
+# repair_design judges a net on its own wire estimate, and left net4475 of run release_1_1 (a BUFx5 with 130 um of
+# routed wire to two flops) at 380 ps at SS on the extraction, against the library's 320 ps limit. Each net whose
+# loads still exceed the limit less the 10% margin gets a buffer halfway between its driver and its loads' centre.
+set slew_limit 288.0
+set repeater BUFx8_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] > $slew_limit} {
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+            dict set slow_nets [get_full_name $net] $net
+        }
+    }
+}
+set repeated 0
+dict for {name net} $slow_nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$db_net getBTerms]]} {
+        puts "slew: $name has no cell driver, left alone"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    set middle_x [expr {($x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set middle_y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $repeater -net $net -load_pins $loads -location [list $middle_x $middle_y] \
+        -buffer_name eco_slew_$repeated -net_name eco_slew_net_$repeated
+    puts "slew: $name, [llength $loads] loads, $repeater at [format {%.1f %.1f} $middle_x $middle_y]"
+    incr repeated
+}
+puts "slew: $repeated nets repeated"
+
 source $env(PSE_ROOT)/flow/modes.tcl
 repair_hold_in_both_modes 5
 repair_timing -setup -setup_margin 5

@@ -26,6 +26,7 @@ STAGES = [
     ("clock tree", "cts/tree.time"),
     ("repair after the tree", "cts/pse.time"),
     ("global route", "route/global.time"),
+    ("hold repair on the global route", "route/hold.time"),
     ("detailed route", "route/pse.time"),
     ("extraction for the ECO", "eco/routed.time"),
     ("ECO on extracted parasitics", "eco/edited.time"),

@@ -44,6 +44,8 @@ STAGES = [
 GNU_ELAPSED = re.compile(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (?P<t>[0-9:.]+)")
 GNU_PEAK = re.compile(r"Maximum resident set size \(kbytes\): (?P<kb>[0-9]+)")
 GNU_THREADS = re.compile(r"-threads (?P<n>[0-9]+)")
+# OpenROAD's own count, which follows PSE_THREADS where the command line's -threads does not
+OPENROAD_THREADS = re.compile(r"\[INFO ORD-0030\] Using (?P<n>[0-9]+) thread")
 ORFS = re.compile(r"Elapsed time: (?P<t>[0-9:.]+)\[h:\]min:sec\..*Peak memory: (?P<kb>[0-9]+)KB")
 
 
@@ -62,12 +64,26 @@ def read_stage(path):
         threads = GNU_THREADS.search(text)
         if not elapsed or not peak:
             raise ValueError(f"{path} has no wall time or peak memory")
+        log = path.with_suffix(".log")
+        used = OPENROAD_THREADS.search(log.read_text(errors="replace")) if log.exists() else None
+        if used:
+            threads = used
         return seconds(elapsed["t"]), int(peak["kb"]), threads["n"] if threads else "?"
     found = ORFS.findall(text)
     if not found:
         raise ValueError(f"{path} has no 'Elapsed time ... Peak memory' line")
     elapsed, kb = found[-1]
     return seconds(elapsed), int(kb), "1"
+
+
+def clock(elapsed, hours=False):
+    """m:ss.s, or h:mm:ss.s, rounded once so that 59.96 s reads 1:00.0 and not 0:60.0."""
+    tenths = round(elapsed * 10)
+    minutes, tenths = divmod(tenths, 600)
+    text = f"{tenths // 10:02d}.{tenths % 10}"
+    if hours:
+        return f"{minutes // 60}:{minutes % 60:02d}:{text}"
+    return f"{minutes}:{text}"
 
 
 def main():
@@ -103,8 +119,8 @@ def main():
             print(f"stage_times: {label}: {error}", file=sys.stderr)
             sys.exit(1)
         total += elapsed
-        rows.append((label, f"{int(elapsed // 60)}:{elapsed % 60:04.1f}", f"{kb / 1048576:.1f}", threads))
-    rows.append(("total", f"{int(total // 3600)}:{int(total % 3600 // 60):02d}:{total % 60:04.1f}", "", ""))
+        rows.append((label, clock(elapsed), f"{kb / 1048576:.1f}", threads))
+    rows.append(("total", clock(total, hours=True), "", ""))
     widths = [max(len(row[i]) for row in rows + [("stage", "wall time", "peak GiB", "threads")]) for i in range(4)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)

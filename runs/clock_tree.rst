@@ -364,3 +364,26 @@ estimate there mixes with the SPEF that the session read; the stage
 therefore reports no figure after its repair. With no estimate at all, new
 nets are timed by wire load, and the repair inserted 6,486 buffer cells
 instead of 5,910.
+
+Attempt 4 on extracted wires (run route_12)
+-------------------------------------------
+
+Route_12's last repaired database, finished by hand after its ECO check
+failed (``route_12.rst``), gives the first extracted figures of attempt 4
+(``flow/clocks.tcl`` at SS and FF, one corner a session):
+
+=================================  ==============  ==============
+figure, extracted                  route_09        route_12
+                                   (attempt 3)     (attempt 4)
+=================================  ==============  ==============
+core_clk skew at SS                73.7 ps         203.5 ps
+core_clk insertion at SS           286 to 360 ps   241 to 444 ps
+gated registers at SS, spread      (no gates)      139.4 ps
+ungated registers at SS, spread    (all)           115.4 ps
+memories, offset from mean, SS                     -55.6 ps
+core_clk skew at FF                54.0 ps         142.0 ps
+=================================  ==============  ==============
+
+The register gates' trees leave attempt 4 far from both aims, further than
+attempt 3, and a tree whose gated branches share the trunk's wire and cell
+mix remains the open cause (trial i).

@@ -36,18 +36,19 @@ the register gates of the power recovery, so its flow does not reproduce
 these figures: release 1.0 stays buildable from `b0bf1fa`, and route_09's
 and route_10's figures from `3335ff7`. Open are the clock aims (skew and
 insertion delay at SS, missed after three routed attempts, a fourth routed
-once without a final database), the size against the requirements'
-estimate, CI's 20-minute aim, the ECO on a large edit and the power
-recovery toward release 1.1, each listed below and, where a target or aim
-is set, in `signoff/pending`.
+twice without a final database that the flow passed), the size against the
+requirements' estimate, CI's 20-minute aim, the ECO check's convergence and
+the power recovery toward release 1.1, each listed below and, where a
+target or aim is set, in `signoff/pending`.
 
 ## Power recovery toward release 1.1 (in progress)
 
 The current commit carries work toward release 1.1, which is to cut the
 block's logic power (power less the SRAMs, 29.97 mW on the workload at TT in
 run route_10) to at most 25.5 mW with every released target holding.
-Release 1.1 is not made: its first full run (route_11) routed the block
-but stopped before sign-off, so none of the tables below come from it.
+Release 1.1 is not made: its two full runs (route_11, route_12) routed
+the block but stopped at the ECO's check before sign-off, so none of the
+tables below come from them.
 Done so far:
 
 - Power breakdown of route_10 by class and by unit, with its scripts
@@ -81,6 +82,21 @@ Done so far:
   breakdown beside route_10's is in `runs/power_03.rst`: the gates took
   4.67 mW from registers that hold and 4.20 mW from the clock tree, and the
   scoring lanes' logic (6.81 mW) is now the largest line.
+- Trial j (`runs/clock_tree.rst`): the ECO's hold buffers came from a
+  tree whose gated branches and ungated trunk part at FF, seen by scan hops
+  between branches and, on the global route's wires, by data paths and the
+  memories' inputs. The scan chains are now ordered by clock branch (tree
+  stage hold buffers 10,716 against 14,058, its repair converged), and
+  hold is repaired once more on the global route's parasitics in a stage of
+  its own before detailed routing (509 endpoints, 968 buffers).
+- Run route_12 (`runs/route_12.rst`): `make signoff` from a fresh clone
+  with those changes, and a step in the ECO that repeats nets left over the
+  slew limit (380 ps on one 130 um net at the first extraction). The
+  routed block read hold -7.0 ps at the worst endpoint before the ECO
+  (route_11: -72.9 ps), the ECO added 72 and 16 hold buffers in its two
+  rounds and changed 535 nets, but its check and repair stage again
+  stopped after three repairs (57, 15, 5 and 9 markers), so release 1.1 is
+  still not made.
 
 ## Hand-off
 
@@ -152,10 +168,11 @@ Closed:
 - Flow to GDS with the project's own stages: synthesis that keeps every
   register and maps register arrays before the memory pass, a sweep of the
   mapped netlist that removes what nothing reads, floorplan, macros, pins,
-  grid, scan flops, placement, scan stitching with a scan enable tree, clock
-  trees, repair at SS and FF in both modes, global and detailed routing, an
-  ECO on extracted parasitics that routes incrementally and checks and
-  repairs its wires, Vt swaps for the last hold misses, fill and GDS.
+  grid, scan flops, placement, scan stitching by clock branch with a scan
+  enable tree, clock trees, repair at SS and FF in both modes, global
+  routing with hold repair on its parasitics, detailed routing, an ECO on
+  extracted parasitics that routes incrementally and checks and repairs its
+  wires, Vt swaps for the last hold misses, fill and GDS.
   Stages rerun when the content of their inputs changes, and each writes
   its wall time and peak memory.
 - Every sign-off check, in `make signoff` and with `--release` (runs
@@ -209,15 +226,17 @@ Open:
   not made. With the register gates, sign-off's power check reads 20.23 mW
   of logic on route_11's routed database, but that run stopped at the ECO
   check, so no signed-off figure of the gated block exists yet.
-- ECO on a large edit: the incremental ECO's check and repair fails after
-  three repairs, which was enough for route_09's 293 changed nets and not
-  for route_11's 7,489 (369, 72, 37 and 19 markers). In a trial of further
-  passes on route_11's database, the repair now escalates a marker that an
-  earlier pass reported for the same nets (13 to 6 markers in one pass,
-  and 7 to 3 once every earlier pass counts), but a few changed nets keep
-  meeting new neighbours and the loop did not reach zero (`runs/route_11.rst`). Release 1.0's flow re-routed every
-  signal net after its ECO instead (53 minutes at 41 GiB with 6,901
-  buffers); that fallback is not in the flow yet.
+- ECO check convergence: the incremental ECO's check and repair stage
+  fails after three repairs, which was enough for route_09's 293 changed
+  nets and for neither route_11's 7,489 (369, 72, 37 and 19 markers) nor
+  route_12's 535 (57, 15, 5 and 9). In both, a few changed nets in a
+  crowded area come back at the places of earlier passes, because a repair
+  holds every other kept wire as a fixed shape, against which the router
+  does not judge end-of-line and corner rules (`runs/route_12.rst`). A
+  repair that takes the kept nets near a recurring marker as the router's
+  own, with their guides, is the next step. Release 1.0's flow re-routed
+  every signal net after its ECO instead (53 minutes at 41 GiB with 6,901
+  buffers and 20 ps margins); that fallback is not in the flow.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36

@@ -70,6 +70,15 @@ step is a repair that also takes the kept nets within a few microns of a
 recurring marker as the router's own, with their guides, so that the router
 judges every rule among them.
 
+That step was tried once after the run, by hand on the last repaired
+database, with a copy of ``flow/eco_repair.tcl`` in which each of the five
+markers that had come back also had every kept net with metal within 1 um
+of it (among the nets with a pin within 10 um) routed again as the
+router's own: 212 such nets and 7 marker nets, with the router reporting no
+violation. The check after it found 55 markers, against 9 before, between
+those nets and the kept wires around them, so a wider window only moves the
+boundary where the router meets fixed shapes. The copy is not in the flow.
+
 Stage times
 -----------
 
@@ -129,3 +138,46 @@ then ``signoff run signoff/pse.toml`` with a folder of its own. These are
 measurements of a database that the flow did not pass, not a sign-off of
 it. The layout picture ``route_12_layout.png`` (``flow/layout.tcl`` with
 ``PSE_PICTURE_DB`` naming that final database) shows the routed block.
+
+Sign-off gave ``SIGNOFF FAIL pse (not signed off): 26 passed; failed:
+routing, clocks, record`` (35 min). ``routing`` reported exactly the 9
+markers of the flow's last check. ``record`` compares with the figures of
+release 1.0 in ``runs/signoff.csv`` (power, cell area and synthesized cells
+moved with the gates), which a ``make signoff`` renews with ``--record``.
+``clocks`` is a new finding: the port registers' clock arrival must stay
+within 55.55 ps of the mean (5% of the period), and the gated ingest
+registers that take the point stream arrive up to 56.2 ps after it at SS,
+56.4 ps at TT and 59.0 ps at FF (``u_ingest.class_word[7]``,
+``u_ingest.in_point0[7]``; 1, 11 and 66 of 186 port registers over the
+bar). Every other check passed:
+
+=========================================  ==============  ==============
+sign-off figure                            release_1_0     route_12, by
+                                                           hand
+=========================================  ==============  ==============
+setup slack, func, SS / TT / FF            +32.4 / +192.1  +18.2 / +185.2
+                                           / +268.4 ps     / +239.3 ps
+setup slack, shift, SS                     (not kept)      +4.22 ns
+hold slack, both modes, SS / TT / FF       +18.7 / +14.9   +5.5 / +9.1
+                                           / +5.1 ps       / +5.2 ps
+worst clock pin slew at TT                 57.9 ps         36.2 ps
+port register skew (bar 55.55 ps)          (passed)        59.0 ps
+static drop, worst rail                    1.023%          1.006%
+placed standard cells                      121,940         109,309
+synthesized cells                          (not kept)      96,876
+power at TT, workload                      85.7 mW         75.74 mW
+SRAMs, as modelled                         55.7 mW         55.69 mW
+logic (power less the SRAMs)               30.0 mW         20.05 mW
+clock class                                8.8 mW          4.68 mW
+sequential class                           11.9 mW         6.52 mW
+combinational class                        9.3 mW          8.85 mW
+coverage, lines / branches                 99.4 / 98.9%    99.4 / 98.8%
+mutants, all / control                     30 / 30,        100% / 95%
+                                           19 / 20
+=========================================  ==============  ==============
+
+Logic power is 20.05 mW, 33% under release 1.0's 30.0 mW and under both
+the 25.5 mW bar and the 24.0 mW aim of release 1.1, with the ECO's 88 hold
+buffers in it. It is not a signed-off figure. The clock aims were also read
+on this database (``flow/clocks.tcl``, ``clock_tree.rst``): core_clk skew
+203.5 ps and insertion 241 to 444 ps at SS.

@@ -22,6 +22,8 @@ eco_05,ECO check and repair loop of 1f8b2e7 on route_07's last ECO database (3 c
 route_09,sign-off PASS (GDS after incremental ECO with windowed check and repair; fresh clone of 1f8b2e7),36.3,0,5.3,0,0,29797
 route_10,sign-off PASS (fresh clone of 3335ff7 on this machine; figures equal route_09; power baseline of the recovery),36.3,0,5.3,0,0,
 power_02,tree stage of the gated RTL (trial h; power estimate at TT: 19.84 mW of logic against 29.88 mW for route_10 at the same stage),5.8,,-37.8,,,
-tree_i,tree stage of the gated RTL with early branches padded (trial i in clock_tree.rst; opt-in, not in the flow),24.3,,-16.8,,,29375
+tree_i,tree stage of the gated RTL with early branches padded (trial i in clock_tree.rst; opt-in and not in the flow),24.3,,-16.8,,,29375
 route_11,ECO check and repair (stopped with 19 markers after 3 repairs; fresh clone of d04911f; sign-off power check alone on the last repaired database: 75.90 mW of which 20.23 mW logic),6.9,0,3.8,0,19,
 power_03,power breakdown of route_11's last repaired database (sign-off power check alone: 75.90 mW; logic 20.23 mW against 29.97 mW for route_10),,,,,,
+tree_j,tree stage and global route with scan chains by clock branch and the hold stage on the global route (trial j in clock_tree.rst; in the flow since cf11418 and 4f8a464),4.9,0,5.4,0,,29222
+route_12,ECO check and repair (stopped with 9 markers after 3 repairs; fresh clone; sign-off by hand on the last repaired database: SIGNOFF FAIL on routing; clocks (port register skew 59.0 ps) and record; 75.74 mW of which 20.05 mW logic),18.2,0,5.2,0,9,

@@ -96,7 +96,10 @@ Done so far:
   (route_11: -72.9 ps), the ECO added 72 and 16 hold buffers in its two
   rounds and changed 535 nets, but its check and repair stage again
   stopped after three repairs (57, 15, 5 and 9 markers), so release 1.1 is
-  still not made.
+  still not made. Sign-off on that last database finished by hand reads
+  75.74 mW, 20.05 mW of it logic (33% under release 1.0), and fails only
+  `routing` (those markers), `record` (release 1.0's figures) and `clocks`
+  (port register skew 59.0 ps against 55.55 ps).
 
 ## Hand-off
 
@@ -223,9 +226,18 @@ Open:
   every gated register. The floorplan check reports it as a miss and still
   fails a start above 52.5%.
 - Power recovery (row `logic_power` of `signoff/pending`): release 1.1 is
-  not made. With the register gates, sign-off's power check reads 20.23 mW
-  of logic on route_11's routed database, but that run stopped at the ECO
-  check, so no signed-off figure of the gated block exists yet.
+  not made. With the register gates, sign-off reads 20.05 mW of logic on
+  route_12's last repaired database, finished by hand after its ECO check
+  failed (20.23 mW on route_11's), under the 25.5 mW bar, but no database
+  that the flow passed exists yet, so no figure is signed off.
+- Port register skew: on that database sign-off's `clocks` check fails
+  because the gated ingest registers that take the point stream arrive up
+  to 59.0 ps after the mean clock arrival at FF, against its 55.55 ps bar
+  (1, 11 and 66 of 186 port registers over it at SS, TT and FF). Every
+  other check but `routing` (the ECO check's 9 markers) and `record`
+  (release 1.0's figures) passed there (`runs/route_12.rst`). The register
+  gates' tree also leaves core_clk skew at 203.5 ps and insertion at 241 to
+  444 ps at SS (attempt 4, `runs/clock_tree.rst`).
 - ECO check convergence: the incremental ECO's check and repair stage
   fails after three repairs, which was enough for route_09's 293 changed
   nets and for neither route_11's 7,489 (369, 72, 37 and 19 markers) nor

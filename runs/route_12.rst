@@ -149,7 +149,11 @@ within 55.55 ps of the mean (5% of the period), and the gated ingest
 registers that take the point stream arrive up to 56.2 ps after it at SS,
 56.4 ps at TT and 59.0 ps at FF (``u_ingest.class_word[7]``,
 ``u_ingest.in_point0[7]``; 1, 11 and 66 of 186 port registers over the
-bar). Every other check passed:
+bar). Those registers hang under the ingest's capture and class gates,
+whose trees spread their registers over about 70 ps at the placement
+estimate (338 to 408 ps for the capture gates, tree log), and the tree
+stage centres a gate's registers on the register median, not the port
+registers on their mean. Every other check passed:
 
 =========================================  ==============  ==============
 sign-off figure                            release_1_0     route_12, by

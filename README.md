@@ -37,8 +37,9 @@ these figures: release 1.0 stays buildable from `b0bf1fa`, and route_09's
 and route_10's figures from `3335ff7`. Open are the clock aims (skew and
 insertion delay at SS, missed after three routed attempts, a fourth routed
 twice without a final database that the flow passed), the size against the
-requirements' estimate, CI's 20-minute aim, the ECO check's convergence and
-the power recovery toward release 1.1, each listed below and, where a
+requirements' estimate, CI's 20-minute aim, the ECO check's convergence,
+the port register skew of the gated tree and the power recovery toward
+release 1.1, each listed below and, where a
 target or aim is set, in `signoff/pending`.
 
 ## Power recovery toward release 1.1 (in progress)

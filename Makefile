@@ -138,7 +138,7 @@ route: $(ROUTE)/pse.odb
 $(ROUTE)/global.odb: $(call stamp,flow/global_route.tcl flow/global_routing.tcl constraints/pse_flow.sdc) $(CTS)/pse.odb
 	$(RUN)
 # hold on the global route's parasitics, in a session of its own, then the global route again
-$(ROUTE)/hold.odb: $(call stamp,flow/hold_repair.tcl flow/global_routing.tcl flow/modes.tcl constraints/pse_flow.sdc \
+$(ROUTE)/hold.odb: $(call stamp,flow/hold_repair.tcl flow/legalize.tcl flow/global_routing.tcl flow/modes.tcl constraints/pse_flow.sdc \
 		constraints/pse_shift.sdc) $(ROUTE)/global.odb
 	$(RUN)
 # The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
@@ -156,7 +156,7 @@ $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/hold.odb
 # that the edits left without a wire around the kept wires, each in a session of its own. The edit stage also writes
 # the edited block as DEF with its guides, which the route reads. The second round repairs what the first could
 # only estimate (flow/eco.tcl).
-ECO_EDIT_INPUTS := flow/eco.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
+ECO_EDIT_INPUTS := flow/eco.tcl flow/legalize.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
 	constraints/pse_shift.sdc
 ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_compare.tcl flow/eco_shapes.tcl
 eco: $(ECO)/checked.odb

@@ -27,11 +27,9 @@ proc report_state {title} {
 report_state "routed, before the ECO"
 
 # state of every instance before the edits
+source $env(PSE_ROOT)/flow/legalize.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set before [cell_states $block]
 
 # pins of every net before the edits
 set pins_before [dict create]
@@ -132,22 +130,8 @@ source $env(PSE_ROOT)/flow/modes.tcl
 repair_hold_in_both_modes 5
 repair_timing -setup -setup_margin 5
 
-# Cells that the edits left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $state} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# only new and resized cells move
+legalize_changed $block $before
 report_state "after the edits, extracted wires and wire loads on new nets"
 
 # wires

@@ -41,30 +41,14 @@ report_tns -digits 1
 # The buffers are placed among locked cells, so that only they move, and the incremental router then routes their
 # nets and those of the cells that they displaced; every other net keeps its global route. A legalisation of every
 # cell resets their orientation (wire length of the placement +3.7% in a trial on route_11's database).
+source $env(PSE_ROOT)/flow/legalize.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set before [cell_states $block]
 global_route -start_incremental
 source $env(PSE_ROOT)/flow/modes.tcl
 repair_hold_in_both_modes 5
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $state} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before
 global_route -end_incremental -congestion_report_file $build/route/congestion_hold.rpt
 # The global route's estimate in this session mixes with the SPEF that it read (trial on route_11's database: setup
 # +52.3 ps and hold -101.9 ps here, against -44.8 and +3.5 ps from the same database in a session of its own), so no

@@ -79,6 +79,17 @@ violation. The check after it found 55 markers, against 9 before, between
 those nets and the kept wires around them, so a wider window only moves the
 boundary where the router meets fixed shapes. The copy is not in the flow.
 
+A full re-route was tried last, as release 1.0's flow did it: on round 2's
+edited database every signal wire was removed and ``flow/detail_route.tcl``
+routed the block again from its guides (40 min at 39.6 GiB, 10 threads,
+no violation), and ``flow/eco_vt.tcl`` then extracted it. Hold moved
+little: its worst endpoints read +3.4 to +4.9 ps, under the 5 ps margin
+but met, and the Vt swaps took ten flops to RVT with setup at +22.5 ps
+after them. The windowed check was not run on it, since every wire is the
+router's own, and the database was not signed off. With the hold burden
+now small, such a re-route after the two ECO rounds is the simplest way
+through the check, at about 40 minutes.
+
 Stage times
 -----------
 

@@ -246,10 +246,12 @@ Open:
   crowded area come back at the places of earlier passes, because a repair
   holds every other kept wire as a fixed shape, against which the router
   does not judge end-of-line and corner rules (`runs/route_12.rst`). A
-  repair that takes the kept nets near a recurring marker as the router's
-  own, with their guides, is the next step. Release 1.0's flow re-routed
-  every signal net after its ECO instead (53 minutes at 41 GiB with 6,901
-  buffers and 20 ps margins); that fallback is not in the flow.
+  repair that also routes again the kept nets near a recurring marker, as
+  the router's own, made it worse in a trial (9 to 55 markers).
+  Release 1.0's flow re-routed every signal net after its ECO instead, and
+  on route_12's ECO database such a re-route took 40 minutes at 39.6 GiB
+  with no violation and left hold at +3.4 ps at the worst endpoint before
+  the Vt swaps (not signed off); that fallback is not in the flow yet.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
   25 min 8 s with the function checks beside the flow, against about 36

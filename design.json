@@ -5,7 +5,6 @@
     "rtl/pse_ahb_regs.v",
     "rtl/pse_bank_mux.v",
     "rtl/pse_capture.v",
-    "rtl/pse_centroid.v",
     "rtl/pse_clock_gate.v",
     "rtl/pse_config_cdc.v",
     "rtl/pse_control.v",
@@ -22,6 +21,7 @@
     "rtl/pse_mac.v",
     "rtl/pse_moments.v",
     "rtl/pse_normal_div.v",
+    "rtl/pse_offset_divide.v",
     "rtl/pse_output.v",
     "rtl/pse_plane_table.v",
     "rtl/pse_point_buffer.v",

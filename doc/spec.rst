@@ -321,16 +321,29 @@ tie) gives column ``k``, and::
     n_i  = (V[i][k] + 256) >> 9          (Q2.15)
 
 The sign of ``n`` is chosen so that its component of largest magnitude (the
-first on a tie) is positive. Then::
+first on a tie) is positive.
 
-    centroid_a = 2048 + tdiv(S_a, N)
-    d          = -(n.x*centroid_x + n.y*centroid_y + n.z*centroid_z)
-    flat_mant  = min(65535, max(0, A[k][k]))    (16 bits)
-    flat_exp   = e                              (5 bits)
+Offset. The plane passes through the centroid of its inliers. With
+``T_a = S_a + 2048 N``, the sum of the raw coordinates, the offset is
+rounded to the nearest unit of its 15 fraction bits, halves away from zero::
+
+    P = n.x*T_x + n.y*T_y + n.z*T_z            (40-bit signed)
+    d = -sign(P) * floor((2|P| + N) / (2N))     (Q.15, 29-bit signed)
+
+Flatness. The figure is the quadratic form ``n^T C n`` of the exact
+covariance with the final normal, taken with ``|n|`` as 1.0 and scaled by
+``2^-e``. With ``g = min(e, 6)`` guard bits and arithmetic shifts::
+
+    B_ab      = C_ab >> (e - g)                  (33-bit signed)
+    w_a       = (B_a0*n.x + B_a1*n.y + B_a2*n.z) >> 15    (35-bit signed)
+    F         = n.x*w_0 + n.y*w_1 + n.z*w_2      (50-bit signed)
+    flat_mant = min(65535, max(0, F >> (15 + g)))    (16 bits)
+    flat_exp  = e                                (5 bits)
 
 The variance of the inliers about the plane is about
-``flat_mant * 2^flat_exp / N^2``. The smallest diagonal entry can come out
-slightly negative from the rounding of the rotations, so it is clamped at 0.
+``flat_mant * 2^flat_exp / N^2``. The truncations take less than two units
+off ``flat_mant``, and the error of the normal adds less than 1% to the
+variance about the least-squares plane.
 
 Merge. After plane ``k`` is solved, each surviving plane ``j < k`` is tested in
 ascending order, and the first that passes takes ``k``::

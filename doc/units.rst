@@ -241,52 +241,53 @@ g_entry[i].u_desc_gate    ``normal``, ``offset``, ``flat_mant``,  102   ``desc_w
                           ``flat_exp``
 ========================  ======================================  ====  ====================================
 
-The refit unit has 29 gates, two of them in each of the two CORDIC
+The refit unit has 38 gates, two of them in each of the two CORDIC
 datapaths of ``pse_jacobi`` (``u_dp0`` 34 bits and ``u_dp1`` 27 bits wide).
 ``work_load`` is ``(state == S_LOAD) | (state == S_MERGE_ADD)`` in steps 2 to
 7, and field 0 of the working copy holds the count and fields 0 to 2 the
 first moments.
 
-============  =====================  ====================================  ==========  ============================================
-unit          gate                   registers                             bits        enable
-============  =====================  ====================================  ==========  ============================================
-pse_refit     g_work[f].u_work_gate  field ``f`` of the working copy       71, 59, 35  ``work_load & (load_field == f)``
-pse_refit     u_result_gate          ``column``, ``normal``, ``best``,     106         ``(state == S_RESULT) & phase``
-                                     ``lead``, ``flat_mant``,
-                                     ``magnitude``, ``flip`` (*)
-pse_refit     u_offset_gate          ``offset``                            30          ``own_result & (mac_tag == TAG_OFFSET)``
-pse_refit     u_compare_gate         ``dot_magnitude``, ``dot_positive``,  52          ``(state == S_COMPARE) & phase``
-                                     ``cos_pass``, ``offset_gap`` (*)
-pse_refit     u_exponent_gate        ``high_bits``, ``exponent`` (*)       25          ``~(reset | clear) &``
-                                                                                       ``(diagonal_result | solve_start)``
-pse_moments   u_select_gate          ``term_a`` to ``term_d``,             143         ``selecting``
-                                     ``term_cross``
-pse_moments   u_select_sum_gate      ``term_sum``, ``term_sum_carry``      48          ``selecting & ~select_cross``
-pse_moments   u_out_gate             ``out_square``, ``out_sum``,          71          ``adding``
-                                     ``out_count``
-pse_moments   u_total_gate           ``square_total`` (*)                  105         ``adding & ~term_cross``
-pse_mac       u_accumulate_gate      ``acc_sum``, ``acc_carry``            100         ``valid_m1``
-pse_mac       u_result_gate          ``out_value``                         50          ``valid_m2 & last_m2``
-pse_centroid  u_divide_gate          ``dividend``, ``remainder``,          36          ``running``
-                                     ``negative`` (*)
-pse_centroid  u_result_gate          ``centroid`` (*)                      36          ``running & (bit_count == 23)``
-pse_jacobi    u_matrix_gate          ``a00`` to ``a12`` (*)                204         ``(a_write & ~busy) | vector_load |``
-                                                                                       ``(alu_op == 1) | (alu_op == 2) |``
-                                                                                       ``(result_valid & (mac_out_tag < 2))``
-pse_jacobi    u_vector_gate          ``v`` (*)                             243         ``(start & ~busy) | (result_valid &``
-                                                                                       ``(mac_out_tag >= 2) & (mac_out_tag <= 7))``
-pse_jacobi    u_prepare_gate         ``diff``, ``diff_negated``,           103         ``alu_op`` 4, 5 or 6
-                                     ``diag_sum`` (*)
-pse_jacobi    u_radius_gate          ``big_r``                             34          ``result_valid & (mac_out_tag == 8)``
-pse_jacobi    u_low_gate             ``low_hold``                          17          ``rotate_load``
-pse_jacobi    u_angle_gate           ``angle``                             25          ``vector_load | rotate_load | angle_step``
-pse_jacobi    u_table_gate           ``shift_amount``, ``atan``            30          ``vector_load | rotate_load |``
-                                                                                       ``(dp0_enable & count_odd)``
-pse_cordic    u_add_gate             ``add_x``, ``add_y``, ``operand_x``,  138, 110    ``load_add | enable``
-                                     ``operand_y``, ``invert_x``,
-                                     ``invert_y``
-pse_cordic    u_shift_gate           ``shift_x``, ``shift_y``              68, 54      ``load_shift | enable``
-============  =====================  ====================================  ==========  ============================================
+=================  =========================  =====================================  ==========  ============================================
+unit               gate                       registers                              bits        enable
+=================  =========================  =====================================  ==========  ============================================
+pse_refit          g_work[f].u_work_gate      field ``f`` of the working copy        71, 59, 35  ``work_load & (load_field == f)``
+pse_refit          g_guard[i].u_guard_gate    entry ``i`` of the guarded copy ``B``  33          ``norm_valid & (cov_written == i)``
+pse_refit          u_result_gate              ``column``, ``normal``, ``best``,      90          ``(state == S_RESULT) & phase``
+                                              ``lead``, ``magnitude``, ``flip`` (*)
+pse_refit          g_weight[a].u_weight_gate  row ``a`` of the flatness form         35          ``weight_result & (weight_count == a)``
+pse_refit          u_flat_gate                ``flat_mant``                          16          ``own_result & (mac_tag == TAG_FLAT)``
+pse_refit          u_compare_gate             ``dot_magnitude``, ``dot_positive``,   52          ``(state == S_COMPARE) & phase``
+                                              ``cos_pass``, ``offset_gap`` (*)
+pse_refit          u_exponent_gate            ``high_bits``, ``exponent`` (*)        25          ``~(reset | clear) &``
+                                                                                                 ``(diagonal_result | solve_start)``
+pse_moments        u_select_gate              ``term_a`` to ``term_d``,              143         ``selecting``
+                                              ``term_cross``
+pse_moments        u_select_sum_gate          ``term_sum``, ``term_sum_carry``       48          ``selecting & ~select_cross``
+pse_moments        u_out_gate                 ``out_square``, ``out_sum``,           71          ``adding``
+                                              ``out_count``
+pse_moments        u_total_gate               ``square_total`` (*)                   105         ``adding & ~term_cross``
+pse_mac            u_accumulate_gate          ``acc_sum``, ``acc_carry``             100         ``valid_m1``
+pse_mac            u_result_gate              ``out_value``                          50          ``valid_m2 & last_m2``
+pse_offset_divide  u_divide_gate              ``dividend``, ``remainder``,           52          ``start | running``
+                                              ``negative`` (*)
+pse_offset_divide  u_result_gate              ``offset``                             30          ``finish``
+pse_jacobi         u_matrix_gate              ``a00`` to ``a12`` (*)                 204         ``(a_write & ~busy) | vector_load |``
+                                                                                                 ``(alu_op == 1) | (alu_op == 2) |``
+                                                                                                 ``(result_valid & (mac_out_tag < 2))``
+pse_jacobi         u_vector_gate              ``v`` (*)                              243         ``(start & ~busy) | (result_valid &``
+                                                                                                 ``(mac_out_tag >= 2) & (mac_out_tag <= 7))``
+pse_jacobi         u_prepare_gate             ``diff``, ``diff_negated``,            103         ``alu_op`` 4, 5 or 6
+                                              ``diag_sum`` (*)
+pse_jacobi         u_radius_gate              ``big_r``                              34          ``result_valid & (mac_out_tag == 8)``
+pse_jacobi         u_low_gate                 ``low_hold``                           17          ``rotate_load``
+pse_jacobi         u_angle_gate               ``angle``                              25          ``vector_load | rotate_load | angle_step``
+pse_jacobi         u_table_gate               ``shift_amount``, ``atan``             30          ``vector_load | rotate_load |``
+                                                                                                 ``(dp0_enable & count_odd)``
+pse_cordic         u_add_gate                 ``add_x``, ``add_y``, ``operand_x``,   138, 110    ``load_add | enable``
+                                              ``operand_y``, ``invert_x``,
+                                              ``invert_y``
+pse_cordic         u_shift_gate               ``shift_x``, ``shift_y``               68, 54      ``load_shift | enable``
+=================  =========================  =====================================  ==========  ============================================
 
 In the groups marked (*) some registers load under a narrower condition,
 which stays inside the group as an enable. The other registers of the refit

@@ -55,6 +55,8 @@ module pse_refit (
     localparam TAG_COVARIANCE = 4'd10;
     localparam TAG_OFFSET = 4'd11;
     localparam TAG_DOT = 4'd12;
+    localparam TAG_WEIGHT = 4'd13;
+    localparam TAG_FLAT = 4'd14;
 
     reg [3:0] state;
     reg [3:0] step;
@@ -326,9 +328,9 @@ module pse_refit (
     wire [17:0] sum_b_low = {1'b0, sum_b[16:0]};
     wire [17:0] count_wide = {6'd0, work_count};
 
-    // normal, centroid and offset
+    // normal, offset and flatness
     reg signed [16:0] normal [0:2];
-    reg        [29:0] offset;
+    wire       [29:0] offset;
     reg        [15:0] flat_mant;
     reg        [4:0]  exponent;
     reg        [19:0] high_bits;
@@ -337,9 +339,6 @@ module pse_refit (
     reg        [16:0] best;
     reg        [16:0] magnitude;
     reg               flip;
-    wire       [35:0] centroid;
-    wire              centroid_done;
-    reg               centroid_ready;
 
     assign desc_normal = {normal[2], normal[1], normal[0]};
     assign desc_offset = offset;
@@ -353,6 +352,49 @@ module pse_refit (
     reg               dot_positive;
     reg               cos_pass;
     reg        [30:0] offset_gap;
+
+    // Offset and flatness products: group 0 forms P = n.T, groups 1 to 3 the
+    // rows w_a = (B n) >> 15, group 4 the form F = n.w. Each sum takes the
+    // high pieces for parts 0 to 2 and the low pieces for parts 3 to 5.
+    reg  [2:0] op_group;
+    reg  [2:0] op_part;
+    reg  [1:0] weight_count;
+    reg        offset_ready;
+    reg        flat_ready;
+
+    wire       op_high = (op_part < 3'd3);
+    wire [1:0] op_axis = op_high ? op_part[1:0] : op_part[1:0] - 2'd3;
+    wire [1:0] op_row = op_group[1:0] - 2'd1;
+    wire       op_issue = (state == S_OFFSET) & ((op_group < 3'd4) | ((op_group == 3'd4) & (weight_count == 2'd3)));
+
+    wire [23:0] raw_sum = work_sums[24*op_axis +: 24] + {1'b0, work_count, 11'd0};
+
+    reg  [2:0] guard_index;
+
+    always @(*) begin
+        if (op_row == op_axis) begin
+            guard_index = {1'b0, op_row};
+        end else if ((op_row == 2'd2) | (op_axis == 2'd2)) begin
+            guard_index = (op_row == 2'd0) | (op_axis == 2'd0) ? 3'd4 : 3'd5;
+        end else begin
+            guard_index = 3'd3;
+        end
+    end
+
+    wire [197:0] guarded;
+    wire [104:0] weights;
+    wire [32:0]  guard_entry = guarded[33*guard_index +: 33];
+    wire [34:0]  weight_entry = weights[35*op_axis +: 35];
+
+    reg  [17:0] op_operand;
+
+    always @(*) begin
+        case (op_group)
+            3'd0: op_operand = op_high ? {12'd0, raw_sum[22:17]} : {1'b0, raw_sum[16:0]};
+            3'd4: op_operand = op_high ? weight_entry[34:17] : {1'b0, weight_entry[16:0]};
+            default: op_operand = op_high ? {{2{guard_entry[32]}}, guard_entry[32:17]} : {1'b0, guard_entry[16:0]};
+        endcase
+    end
 
     wire signed [16:0] other_normal0 = selected_normal[16:0];
     wire signed [16:0] other_normal1 = selected_normal[33:17];
@@ -404,14 +446,14 @@ module pse_refit (
                     own_last = 1'b1;
                 end
             endcase
-        end else if ((state == S_OFFSET) & centroid_ready & (step < 4'd3)) begin
+        end else if (op_issue) begin
             own_valid = 1'b1;
-            own_tag = TAG_OFFSET;
-            own_a = {normal[step[1:0]][16], normal[step[1:0]]};
-            own_b = {6'd0, centroid[12*step[1:0] +: 12]};
-            own_first = (step == 4'd0);
-            own_negate = 1'b1;
-            own_last = (step == 4'd2);
+            own_tag = (op_group == 3'd0) ? TAG_OFFSET : ((op_group == 3'd4) ? TAG_FLAT : TAG_WEIGHT);
+            own_a = {normal[op_axis][16], normal[op_axis]};
+            own_b = op_operand;
+            own_first = (op_part == 3'd0);
+            own_shift = (op_part == 3'd3);
+            own_last = (op_part == 3'd5);
         end else if ((state == S_DOT) & (step < 4'd3)) begin
             own_valid = 1'b1;
             own_tag = TAG_DOT;
@@ -437,14 +479,46 @@ module pse_refit (
     wire        [19:0] cov_low_mask = ~(20'hfffff << exponent);
     wire               cov_sticky = |(cov_value[19:0] & cov_low_mask);
 
+    // guarded copy B = C >> (e - g), with g = min(e, 6), arithmetic
+    wire        [4:0]  guard_shift = (exponent > 5'd6) ? exponent - 5'd6 : 5'd0;
+    wire        [46:0] guard8 = guard_shift[3] ? {{8{cov_value[46]}}, cov_value[46:8]} : cov_value;
+    wire        [46:0] guard4 = guard_shift[2] ? {{4{guard8[46]}}, guard8[46:4]} : guard8;
+    wire        [46:0] guard2 = guard_shift[1] ? {{2{guard4[46]}}, guard4[46:2]} : guard4;
+    wire        [32:0] guard1 = guard_shift[0] ? guard2[33:1] : guard2[32:0];
+
     reg               norm_valid;
     reg        [26:0] norm_value;
     reg               norm_round;
+    reg        [32:0] guard_value;
 
     always @(posedge clk) begin
         norm_value <= cov_shifted;
         norm_round <= cov_value[46] & cov_sticky;
+        guard_value <= guard1;
     end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 6; entry = entry + 1) begin : g_guard
+            localparam [2:0] ENTRY = entry;
+
+            wire        guard_clk;
+            reg  [32:0] value;
+
+            pse_clock_gate u_guard_gate (
+                .clk         (clk),
+                .enable      (reset | (norm_valid & (cov_written == ENTRY))),
+                .test_enable (scan_en),
+                .gclk        (guard_clk)
+            );
+
+            always @(posedge guard_clk) begin
+                value <= guard_value;
+            end
+
+            assign guarded[33*entry +: 33] = value;
+        end
+    endgenerate
 
     wire       jacobi_write = norm_valid;
     wire [26:0] jacobi_data = norm_value + {26'd0, norm_round};
@@ -496,17 +570,19 @@ module pse_refit (
     wire signed [33:0] diag2 = diagonal[101:68];
     wire signed [33:0] diag_column = (column == 2'd0) ? diag0 : ((column == 2'd1) ? diag1 : diag2);
 
-    // centroid
-    pse_centroid u_centroid (
-        .clk      (clk),
-        .reset    (reset),
-        .scan_en  (scan_en),
-        .clear    (clear),
-        .start    (((state == S_LOAD) | (state == S_MERGE_ADD)) & (step == 4'd7)),
-        .sums     (work_sums),
-        .count    (work_count),
-        .done     (centroid_done),
-        .centroid (centroid)
+    // offset from P = n.T
+    wire offset_done;
+
+    pse_offset_divide u_offset_divide (
+        .clk        (clk),
+        .reset      (reset),
+        .scan_en    (scan_en),
+        .clear      (clear),
+        .start      (own_result & (mac_tag == TAG_OFFSET)),
+        .projection (mac_value[39:0]),
+        .count      (work_count),
+        .done       (offset_done),
+        .offset     (offset)
     );
 
     // adder for the result and merge steps
@@ -611,7 +687,7 @@ module pse_refit (
     // result: column of the smallest diagonal entry, rounding, and the sign
     // that makes the largest component positive
     wire result_clk;
-    wire offset_clk;
+    wire flat_clk;
     wire compare_clk;
 
     pse_clock_gate u_result_gate (
@@ -633,7 +709,6 @@ module pse_refit (
             4'd5: begin
                 best <= alu_result[16:0];
                 lead <= 2'd0;
-                flat_mant <= diag_column[33] ? 16'd0 : ((diag_column[32:16] != 17'd0) ? 16'hffff : diag_column[15:0]);
             end
             4'd6, 4'd8: magnitude <= alu_result[16:0];
             4'd7, 4'd9: begin
@@ -651,15 +726,48 @@ module pse_refit (
         endcase
     end
 
-    pse_clock_gate u_offset_gate (
+    // rows w_a of the flatness form, in row order
+    wire weight_result = own_result & (mac_tag == TAG_WEIGHT);
+
+    generate
+        for (entry = 0; entry < 3; entry = entry + 1) begin : g_weight
+            localparam [1:0] ROW = entry;
+
+            wire        weight_clk;
+            reg  [34:0] value;
+
+            pse_clock_gate u_weight_gate (
+                .clk         (clk),
+                .enable      (reset | (weight_result & (weight_count == ROW))),
+                .test_enable (scan_en),
+                .gclk        (weight_clk)
+            );
+
+            always @(posedge weight_clk) begin
+                value <= mac_value[49:15];
+            end
+
+            assign weights[35*entry +: 35] = value;
+        end
+    endgenerate
+
+    // flat_mant = min(65535, max(0, F >> (15 + g)))
+    wire        [2:0]  guard_bits = (exponent > 5'd6) ? 3'd6 : exponent[2:0];
+    wire        [34:0] flat_high = mac_value[49:15];
+    wire        [34:0] flat_shift4 = guard_bits[2] ? {{4{flat_high[34]}}, flat_high[34:4]} : flat_high;
+    wire        [34:0] flat_shift2 = guard_bits[1] ? {{2{flat_shift4[34]}}, flat_shift4[34:2]} : flat_shift4;
+    wire        [34:0] flat_value = guard_bits[0] ? {flat_shift2[34], flat_shift2[34:1]} : flat_shift2;
+    wire               flat_result = own_result & (mac_tag == TAG_FLAT);
+
+    pse_clock_gate u_flat_gate (
         .clk         (clk),
-        .enable      (reset | (own_result & (mac_tag == TAG_OFFSET))),
+        .enable      (reset | flat_result),
         .test_enable (scan_en),
-        .gclk        (offset_clk)
+        .gclk        (flat_clk)
     );
 
-    always @(posedge offset_clk) begin
-        offset <= mac_value[29:0];
+    always @(posedge flat_clk) begin
+        flat_mant <= flat_value[34] ? 16'd0 : ((flat_value[33:16] != 18'd0) ? 16'hffff : flat_value[15:0]);
     end
 
     // merge test
@@ -702,7 +810,11 @@ module pse_refit (
             cov_part <= 3'd0;
             cov_written <= 3'd0;
             norm_valid <= 1'b0;
-            centroid_ready <= 1'b0;
+            op_group <= 3'd0;
+            op_part <= 3'd0;
+            weight_count <= 2'd0;
+            offset_ready <= 1'b0;
+            flat_ready <= 1'b0;
             desc_write <= 5'd0;
             drop <= 5'd0;
             remap_write <= 5'd0;
@@ -716,8 +828,23 @@ module pse_refit (
                 pending <= pending | plane_bit(moments_plane - 3'd1);
             end
 
-            if (centroid_done) begin
-                centroid_ready <= 1'b1;
+            if (op_issue) begin
+                op_part <= (op_part == 3'd5) ? 3'd0 : op_part + 3'd1;
+                if (op_part == 3'd5) begin
+                    op_group <= op_group + 3'd1;
+                end
+            end
+
+            if (weight_result) begin
+                weight_count <= weight_count + 2'd1;
+            end
+
+            if (offset_done) begin
+                offset_ready <= 1'b1;
+            end
+
+            if (flat_result) begin
+                flat_ready <= 1'b1;
             end
 
             if (cov_issuing) begin
@@ -756,7 +883,6 @@ module pse_refit (
                     if (step == 4'd7) begin
                         step <= 4'd0;
                         state <= (state == S_LOAD) ? S_COV : S_MERGE_WRITE;
-                        centroid_ready <= 1'b0;
                         if (state == S_LOAD) begin
                             cov_issuing <= 1'b1;
                             cov_second <= 1'b0;
@@ -800,16 +926,17 @@ module pse_refit (
                         if (step == 4'd13) begin
                             step <= 4'd0;
                             state <= S_OFFSET;
+                            op_group <= 3'd0;
+                            op_part <= 3'd0;
+                            weight_count <= 2'd0;
+                            offset_ready <= 1'b0;
+                            flat_ready <= 1'b0;
                         end
                     end
                 end
                 S_OFFSET: begin
-                    if (centroid_ready & (step < 4'd3)) begin
-                        step <= step + 4'd1;
-                    end
-                    if (own_result & (mac_tag == TAG_OFFSET)) begin
+                    if (offset_ready & flat_ready) begin
                         state <= S_WRITE;
-                        step <= 4'd0;
                     end
                 end
                 S_WRITE: begin

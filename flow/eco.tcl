@@ -85,7 +85,7 @@ dict for {name net} $slow {
 repair_design -slew_margin 10
 
 # long nets that repair_design leaves over the slew limit
-# repair_design judges a net on its own wire estimate, and left net4475 of run release_1_1 (a BUFx5 with 130 um of
+# repair_design judges a net on its own wire estimate, and left net4475 of run route_12 (a BUFx5 with 130 um of
 # routed wire to two flops) at 380 ps at SS on the extraction, against the library's 320 ps limit. Each net whose
 # loads still exceed the limit less the 10% margin gets a buffer halfway between its driver and its loads' centre.
 set slew_limit 288.0

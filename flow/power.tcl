@@ -43,9 +43,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The M9 straps are the block's supply pins and sign-off's sources. Fifteen pairs at 21.6 um span 305.9 um of the
-# 327.3 um core, and they sit centred, 10.7 um from each side. With an offset of 6.0 the east side had 18.7 um with
-# no strap, and the worst static drop of run route_04 (VSS 1.506%) was at the memory on that side. M7 keeps its
-# 4 um offset from M9.
+# 325.7 um core, 10.7 um from its west side and 9.1 um from its east side. With an offset of 6.0 the strip without
+# a strap on the east side was wider, and the worst static drop of run route_04 (VSS 1.506%) was at the memory on
+# that side. M7 keeps its 4 um offset from M9.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 6.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 10.7

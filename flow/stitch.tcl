@@ -108,7 +108,7 @@ proc serpentine {flops from_top} {
 # route_11, where the tree stage's repair still left 55 such hops short of hold). Grouped, a chain crosses between
 # branches once per branch in a strip instead of at every neighbour from another branch: on route_11's placement
 # (trial j, runs/clock_tree.rst) the tree stage's hold buffers fell from 14,058 to 10,716 and the endpoints short of
-# hold at FF on the global route from 2,496 to 323, X.
+# hold at FF on the global route from 2,496 to 323.
 proc serpentine_by_branch {flops from_top} {
     set branches [dict create]
     foreach flop $flops {

@@ -143,8 +143,7 @@ $(ROUTE)/hold.odb: $(call stamp,flow/hold_repair.tcl flow/legalize.tcl flow/glob
 	$(RUN)
 # The thread count is private to these targets, so the stages before them keep THREADS. The router's peak memory
 # goes to a .time file beside its log.
-ROUTE_STAGES := $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb $(ECO2)/edited.odb $(ECO2)/pse.odb \
-	$(ECO)/checked.odb
+ROUTE_STAGES := $(ROUTE)/pse.odb $(ECO)/edited.odb $(ECO)/pse.odb $(ECO2)/edited.odb $(ECO)/rerouted.odb
 $(ROUTE_STAGES): private THREADS = $(ROUTE_THREADS)
 $(ROUTE_STAGES): private export PSE_THREADS = $(ROUTE_THREADS)
 $(ROUTE)/pse.odb: export PSE_ROUTE_IN = $(ROUTE)/hold.odb
@@ -152,63 +151,48 @@ $(ROUTE)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ROUTE)/pse.odb: $(call stamp,flow/detail_route.tcl) $(ROUTE)/hold.odb
 	$(ROUTE_RUN)
 
-# ECO on the routed database, in two rounds: extraction, timing edits on it, then an incremental route of the nets
-# that the edits left without a wire around the kept wires, each in a session of its own. The edit stage also writes
-# the edited block as DEF with its guides, which the route reads. The second round repairs what the first could
-# only estimate (flow/eco.tcl).
+# ECO on the routed database, in two rounds: extraction, then timing edits on it, each in a session of its own.
+# The first round's nets without a wire are routed around the kept wires (the edit stage writes the edited block
+# as DEF with its guides, which that route reads), so the second round repairs on extracted wires what the first
+# could only estimate (flow/eco.tcl).
 ECO_EDIT_INPUTS := flow/eco.tcl flow/legalize.tcl flow/corners.tcl flow/modes.tcl constraints/pse_flow.sdc \
 	constraints/pse_shift.sdc
 ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_compare.tcl flow/eco_shapes.tcl
-eco: $(ECO)/checked.odb
+eco: $(ECO)/rerouted.odb
 $(ECO)/routed.spef $(ECO)/edited.odb: export PSE_ECO_IN = $(ROUTE)/pse.odb
 $(ECO)/routed.spef $(ECO)/edited.odb $(ECO)/pse.odb: export PSE_ECO_DIR = $(ECO)
 $(ECO)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ROUTE)/pse.odb
 	$(RUN)
 $(ECO)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ROUTE)/pse.odb $(ECO)/routed.spef
 	$(RUN)
-$(ECO)/pse.odb $(ECO2)/pse.odb: export PSE_ROUTE_OUT = $@
+$(ECO)/pse.odb: export PSE_ROUTE_OUT = $@
 $(ECO)/pse.odb: $(call stamp,$(ECO_ROUTE_INPUTS)) $(ECO)/edited.odb
 	$(ROUTE_RUN)
 $(ECO2)/routed.spef $(ECO2)/edited.odb: export PSE_ECO_IN = $(ECO)/pse.odb
-$(ECO2)/routed.spef $(ECO2)/edited.odb $(ECO2)/pse.odb: export PSE_ECO_DIR = $(ECO2)
+$(ECO2)/routed.spef $(ECO2)/edited.odb: export PSE_ECO_DIR = $(ECO2)
 $(ECO2)/routed.spef: $(call stamp,flow/eco_extract.tcl flow/extraction.tcl) $(ECO)/pse.odb
 	$(RUN)
 $(ECO2)/edited.odb: $(call stamp,$(ECO_EDIT_INPUTS)) $(ECO)/pse.odb $(ECO2)/routed.spef
 	$(RUN)
-$(ECO2)/pse.odb: $(call stamp,$(ECO_ROUTE_INPUTS)) $(ECO2)/edited.odb
+
+# The router does not judge end-of-line and corner rules between its new wires and the kept wires that it holds as
+# fixed shapes, and a windowed check with repair routes of the changed nets did not converge on this block (runs
+# route_11 and route_12). So after the second round every signal net is routed again from the guides, as the
+# first detailed route was.
+$(ECO)/unrouted.odb: export PSE_UNROUTE_IN = $(ECO2)/edited.odb
+$(ECO)/unrouted.odb: export PSE_UNROUTE_OUT = $@
+$(ECO)/unrouted.odb: $(call stamp,flow/eco_unroute.tcl) $(ECO2)/edited.odb
+	$(RUN)
+$(ECO)/rerouted.odb: export PSE_ROUTE_IN = $(ECO)/unrouted.odb
+$(ECO)/rerouted.odb: export PSE_ROUTE_OUT = $@
+$(ECO)/rerouted.odb: $(call stamp,flow/detail_route.tcl) $(ECO)/unrouted.odb
 	$(ROUTE_RUN)
 
-# The router does not judge every rule between its new wires and the kept wires that it holds as fixed shapes, so
-# the wires that the two rounds changed are checked in windows with the router's checker (flow/eco_check.tcl), and
-# the changed net of each marker is routed again with an obstruction on the marker (flow/eco_repair.tcl), each in a
-# session of its own, until the check is clean; after ECO_REPAIR_PASSES repairs with markers left the stage fails.
-ECO_REPAIR_PASSES ?= 3
-ECO_CHECK = mkdir -p $(@D) && PSE_CHECK_BEFORE=$(ROUTE)/pse.odb PSE_CHECK_IN=$$in \
-	PSE_CHECK_OUT=$(ECO)/check_$$pass.markers /usr/bin/time -v -o $(ECO)/check_$$pass.time \
-	$(OPENROAD) flow/eco_check.tcl > $(ECO)/check_$$pass.log 2>&1 || (tail -20 $(ECO)/check_$$pass.log; false)
-ECO_REPAIR = if [ $$pass -gt 1 ]; then export PSE_REPAIR_PREVIOUS="$$(seq -f '$(ECO)/check_%g.markers' -s ' ' 1 $$((pass - 1)))"; fi; \
-	PSE_REPAIR_IN=$$in PSE_REPAIR_DEF=$(ECO)/check_$$pass.def PSE_REPAIR_MARKERS=$(ECO)/check_$$pass.markers \
-	PSE_ROUTE_OUT=$(ECO)/repair_$$pass.odb /usr/bin/time -v -o $(ECO)/repair_$$pass.time \
-	$(OPENROAD) flow/eco_repair.tcl > $(ECO)/repair_$$pass.log 2>&1 || (tail -20 $(ECO)/repair_$$pass.log; false)
-$(ECO)/checked.odb: $(call stamp,flow/eco_check.tcl flow/eco_repair.tcl flow/eco_compare.tcl flow/eco_shapes.tcl) \
-		$(ROUTE)/pse.odb $(ECO2)/pse.odb
-	rm -rf $(ECO)/check_* $(ECO)/repair_*; \
-	in=$(ECO2)/pse.odb; pass=1; \
-	while true; do \
-		$(ECO_CHECK); \
-		if [ ! -s $(ECO)/check_$$pass.markers ]; then cp $$in $@; exit 0; fi; \
-		if [ $$pass -gt $(ECO_REPAIR_PASSES) ]; then \
-			echo "ECO check: markers left after $(ECO_REPAIR_PASSES) repairs:"; cat $(ECO)/check_$$pass.markers; exit 1; \
-		fi; \
-		$(ECO_REPAIR); \
-		in=$(ECO)/repair_$$pass.odb; pass=$$((pass + 1)); \
-	done
-
 # last hold misses of the ECO, by Vt swaps that change no wire
-$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/checked.odb
+$(ECO)/swapped.odb: export PSE_ECO_VT_IN = $(ECO)/rerouted.odb
 $(ECO)/swapped.odb: export PSE_ECO_VT_OUT = $@
 $(ECO)/swapped.odb: $(call stamp,flow/eco_vt.tcl flow/corners.tcl flow/extraction.tcl constraints/pse_func.sdc \
-		constraints/pse_shift.sdc) $(ECO)/checked.odb
+		constraints/pse_shift.sdc) $(ECO)/rerouted.odb
 	$(RUN)
 
 # fill, final views and GDS

@@ -33,10 +33,8 @@ STAGES = [
     ("ECO route: new nets around fixed wires", "eco/pse.time"),
     ("extraction for ECO round 2", "eco_2/routed.time"),
     ("ECO round 2 on extracted parasitics", "eco_2/edited.time"),
-    ("ECO round 2 route: new nets", "eco_2/pse.time"),
-    # the windowed check and repair loop: one row for each file that a pass left, in pass order, at least one check
-    ("ECO check, pass {n}", "eco/check_{n}.time"),
-    ("ECO repair route, pass {n}", "eco/repair_{n}.time"),
+    ("ECO re-route: signal wires removed", "eco/unrouted.time"),
+    ("ECO re-route: every signal net", "eco/rerouted.time"),
     ("Vt swaps for the last hold misses", "eco/swapped.time"),
     ("fill and final database", "final/pse.time"),
 ]
@@ -93,24 +91,7 @@ def main():
     flow = pathlib.Path(args.flow)
     rows = []
     total = 0.0
-    stages = []
-    for label, relative in STAGES:
-        if "{n}" not in relative:
-            stages.append((label, relative))
-    passes = sorted(int(p.stem.split("_")[1]) for p in (flow / "eco").glob("check_*.time"))
-    if passes != list(range(1, len(passes) + 1)):
-        print(f"stage_times: ECO check passes {passes} are not 1 to n", file=sys.stderr)
-        sys.exit(1)
-    loop = [(label, relative) for label, relative in STAGES if "{n}" in relative]
-    at = next(i for i, (label, relative) in enumerate(STAGES) if "{n}" in relative)
-    expanded = []
-    for n in passes or [1]:
-        for label, relative in loop:
-            # every pass but the last has a repair; a missing check fails below
-            if "repair" in relative and n == (passes or [1])[-1]:
-                continue
-            expanded.append((label.format(n=n), relative.format(n=n)))
-    stages[at:at] = expanded
+    stages = list(STAGES)
     for label, relative in stages:
         path = flow / relative
         try:

@@ -155,17 +155,16 @@ Resets
 
 The two resets are independent. Either can be asserted alone, at any time,
 and both can be asserted and released in any order. The interface
-specification, section Resets, gives what each does. For the SoC:
+specification, section Resets, gives what each does and how long each must
+be held low. For the SoC:
 
 * ``core_rst_n`` is asynchronous and is synchronized inside on assertion and
-  release by two stages, so ``core_clk`` must run while it is low. It must
-  stay low for at least 40 ns (36 ``core_clk`` cycles). It is timed as a
-  bound of 1,111 ps from the pin to the first synchronizer stage, without a
-  hold check.
+  release by two stages, so ``core_clk`` must run while it is low. It is
+  timed as a bound of 1,111 ps from the pin to the first synchronizer stage,
+  without a hold check.
 * ``ahb_rst_n`` is HRESETn. It is asserted and released on an ``ahb_clk``
-  edge by the fabric and is timed with the AHB-Lite inputs. It must stay low
-  for at least 16 ``ahb_clk`` cycles (40 ns). A transfer may start in the
-  first cycle after it rises.
+  edge by the fabric and is timed with the AHB-Lite inputs. A transfer may
+  start in the first cycle after it rises.
 * While the core is in reset, and for three ``core_clk`` cycles after
   ``core_rst_n`` rises, ``pts_tready`` and ``dsc_tvalid`` are low.
 * With ``scan_mode`` high the core reset synchronizer is held released.

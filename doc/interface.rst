@@ -42,8 +42,9 @@ port               width  dir  clock         function
 ``scan_out``       8      out                scan chain outputs
 =================  =====  ===  ============  ===============================
 
-Every stream output is driven from a register, and ``ahb_hrdata`` comes from
-a register.
+The two clocks are asynchronous to each other, and either may run at any
+frequency up to its rated one in the table. Every stream output is driven
+from a register, and ``ahb_hrdata`` comes from a register.
 
 Point stream
 ------------
@@ -71,14 +72,19 @@ there.
   the ingest drops every following beat up to and including the next beat
   with ``pts_tlast`` high. The beat after that is beat 0 of a new tile.
 
-Each discarded tile sets the ``TILE_LENGTH`` error bit, adds one to
-``DROPPED``, and takes a tile sequence number, so the next header shows the
-gap. Dropped beats are accepted (``pts_tready`` high) without effect.
+Each discarded tile adds one to ``DROPPED`` and takes a tile sequence
+number, so the next header shows the gap. The new value of ``DROPPED`` sets
+the ``TILE_LENGTH`` error bit as section ERROR gives. Dropped beats are
+accepted (``pts_tready`` high) without effect.
 
-``pts_tready`` is low while no point buffer is free for a new tile, while
-the ingest builds the index of the previous tile (about 4,100 cycles), and
-while the core is in reset. It is high otherwise, including during a tile.
-Whether it is high does not depend on ``pts_tvalid``.
+``pts_tready`` is low while no point buffer is free for a new tile (until
+two cycles after the last label beat of the older tile is taken), while the
+ingest builds the index of the previous tile (about 4,100 cycles), and
+while the core is in reset. It is also low in the four cycles after the
+last beat of a short tile, and in those of the four cycles after beat 1,023
+of a long tile that follow its last dropped beat. It is high otherwise,
+including during a tile. Whether it is high does not depend on
+``pts_tvalid``.
 
 Descriptor stream
 -----------------
@@ -93,6 +99,9 @@ Each tile gives, in order:
    (``dsc_tuser`` high);
 3. 128 label beats (``dsc_tuser`` low), ``dsc_tlast`` high on the last.
 
+With ``dsc_tready`` high, header and descriptor beats leave one a cycle and
+label beats one every two cycles.
+
 Header beat:
 
 =======  =============  ==================================================
@@ -101,8 +110,9 @@ bits     field          meaning
 15:0     sequence       tile sequence number, from 0 after core reset
 18:16    planes         surviving planes after merging, 0 to 5
 23:19    reserved       0
-24       length_error   at least one tile was discarded since the
-                        previous header
+24       length_error   at least one tile was discarded between the
+                        previous tile that was not discarded (or the
+                        core reset) and this one, in arrival order
 31:25    reserved       0
 63:32    reserved       0
 =======  =============  ==================================================
@@ -155,8 +165,9 @@ taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 Every access acts on the whole 32-bit register at ``ahb_haddr[11:2]``,
 whatever ``ahb_hsize``. Write data is taken in the data phase. A read returns
 the register's value at the end of its address phase, so a read right after
-a write to the same register returns the old value. Unmapped addresses
-read 0 and ignore writes.
+a write to the same register returns the old value. Unmapped addresses, and
+the bits of a register outside its fields in the table, read 0 and ignore
+writes.
 
 =======  ===========  ======  ============  ====================================
 offset   name         access  reset         fields
@@ -186,7 +197,8 @@ them does not affect the core. Writing 1 to COMMIT bit 0 sends the whole
 shadow set to the core as one update:
 
 * If no commit is in flight, the shadow set is copied into the transfer
-  bank in the cycle after the write's data phase, and BUSY reads 1.
+  bank in the cycle after the write's data phase, and BUSY reads 1. A
+  shadow write whose data phase is that cycle is not part of the set.
 * If a commit is in flight, the new one is held pending and starts, with the
   shadow set of that moment, when the one in flight ends. A third commit
   while one is pending merges into the pending one.
@@ -203,25 +215,30 @@ STATUS, DROPPED and TILES
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are copied from the core domain through a handshake. A read returns a
-value that the core held at most about 20 ``ahb_clk`` cycles earlier, and
-never a mixture of two values. ``TILES`` counts tiles whose last label beat
-was taken. ``core_active`` is 1 while a buffer is not EMPTY.
+value that the core held at most 12 ``ahb_clk`` cycles plus 8 ``core_clk``
+cycles earlier (about 16 ``ahb_clk`` cycles at the rated clocks), and never
+a mixture of two values. From the start of a core reset until the first
+copy after it, a read returns a value that the core held before the reset.
+That copy is made at most 4 ``ahb_clk`` cycles plus 5 ``core_clk`` cycles
+after ``core_rst_n`` rises. ``TILES`` counts tiles whose last label beat was
+taken. ``DROPPED`` and ``TILES`` count modulo 65,536. ``core_active`` is 1
+while a buffer is not EMPTY.
 
 ERROR
 ~~~~~
 
 ``TILE_LENGTH`` is set when the AHB copy of ``DROPPED`` changes to a value
-other than 0, which happens after every discarded tile. Writing 1 clears it.
-A set and a clear in the same cycle leave it set. The AHB copy of
-``DROPPED`` is 0 after an AHB reset, so the first copy after it sets
-``TILE_LENGTH`` again when ``DROPPED`` is not 0.
+other than 0, so a discard that takes ``DROPPED`` to 0 does not set it.
+Writing 1 clears it. A set and a clear in the same cycle leave it set. The
+AHB copy of ``DROPPED`` is 0 after an AHB reset, so the first copy after it
+sets ``TILE_LENGTH`` again when ``DROPPED`` is not 0.
 
 Resets
 ------
 
-Each reset must be held low for at least 16 ``ahb_clk`` cycles (40 ns),
-which is 36 ``core_clk`` cycles. That covers the core reset synchronizer and
-one full round trip of either handshake.
+Each reset must be held low for at least 16 ``ahb_clk`` cycles and at least
+36 ``core_clk`` cycles (40 ns at the rated clocks). That covers the core
+reset synchronizer and one full round trip of either handshake.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -15,8 +15,8 @@ Each step of the specification is one function in ``model/pse_model.py``:
 classing and the quality order, the subset schedule, the sampler LFSR and the
 three-rank draw, the plane from three points, the scoring pass and the stop
 rule, the label pass, the moments, the covariance and its normalization, the
-Jacobi solve with its CORDIC, the result normal with its sign rule, and the
-merge test. ``process_tile`` runs the search and refit of one tile.
+Jacobi solve with its CORDIC, the result normal with its sign rule, the
+offset and the flatness figure, and the merge test. ``process_tile`` runs the search and refit of one tile.
 ``run_stream`` cuts a point stream into tiles by ``pts_tlast`` as the ingest
 does, so a discarded tile takes a sequence number and sets ``length_error``
 in the next header. Every value whose width the specification states is
@@ -48,7 +48,8 @@ points were taken (``index``, ``capture`` or ``stream``), the point numbers,
 the cross product, normal and offset, ``I(h)`` and ``Is(h)``, the best
 hypothesis so far, both stop tests and the decision. For an accepted plane it
 gives the number labelled and the refit (count, normal, offset, flatness,
-centroid, and the diagonal after the solve), followed by any merge.
+the exact centroid, and the diagonal after the solve), followed by any merge.
+Offset and flatness are also printed in units and squared units.
 
 Scenes
 ~~~~~~
@@ -67,6 +68,14 @@ Each plane of the scene must match a surviving descriptor within 2 degrees
 and within 3 units at the patch centre. Tiles that are built to merge, to
 leave a label gap, to reach a normal component of exactly 1.0 or to run a set
 number of hypotheses must do so.
+
+Every surviving plane of every case is also checked against the points that
+carry its label. The plane must pass within 0.001 unit of their centroid,
+measured as ``|n.c + d| / |n|`` with the reported ``n`` and ``d``. Unless
+``flat_mant`` is saturated at 65535, the figure ``flat_mant *
+2^flat_exp / count^2`` must lie within the accuracy that the specification
+states (section "Refit and merge", Flatness) of the variance of those points
+about their own least-squares plane, computed in double precision.
 
 Cases
 ~~~~~
@@ -125,6 +134,14 @@ length        5      Good, short (``pts_tlast`` on beat 500), good, long (1,024 
                      ``length_error`` set.
 backpressure  3      Far coplanar patches and one or two further planes, with merges in
                      every tile, for the run that holds ``dsc_tready`` low.
+refit         4      Tile 0 holds 2,048 points exactly on x + 2y + 2z = 11,933, tile 2
+                     two layers z = Z - 1 and z = Z + 1 of 1,024 points each (variance
+                     1.0 about z = Z), and tiles 1 and 3 noisy planes of 380 to 700
+                     points with variances of 0.25 to 3 squared units. Tiles 0 and 1
+                     use the reset set, tiles 2 and 3 a set with ``dist_thr`` 4.0.
+                     The generator checks that an offset taken from the centroid cut
+                     to whole units would miss each plane of tiles 0, 1 and 3 by at
+                     least 0.1 unit. The ``refit`` test streams this case.
 ============  =====  ===================================================================
 
 The configuration sets of the configs case:

@@ -5,6 +5,7 @@ import math
 import sys
 import time
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 import pse_model as model
@@ -365,6 +366,82 @@ def merged_column_one(result):
     return []
 
 
+def layered_plane(seed, normal, offset, low, high, count):
+    # points exactly on n.q = offset, with the last coordinate solved and redrawn when it is
+    # fractional or out of range
+    rng = Rng(seed)
+    points = []
+    while len(points) < count:
+        x = rng.between(low, high)
+        y = rng.between(low, high)
+        rest = offset - normal[0] * x - normal[1] * y
+        if rest % normal[2] == 0 and 0 <= rest // normal[2] <= COORD_MAX:
+            points.append((x, y, rest // normal[2], rng.between(150, 249)))
+    return points
+
+
+def two_layers(seed):
+    rng = Rng(seed)
+    middle = rng.between(800, 3200)
+    points = [(rng.between(1000, 2999), rng.between(1000, 2999), middle + 1 - 2 * (i % 2),
+               rng.between(150, 249)) for i in range(model.TILE_POINTS)]
+    rng.shuffle(points)
+    return points
+
+
+def whole_unit_miss(desc, points):
+    # distance from the centroid to the plane whose offset comes from the centroid cut to
+    # whole units toward the origin of the moments
+    count = len(points)
+    whole = [model.ORIGIN + int(Fraction(sum(q[a] - model.ORIGIN for q in points), count))
+             for a in range(3)]
+    offset = -sum(desc.normal[a] * whole[a] for a in range(3))
+    return plane_distance(desc.normal, offset, centroid(points))
+
+
+def refit_check(points, least_miss=None, variances=None, counts=None):
+    def check(result):
+        problems = []
+        for desc, members in labelled_sets(result, points):
+            if least_miss is not None and whole_unit_miss(desc, members) < least_miss:
+                problems.append(f"plane {desc.label}: a whole-unit centroid misses it by only "
+                                f"{whole_unit_miss(desc, members):.3f} unit")
+            variance = plane_variance(members)
+            if variances is not None and not variances[0] <= variance <= variances[1]:
+                problems.append(f"plane {desc.label}: variance {variance:.3f} outside "
+                                f"{variances[0]} to {variances[1]}")
+        if counts is not None and [desc.count for desc in result.surviving] != counts:
+            problems.append(f"plane counts {[desc.count for desc in result.surviving]}, "
+                            f"expected {counts}")
+        return problems
+    return check
+
+
+def refit_tiles():
+    tiles = []
+
+    points = layered_plane(1101, (1, 2, 2), 11933, 600, 2999, model.TILE_POINTS)
+    tiles.append(Tile(points=points, expect_planes=1,
+                      extra_check=refit_check(points, least_miss=0.1)))
+
+    patches = [Patch((2, 1, 12), (1300, 1400, 1700), (300, 260), 700, (232, 255), sigma=0.45),
+               Patch((1, -3, 2), (2700, 2500, 2300), (280, 300), 520, (200, 231), sigma=0.65),
+               Patch((-4, 1, 3), (1500, 3000, 2900), (240, 240), 380, (168, 199), sigma=0.6)]
+    tile = scene(1102, patches, expect_planes=3)
+    tile.extra_check = refit_check(tile.points, least_miss=0.1, variances=(0.25, 3.0))
+    tiles.append(tile)
+
+    points = two_layers(1103)
+    tiles.append(Tile(points=points, extra_check=refit_check(points, counts=[model.TILE_POINTS])))
+
+    patches = [Patch((3, 3, -1), (2900, 1200, 2500), (300, 300), 650, (232, 255), sigma=1.6),
+               Patch((5, -2, 9), (1200, 2800, 2000), (280, 280), 480, (200, 231), sigma=1.1)]
+    tile = scene(1104, patches, expect_planes=2)
+    tile.extra_check = refit_check(tile.points, least_miss=0.1, variances=(0.25, 3.0))
+    tiles.append(tile)
+    return tiles
+
+
 # cases
 
 @dataclass
@@ -494,8 +571,15 @@ def case_backpressure():
     return Case("backpressure", [model.RESET_CONFIG], [good(t) for t in tiles])
 
 
+def case_refit():
+    # set 1 widens the inlier band to 4.0, so both layers and the noisier planes are taken whole
+    sets = [0, 0, 1, 1]
+    return Case("refit", [model.RESET_CONFIG, model.Config(dist_thr=0x40)],
+                [good(t, sets[i]) for i, t in enumerate(refit_tiles())])
+
+
 CASES = (case_workload, case_scenes, case_merge, case_degenerate, case_banks, case_axis,
-         case_crossing, case_configs, case_length, case_backpressure)
+         case_crossing, case_configs, case_length, case_backpressure, case_refit)
 
 
 # point stream of a case
@@ -523,8 +607,68 @@ def plane_found(patch, descriptors, max_angle_deg=2.0, max_distance=3.0):
     return False
 
 
-def check_tile(name, number, tile, result):
+def centroid(points):
+    return [Fraction(sum(q[a] for q in points), len(points)) for a in range(3)]
+
+
+def plane_distance(normal, offset, point):
+    return abs(float(sum(normal[a] * point[a] for a in range(3)) + offset)) / math.sqrt(
+        sum(c * c for c in normal))
+
+
+def smallest_eigenvalue(matrix):
+    a = [[float(value) for value in row] for row in matrix]
+    for _ in range(30):
+        for p, q in ((0, 1), (0, 2), (1, 2)):
+            if a[p][q] == 0.0:
+                continue
+            theta = (a[q][q] - a[p][p]) / (2.0 * a[p][q])
+            t = math.copysign(1.0, theta) / (abs(theta) + math.sqrt(theta * theta + 1.0))
+            c = 1.0 / math.sqrt(t * t + 1.0)
+            s = t * c
+            for k in range(3):
+                a[k][p], a[k][q] = c * a[k][p] - s * a[k][q], s * a[k][p] + c * a[k][q]
+            for k in range(3):
+                a[p][k], a[q][k] = c * a[p][k] - s * a[q][k], s * a[p][k] + c * a[q][k]
+    return min(a[i][i] for i in range(3))
+
+
+def plane_variance(points):
+    # variance about the least-squares plane, from the exact integer covariance N^2 cov
+    count = len(points)
+    sums = [sum(q[a] for q in points) for a in range(3)]
+    products = [[count * sum(q[a] * q[b] for q in points) - sums[a] * sums[b]
+                 for b in range(3)] for a in range(3)]
+    return max(0.0, smallest_eigenvalue(products)) / count ** 2
+
+
+def labelled_sets(result, points):
+    labels = result.output_labels()
+    return [(desc, [q[:3] for q, label in zip(points, labels) if label == desc.label])
+            for desc in result.surviving]
+
+
+def plane_accuracy(result, points, max_miss=0.001, flat_below=2, flat_above=0.01):
     problems = []
+    for desc, members in labelled_sets(result, points):
+        if len(members) != desc.count:
+            problems.append(f"plane {desc.label}: count {desc.count}, {len(members)} labelled")
+            continue
+        miss = plane_distance(desc.normal, desc.offset, centroid(members))
+        if miss > max_miss:
+            problems.append(f"plane {desc.label}: misses its centroid by {miss:.4f} unit")
+        if desc.flat_mant == 65535:
+            continue
+        # the variance in units of flat_mant, with a margin for its double-precision rounding
+        variance = plane_variance(members) * desc.count ** 2 / 2 ** desc.flat_exp
+        if not variance - flat_below < desc.flat_mant <= variance * (1 + flat_above) + 1e-6:
+            problems.append(f"plane {desc.label}: flatness {desc.flat_mant} against "
+                            f"{variance:.3f} from the variance")
+    return problems
+
+
+def check_tile(name, number, tile, result):
+    problems = plane_accuracy(result, tile.points)
     surviving = result.surviving
     for k, patch in enumerate(tile.patches):
         if not plane_found(patch, surviving):

@@ -4,6 +4,7 @@ import argparse
 import math
 import sys
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 TILE_POINTS = 2048
@@ -44,11 +45,6 @@ def fits_signed(value, bits, name):
 
 def sign(value):
     return -1 if value < 0 else 1
-
-
-def tdiv(numerator, denominator):
-    quotient = abs(numerator) // abs(denominator)
-    return quotient if (numerator < 0) == (denominator < 0) else -quotient
 
 
 def twos(value, bits):
@@ -385,6 +381,23 @@ class Descriptor:
     column: int
 
 
+def refit_offset(n, moments):
+    totals = [moments.s[a] + ORIGIN * moments.n for a in range(3)]
+    p = fits_signed(sum(n[a] * totals[a] for a in range(3)), 40, "offset product")
+    rounded = (2 * abs(p) + moments.n) // (2 * moments.n)
+    return fits_signed(-sign(p) * rounded, 29, "descriptor offset")
+
+
+def flatness(n, cov, shift):
+    guard = min(shift, 6)
+    b = [[fits_signed(cov[a][c] >> (shift - guard), 33, "flatness B") for c in range(3)]
+         for a in range(3)]
+    w = [fits_signed(sum(b[a][c] * n[c] for c in range(3)) >> 15, 35, "flatness w")
+         for a in range(3)]
+    f = fits_signed(sum(n[a] * w[a] for a in range(3)), 50, "flatness F")
+    return min(65535, max(0, f >> (15 + guard)))
+
+
 def solve(label, moments):
     moments.check()
     cov = covariance(moments)
@@ -398,12 +411,11 @@ def solve(label, moments):
     if n[lead] < 0:
         n = [-ni for ni in n]
 
-    centroid = tuple(ORIGIN + tdiv(moments.s[i], moments.n) for i in range(3))
-    offset = fits_signed(plane_offset(n, centroid), 29, "descriptor offset")
-    flat_mant = min(65535, max(0, a[k][k]))
-    return Descriptor(label=label, count=moments.n, normal=tuple(n), offset=offset,
-                      flat_mant=flat_mant, flat_exp=shift, centroid=centroid,
-                      covariance=cov, diagonal=diagonal, column=k)
+    centroid = tuple(Fraction(ORIGIN * moments.n + moments.s[a], moments.n) for a in range(3))
+    return Descriptor(label=label, count=moments.n, normal=tuple(n),
+                      offset=refit_offset(n, moments), flat_mant=flatness(n, cov, shift),
+                      flat_exp=shift, centroid=centroid, covariance=cov, diagonal=diagonal,
+                      column=k)
 
 
 def merge_passes(new, old, config):
@@ -691,9 +703,11 @@ def load_case(folder):
 # trace printout
 
 def describe_descriptor(desc):
+    centroid = ", ".join(f"{float(c):.4f}" for c in desc.centroid)
     return (f"label {desc.label} count {desc.count} n {desc.normal} d {desc.offset} "
-            f"flat {desc.flat_mant}:{desc.flat_exp} centroid {desc.centroid} "
-            f"diag {desc.diagonal} column {desc.column}")
+            f"({desc.offset / 32768:.4f}) flat {desc.flat_mant}:{desc.flat_exp} "
+            f"({desc.flat_mant * 2 ** desc.flat_exp / desc.count ** 2:.4f}) "
+            f"centroid ({centroid}) diag {desc.diagonal} column {desc.column}")
 
 
 def print_trace(result, out=sys.stdout):

@@ -1238,6 +1238,17 @@ module pse_tb;
     end_of_run();
   endtask
 
+  // offset and flatness of the refit, under the reset set and a wider inlier band
+  task automatic test_refit();
+    load_case("refit");
+    set_deadline(60000 * (tile_count + 2));
+    gap_percent = 10;
+    ready_mode = 2;
+    ready_percent = 80;
+    stream_case(0);
+    end_of_run();
+  endtask
+
   // commits at random points of ingest and processing of the tile before
   task automatic test_configs();
     load_case("configs");
@@ -1925,6 +1936,8 @@ module pse_tb;
       test_configs();
     else if (test_name == "backpressure")
       test_backpressure();
+    else if (test_name == "refit")
+      test_refit();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_run();

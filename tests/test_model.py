@@ -1,6 +1,7 @@
 import filecmp
 import math
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -257,6 +258,49 @@ def test_tilted_plane_refit():
     assert desc.label == 2
 
 
+def test_offset_through_centroid():
+    # every point gives x + 2y + 2z = 11933, and 10923 is half of 21846
+    moments = model.Moments()
+    for x in range(1001, 3000, 38):
+        for y in range(1400, 2900, 53):
+            moments.add((x, y, (11933 - x - 2 * y) // 2))
+    assert model.refit_offset((10923, 21846, 21846), moments) == -10923 * 11933
+
+
+def test_offset_rounds_half_away_from_zero():
+    moments = model.Moments()
+    moments.add((0, 0, 0))
+    moments.add((1, 0, 0))
+    assert model.refit_offset((1, 0, 0), moments) == -1
+    assert model.refit_offset((-1, 0, 0), moments) == 1
+    moments.add((1, 0, 0))
+    assert model.refit_offset((1, 0, 0), moments) == -1
+    assert model.refit_offset((-1, 0, 0), moments) == 1
+
+
+def test_two_layer_flatness():
+    moments = model.Moments()
+    for x in range(1000, 3048, 64):
+        for y in range(1000, 3048, 64):
+            moments.add((x, y, 1499))
+            moments.add((x, y, 1501))
+    desc = model.solve(1, moments)
+    assert desc.count == 2048
+    assert desc.normal == (0, 0, 32768)
+    assert desc.offset == -32768 * 1500
+    assert (desc.flat_mant, desc.flat_exp) == (128, 15)
+    assert desc.flat_mant * 2 ** desc.flat_exp == desc.count ** 2
+
+
+def test_flatness_saturates():
+    moments = model.Moments()
+    for x in range(1000, 3000, 50):
+        for y in range(1000, 3000, 50):
+            moments.add((x, y, 1000 + (x * 7 + y * 13) % 400))
+    desc = model.solve(1, moments)
+    assert desc.flat_mant == 65535
+
+
 # tiles
 
 def single_plane_tile(seed=11):
@@ -287,10 +331,10 @@ def test_far_patches_merge_about_fixed_origin():
     labels = result.output_labels()
     union = [q[:3] for q, label in zip(tile.points, labels) if label == target.label]
     assert target.count == len(union)
-    centroid = tuple(2048 + model.tdiv(sum(q[i] - 2048 for q in union), len(union))
-                     for i in range(3))
+    centroid = tuple(Fraction(sum(q[i] for q in union), len(union)) for i in range(3))
     assert target.centroid == centroid
-    assert target.offset == -sum(target.normal[i] * centroid[i] for i in range(3))
+    exact = -sum(target.normal[i] * centroid[i] for i in range(3))
+    assert abs(target.offset - exact) <= Fraction(1, 2)
     xs = [q[0] for q in union]
     assert min(xs) < 1300 and max(xs) > 2700
 

@@ -332,18 +332,19 @@ rounded to the nearest unit of its 15 fraction bits, halves away from zero::
 
 Flatness. The figure is the quadratic form ``n^T C n`` of the exact
 covariance with the final normal, taken with ``|n|`` as 1.0 and scaled by
-``2^-e``. With ``g = min(e, 6)`` guard bits and arithmetic shifts::
+``2^-e``. It is formed from a copy of ``C`` with six guard bits, with
+arithmetic shifts::
 
-    B_ab      = C_ab >> (e - g)                  (33-bit signed)
+    B_ab      = (C_ab << 6) >> e                 (33-bit signed)
     w_a       = (B_a0*n.x + B_a1*n.y + B_a2*n.z) >> 15    (35-bit signed)
     F         = n.x*w_0 + n.y*w_1 + n.z*w_2      (50-bit signed)
-    flat_mant = min(65535, max(0, F >> (15 + g)))    (16 bits)
+    flat_mant = min(65535, max(0, F >> 21))      (16 bits)
     flat_exp  = e                                (5 bits)
 
 The variance of the inliers about the plane is about
-``flat_mant * 2^flat_exp / N^2``. The truncations take less than two units
-off ``flat_mant``, and the error of the normal adds less than 1% to the
-variance about the least-squares plane.
+``flat_mant * 2^flat_exp / N^2``. The truncations keep ``flat_mant`` within
+1.1 units below and 0.1 unit above the exact form, and the error of the
+normal adds less than 1% to the variance about the least-squares plane.
 
 Merge. After plane ``k`` is solved, each surviving plane ``j < k`` is tested in
 ascending order, and the first that passes takes ``k``::

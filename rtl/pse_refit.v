@@ -479,12 +479,13 @@ module pse_refit (
     wire        [19:0] cov_low_mask = ~(20'hfffff << exponent);
     wire               cov_sticky = |(cov_value[19:0] & cov_low_mask);
 
-    // guarded copy B = C >> (e - g), with g = min(e, 6), arithmetic
-    wire        [4:0]  guard_shift = (exponent > 5'd6) ? exponent - 5'd6 : 5'd0;
-    wire        [46:0] guard8 = guard_shift[3] ? {{8{cov_value[46]}}, cov_value[46:8]} : cov_value;
-    wire        [46:0] guard4 = guard_shift[2] ? {{4{guard8[46]}}, guard8[46:4]} : guard8;
-    wire        [46:0] guard2 = guard_shift[1] ? {{2{guard4[46]}}, guard4[46:2]} : guard4;
-    wire        [32:0] guard1 = guard_shift[0] ? guard2[33:1] : guard2[32:0];
+    // guarded copy B = (C << 6) >> e, arithmetic
+    wire        [52:0] guard_in = {cov_value, 6'd0};
+    wire        [52:0] guard16 = exponent[4] ? {{16{guard_in[52]}}, guard_in[52:16]} : guard_in;
+    wire        [52:0] guard8 = exponent[3] ? {{8{guard16[52]}}, guard16[52:8]} : guard16;
+    wire        [52:0] guard4 = exponent[2] ? {{4{guard8[52]}}, guard8[52:4]} : guard8;
+    wire        [52:0] guard2 = exponent[1] ? {{2{guard4[52]}}, guard4[52:2]} : guard4;
+    wire        [32:0] guard1 = exponent[0] ? guard2[33:1] : guard2[32:0];
 
     reg               norm_valid;
     reg        [26:0] norm_value;
@@ -751,12 +752,8 @@ module pse_refit (
         end
     endgenerate
 
-    // flat_mant = min(65535, max(0, F >> (15 + g)))
-    wire        [2:0]  guard_bits = (exponent > 5'd6) ? 3'd6 : exponent[2:0];
-    wire        [34:0] flat_high = mac_value[49:15];
-    wire        [34:0] flat_shift4 = guard_bits[2] ? {{4{flat_high[34]}}, flat_high[34:4]} : flat_high;
-    wire        [34:0] flat_shift2 = guard_bits[1] ? {{2{flat_shift4[34]}}, flat_shift4[34:2]} : flat_shift4;
-    wire        [34:0] flat_value = guard_bits[0] ? {flat_shift2[34], flat_shift2[34:1]} : flat_shift2;
+    // flat_mant = min(65535, max(0, F >> 21))
+    wire        [28:0] flat_value = mac_value[49:21];
     wire               flat_result = own_result & (mac_tag == TAG_FLAT);
 
     pse_clock_gate u_flat_gate (
@@ -767,7 +764,7 @@ module pse_refit (
     );
 
     always @(posedge flat_clk) begin
-        flat_mant <= flat_value[34] ? 16'd0 : ((flat_value[33:16] != 18'd0) ? 16'hffff : flat_value[15:0]);
+        flat_mant <= flat_value[28] ? 16'd0 : ((flat_value[27:16] != 12'd0) ? 16'hffff : flat_value[15:0]);
     end
 
     // merge test

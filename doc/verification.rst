@@ -71,11 +71,15 @@ number of hypotheses must do so.
 
 Every surviving plane of every case is also checked against the points that
 carry its label. The plane must pass within 0.001 unit of their centroid,
-measured as ``|n.c + d| / |n|`` with the reported ``n`` and ``d``. Unless
-``flat_mant`` is saturated at 65535, the figure ``flat_mant *
-2^flat_exp / count^2`` must lie within the accuracy that the specification
-states (section "Refit and merge", Flatness) of the variance of those points
-about their own least-squares plane, computed in double precision.
+measured as ``|n.c + d| / |n|`` with the reported ``n`` and ``d``. The
+flatness is held to the accuracy that the specification states (section
+"Refit and merge", Flatness) in two ways. The truncation bounds apply to the
+exact form ``n^T C n / 2^(30 + flat_exp)``, computed in integers from those
+points with the reported normal, so ``|n|`` is taken as 1.0. The 1% bound
+applies, beyond the 0.1 unit, to the variance of the points about their own
+least-squares plane in units of ``flat_mant`` (``variance * count^2 /
+2^flat_exp``), computed in double precision. A saturated ``flat_mant`` of
+65535 must come from an exact form of at least 65,534.9.
 
 Cases
 ~~~~~
@@ -141,7 +145,8 @@ refit         4      Tile 0 holds 2,048 points exactly on x + 2y + 2z = 11,933, 
                      use the reset set, tiles 2 and 3 a set with ``dist_thr`` 4.0.
                      The generator checks that an offset taken from the centroid cut
                      to whole units would miss each plane of tiles 0, 1 and 3 by at
-                     least 0.1 unit. The ``refit`` test streams this case.
+                     least 0.1 unit. The ``merge_axis`` run streams this case after
+                     the crossing case, and the ``refit`` test streams it alone.
 ============  =====  ===================================================================
 
 The configuration sets of the configs case:

@@ -633,13 +633,24 @@ def smallest_eigenvalue(matrix):
     return min(a[i][i] for i in range(3))
 
 
-def plane_variance(points):
-    # variance about the least-squares plane, from the exact integer covariance N^2 cov
+def scatter(points):
+    # exact integer covariance N^2 cov
     count = len(points)
     sums = [sum(q[a] for q in points) for a in range(3)]
-    products = [[count * sum(q[a] * q[b] for q in points) - sums[a] * sums[b]
-                 for b in range(3)] for a in range(3)]
-    return max(0.0, smallest_eigenvalue(products)) / count ** 2
+    return [[count * sum(q[a] * q[b] for q in points) - sums[a] * sums[b]
+             for b in range(3)] for a in range(3)]
+
+
+def plane_variance(points):
+    # variance about the least-squares plane
+    return max(0.0, smallest_eigenvalue(scatter(points))) / len(points) ** 2
+
+
+def exact_flatness(normal, exponent, points):
+    # n^T C n with |n| taken as 1.0, in units of flat_mant
+    c = scatter(points)
+    form = sum(normal[a] * c[a][b] * normal[b] for a in range(3) for b in range(3))
+    return Fraction(form, 2 ** (30 + exponent))
 
 
 def labelled_sets(result, points):
@@ -648,7 +659,11 @@ def labelled_sets(result, points):
             for desc in result.surviving]
 
 
-def plane_accuracy(result, points, max_miss=0.001, flat_below=2, flat_above=0.01):
+FLAT_BELOW = Fraction(11, 10)
+FLAT_ABOVE = Fraction(1, 10)
+
+
+def plane_accuracy(result, points, max_miss=0.001, variance_above=0.01):
     problems = []
     for desc, members in labelled_sets(result, points):
         if len(members) != desc.count:
@@ -657,11 +672,19 @@ def plane_accuracy(result, points, max_miss=0.001, flat_below=2, flat_above=0.01
         miss = plane_distance(desc.normal, desc.offset, centroid(members))
         if miss > max_miss:
             problems.append(f"plane {desc.label}: misses its centroid by {miss:.4f} unit")
+
+        exact = exact_flatness(desc.normal, desc.flat_exp, members)
         if desc.flat_mant == 65535:
+            if exact < 65535 - FLAT_ABOVE:
+                problems.append(f"plane {desc.label}: flatness saturates at {float(exact):.3f}")
             continue
+        if not exact - FLAT_BELOW <= desc.flat_mant <= exact + FLAT_ABOVE:
+            problems.append(f"plane {desc.label}: flatness {desc.flat_mant} against "
+                            f"{float(exact):.3f} from the exact form")
+
         # the variance in units of flat_mant, with a margin for its double-precision rounding
         variance = plane_variance(members) * desc.count ** 2 / 2 ** desc.flat_exp
-        if not variance - flat_below < desc.flat_mant <= variance * (1 + flat_above) + 1e-6:
+        if desc.flat_mant > variance * (1 + variance_above) + float(FLAT_ABOVE) + 1e-6:
             problems.append(f"plane {desc.label}: flatness {desc.flat_mant} against "
                             f"{variance:.3f} from the variance")
     return problems

@@ -389,13 +389,12 @@ def refit_offset(n, moments):
 
 
 def flatness(n, cov, shift):
-    guard = min(shift, 6)
-    b = [[fits_signed(cov[a][c] >> (shift - guard), 33, "flatness B") for c in range(3)]
+    b = [[fits_signed((cov[a][c] << 6) >> shift, 33, "flatness B") for c in range(3)]
          for a in range(3)]
     w = [fits_signed(sum(b[a][c] * n[c] for c in range(3)) >> 15, 35, "flatness w")
          for a in range(3)]
     f = fits_signed(sum(n[a] * w[a] for a in range(3)), 50, "flatness F")
-    return min(65535, max(0, f >> (15 + guard)))
+    return min(65535, max(0, f >> 21))
 
 
 def solve(label, moments):

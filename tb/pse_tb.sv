@@ -1227,7 +1227,7 @@ module pse_tb;
     ready_mode = 2;
     ready_percent = 80;
     load_case("merge");
-    set_deadline(60000 * (tile_count + 8));
+    set_deadline(60000 * (tile_count + 12));
     stream_case(0);
     wait_output();
     load_case("axis");
@@ -1235,10 +1235,14 @@ module pse_tb;
     wait_output();
     load_case("crossing");
     stream_case(0);
+    wait_output();
+    load_case("refit");
+    stream_case(0);
     end_of_run();
   endtask
 
-  // offset and flatness of the refit, under the reset set and a wider inlier band
+  // Offset and flatness of the refit, under the reset set and a wider inlier band. The listed
+  // runs reach this case through merge_axis, so this test is for runs by hand.
   task automatic test_refit();
     load_case("refit");
     set_deadline(60000 * (tile_count + 2));

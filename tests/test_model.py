@@ -292,6 +292,64 @@ def test_two_layer_flatness():
     assert desc.flat_mant * 2 ** desc.flat_exp == desc.count ** 2
 
 
+def exact_flatness(desc):
+    # n^T C n with |n| taken as 1.0, scaled by 2^-e
+    n = desc.normal
+    form = sum(n[a] * desc.covariance[a][b] * n[b] for a in range(3) for b in range(3))
+    return Fraction(form, 2 ** (30 + desc.flat_exp))
+
+
+def flatness_in_bounds(desc):
+    exact = exact_flatness(desc)
+    return exact - Fraction(11, 10) <= desc.flat_mant <= exact + Fraction(1, 10)
+
+
+def test_small_tilted_plane_flatness():
+    # two layers 1.5 units either side of 2x + 3y + 2z = 9000, on a grid of 20 points
+    moments = model.Moments()
+    for i in range(4):
+        for j in range(5):
+            x = 2000 + 13 * i
+            y = 1900 + 13 * j
+            side = 1 if (i + j) % 2 else -1
+            moments.add((x, y, (9000 - 2 * x - 3 * y + 3 * side) // 2))
+    desc = model.solve(1, moments)
+    assert desc.flat_exp == 0
+    assert desc.normal == (15801, 23897, 15906)
+    assert desc.flat_mant == 216
+    assert 216 < exact_flatness(desc) < 217
+
+
+@pytest.mark.parametrize("seed", [77, 78])
+def test_flatness_truncation_bounds(seed):
+    rng = gen_cases.Rng(seed)
+    exponents = set()
+    for i in range(150):
+        count = (16, 20, 60, 400, 1500)[i % 5]
+        normal = (rng.between(-5, 5), rng.between(-5, 5), rng.between(1, 5))
+        half = (rng.between(10, 400),) * 2
+        patch = gen_cases.Patch(normal, (2000, 1800, 2100), half, count, (0, 255),
+                                sigma=rng.uniform(0.3, 2.0))
+        moments = model.Moments()
+        for q in patch.points(rng):
+            moments.add(q[:3])
+        desc = model.solve(1, moments)
+        exponents.add(desc.flat_exp)
+        assert desc.flat_mant == 65535 or flatness_in_bounds(desc), (count, desc.flat_exp)
+    assert 0 in exponents and max(exponents) >= 7
+
+
+def test_flatness_guard_copy_widths():
+    # the largest entries that e = 0 and e = 19 allow give B of 2^32 - 64, 2^32 - 1 and -2^32
+    top = (1 << 26) - 1
+    assert model.flatness((32768, 0, 0), [[top, 0, 0], [0, 0, 0], [0, 0, 0]], 0) == 65535
+    top = (1 << 45) - 1
+    cov = [[top, -top, 0], [-top, top, 0], [0, 0, 1 << 20]]
+    assert model.flatness((0, 0, 32768), cov, 19) == 2
+    with pytest.raises(OverflowError):
+        model.flatness((32768, 0, 0), [[1 << 26, 0, 0], [0, 0, 0], [0, 0, 0]], 0)
+
+
 def test_flatness_saturates():
     moments = model.Moments()
     for x in range(1000, 3000, 50):

@@ -144,8 +144,14 @@ bits     field       meaning
 63:53    0
 =======  ==========  ===============================================
 
-A point ``q`` lies on the plane where ``n.q + d = 0``. The variance about the
-plane is about ``flat_mant * 2^flat_exp / count^2`` squared units.
+A point ``q`` lies on the plane where ``n.q + d = 0``. The plane passes
+through the centroid of the points that carry its label, to the rounding of
+the 15 fraction bits of ``d``. The variance of those points about the plane
+is ``flat_mant * 2^flat_exp / count^2`` squared units, to within 1.1 units
+of ``flat_mant`` below and 1% above. For a plane of 100 points or more with
+a variance of 0.25 squared units or more, whose points spread evenly over at
+most the full coordinate range, ``flat_mant`` is 6 or more and the figure is
+within 20% of the variance.
 
 Label beat ``i`` (0 to 127) holds the labels of points ``16i`` to
 ``16i+15``, point ``16i+j`` in bits ``4j+3 : 4j``. Label 0 means no plane. A

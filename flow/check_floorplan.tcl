@@ -147,16 +147,27 @@ proc l_utilization {block} {
 set other [odb::dbDatabase_create]
 odb::read_db $other $floorplan_path
 set start [l_utilization [[$other getChip] getBlock]]
-# The outline was sized for 52% at RTL freeze and is frozen since. The register gates of the power recovery removed
-# the recirculation gates in front of every gated register, so the same outline now starts below 52%; that is
-# reported as a miss, while a start above 52.5% still fails.
+# The outline was sized for 52% at RTL freeze and is frozen since. A start outside 52 +- 0.5% fails unless
+# signoff/pending lists it under starting_utilization with the figure measured here.
+set pending_path $env(PSE_ROOT)/signoff/pending
+if {[info exists env(PSE_PENDING)]} {
+    set pending_path $env(PSE_PENDING)
+}
+set figure [format "%.2f%%" $start]
+set listed 0
+set stream [open $pending_path]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^starting_utilization\s} $line] && [string first $figure $line] >= 0} {
+        set listed 1
+    }
+}
+close $stream
 if {abs($start - 52.0) <= 0.5} {
-    check "starting utilization 52%" 1 [format "%.2f%% at the floorplan" $start]
-} elseif {$start < 52.0} {
-    puts [format "MISS  %-28s %.2f%% at the floorplan, below the target with the outline frozen" \
-        "starting utilization 52%" $start]
+    check "starting utilization 52%" 1 "$figure at the floorplan"
+} elseif {$listed} {
+    puts [format "open  %-28s %s at the floorplan, listed in %s" "starting utilization 52%" $figure $pending_path]
 } else {
-    check "starting utilization 52%" 0 [format "%.2f%% at the floorplan" $start]
+    check "starting utilization 52%" 0 "$figure at the floorplan, not listed with this figure in $pending_path"
 }
 puts [format "info  %-28s %.2f%%" "placed utilization" [l_utilization $block]]
 

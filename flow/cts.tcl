@@ -397,6 +397,7 @@ global_connect
 # the next round.
 set_propagated_clock [all_clocks]
 set leaf_late 10.0
+set port_late 20.0
 set leaf_fanout 12
 set leaf_adopted 2
 set leaf_stage 25.0
@@ -406,12 +407,24 @@ set adopted [dict create]
 set offsets [dict create]
 set late_index 0
 
+# registers at the stream ports, which sign-off holds within 5% of the period of the mean register arrival
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from [get_ports -filter "direction==input" {pts_* dsc_*}] -endpoints_only -flat -only_cells] \
+        [get_fanin -to [get_ports -filter "direction==output" {pts_* dsc_*}] -startpoints_only -flat -only_cells]] {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+if {![dict size $port_registers]} {
+    utl::error FLW 117 "no register at the stream ports"
+}
+
 
 
 proc pse_leaf_times {} {
+    global port_registers
     estimate_parasitics -placement
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set leaves [dict create]
+    set ports [dict create]
     set all {}
     set latest 0.0
     set latest_leaf ""
@@ -424,16 +437,24 @@ proc pse_leaf_times {} {
         set driver [pse_driver [[sta::sta_to_db_pin $pin] getNet]]
         if {$driver ne ""} {
             dict lappend leaves [$driver getName] $time
+            if {[dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+                dict lappend ports [$driver getName] $time
+            }
         }
         if {$time >= $latest} {
             set latest $time
             set latest_leaf [expr {$driver eq "" ? "" : [$driver getName]}]
         }
     }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     set all [lsort -real $all]
-    set times [dict create median [lindex $all [expr {[llength $all] / 2}]] latest $latest latest_leaf $latest_leaf]
+    set times [dict create median [lindex $all [expr {[llength $all] / 2}]] mean $mean latest $latest \
+        latest_leaf $latest_leaf leaf {} port {}]
     dict for {name values} $leaves {
         dict set times leaf $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    dict for {name values} $ports {
+        dict set times port $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
     foreach cell [get_cells -quiet {clkbuf* delaybuf* */delaybuf* wire*}] {
         foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
@@ -450,10 +471,10 @@ proc pse_leaf_times {} {
 }
 
 
-proc pse_mean {times names} {
+proc pse_mean {times key names} {
     set sum 0.0
     foreach name $names {
-        set sum [expr {$sum + [dict get $times leaf $name]}]
+        set sum [expr {$sum + [dict get $times $key $name]}]
     }
     return [expr {$sum / [llength $names]}]
 }
@@ -627,137 +648,153 @@ foreach inst [$block getInsts] {
 set times [pse_leaf_times]
 puts [format "leaves: median %.1f ps, latest %.1f ps at %s, placement estimate" [dict get $times median] \
     [dict get $times latest] [dict get $times latest_leaf]]
-for {set round 1} {$round <= 8} {incr round} {
-    set median [dict get $times median]
+# The rounds first bring each leaf's registers near the median of all registers. Then the leaves of the stream
+# ports' registers, which sit in the sparse strip by the notch and the south edge, are brought within port_late of
+# the mean of all registers by their own registers' mean, the figure that sign-off checks.
+foreach {key target_key late_by last_round} [list leaf median $leaf_late 8 port mean $port_late 4] {
+    # The corrections learnt from whole groups of leaves do not carry over to the port registers' leaves.
+    set offsets [dict create]
+    for {set round 1} {$round <= $last_round} {incr round} {
+        set target [dict get $times $target_key]
 
-    # late and early leaves by branch buffer
-    set groups [dict create]
-    dict for {name mean} [dict get $times leaf] {
-        if {abs($mean - $median) < $leaf_late} {
-            continue
-        }
-        set leaf [$block findInst $name]
-        if {![regexp {^(BUFx|ICG)} [[$leaf getMaster] getName]]} {
-            continue
-        }
-        set input [pse_clock_input $leaf]
-        set parent [pse_driver [$input getNet]]
-        if {$parent ne "" && [dict exists $times out [$parent getName]]} {
-            dict lappend groups [list [$parent getName] [expr {$mean > $median}]] $leaf
-        }
-    }
-
-    set moves {}
-    dict for {group leaves} $groups {
-        lassign $group parent_name late
-        set parent [$block findInst $parent_name]
-        set parent_time [dict get $times out $parent_name]
-        set names [lmap leaf $leaves {$leaf getName}]
-        set mean [pse_mean $times $names]
-        set domain [pse_domain $parent]
-        lassign [pse_centre $leaves] x y
-        set offset [expr {[dict exists $offsets $parent_name] ? [dict get $offsets $parent_name] : 0.0}]
-        set best ""
-        set best_cost 1e30
-        dict for {candidate_name candidate_time} [dict get $times out] {
-            set low [expr {$late ? $parent_time - 100.0 : $parent_time - 20.0}]
-            set high [expr {$late ? $parent_time - 10.0 : $parent_time + 75.0}]
-            if {$candidate_time > $high || $candidate_time < $low || $candidate_name in $names
-                    || [dict exists $protected $candidate_name]
-                    || ([dict exists $adopted $candidate_name] && [dict get $adopted $candidate_name] >= $leaf_adopted)} {
+        # late and early leaves by branch buffer
+        set groups [dict create]
+        dict for {name mean} [dict get $times $key] {
+            if {abs($mean - $target) < $late_by} {
                 continue
             }
-            set candidate [$block findInst $candidate_name]
-            if {![string match BUFx* [[$candidate getMaster] getName]]} {
+            set leaf [$block findInst $name]
+            if {![regexp {^(BUFx|ICG)} [[$leaf getMaster] getName]] || $key eq "port" && [pse_level $leaf] != 1} {
                 continue
             }
-            lassign [$candidate getLocation] candidate_x candidate_y
-            set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-            if {$distance > $leaf_reach || [llength [pse_loads [[$candidate findITerm Y] getNet]]] >= $leaf_fanout
-                    || [pse_domain $candidate] ne $domain} {
-                continue
-            }
-            set predicted [expr {$mean - ($parent_time - $candidate_time) + $leaf_stage + $offset}]
-            set cost [expr {abs($predicted - $median)}]
-            if {$cost < $best_cost} {
-                set best $candidate
-                set best_cost $cost
-            }
-        }
-        if {$best eq "" || $best_cost >= abs($mean - $median)} {
-            continue
-        }
-        set buffer [odb::dbInst_create $block $leaf_master clkbuf_late_$late_index]
-        set net [odb::dbNet_create $block clknet_late_$late_index]
-        incr late_index
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        foreach leaf $leaves {
             set input [pse_clock_input $leaf]
-            $input disconnect
-            $input connect $net
-        }
-        dict incr adopted [$best getName]
-        set predicted [expr {$mean - ($parent_time - [dict get $times out [$best getName]]) + $leaf_stage + $offset}]
-        lappend moves [list $leaves $names $parent $best $buffer $net $mean [expr {$predicted - $offset}]]
-    }
-    if {![llength $moves]} {
-        break
-    }
-
-    set before $times
-    set times [pse_leaf_times]
-    set median [dict get $times median]
-    set moved {}
-    foreach move $moves {
-        lappend moved {*}[lindex $move 1]
-    }
-    set last 0.0
-    dict for {name mean} [dict get $before leaf] {
-        set last [expr {max($last, $mean)}]
-    }
-    set harmful [dict create]
-    dict for {name now} [dict get $times leaf] {
-        if {$name in $moved || ![dict exists $before leaf $name]} {
-            continue
-        }
-        if {$now > [dict get $before leaf $name] + 2.0 && $now > $last - 5.0} {
-            foreach ancestor [pse_ancestors [$block findInst $name]] {
-                dict set harmful [$ancestor getName] 1
+            set parent [pse_driver [$input getNet]]
+            if {$parent ne "" && [dict exists $times out [$parent getName]]} {
+                dict lappend groups [list [$parent getName] [expr {$mean > $target}]] $leaf
+            } elseif {$key eq "port"} {
+                puts [format "ports: %s stays at %.1f ps, its driver has no arrival" $name $mean]
             }
         }
-    }
-    set kept 0
-    foreach move $moves {
-        lassign $move leaves names parent best buffer net mean predicted
-        set now [pse_mean $times $names]
-        set overshoot [expr {$mean > $median ? $now < $median - $leaf_late : $now > $median + $leaf_late}]
-        if {abs($now - $median) < abs($mean - $median) - 2.0 && !$overshoot
-                && ![dict exists $harmful [$best getName]]} {
-            puts [format "tree: %d leaves of %s to %s under %s, %.1f to %.1f ps" [llength $leaves] [$parent getName] \
-                [$buffer getName] [$best getName] $mean $now]
-            incr kept
-            continue
+
+        set moves {}
+        dict for {group leaves} $groups {
+            lassign $group parent_name late
+            set parent [$block findInst $parent_name]
+            set parent_time [dict get $times out $parent_name]
+            set names [lmap leaf $leaves {$leaf getName}]
+            set mean [pse_mean $times $key $names]
+            set domain [pse_domain $parent]
+            lassign [pse_centre $leaves] x y
+            set offset [expr {[dict exists $offsets $parent_name] ? [dict get $offsets $parent_name] : 0.0}]
+            set best ""
+            set best_cost 1e30
+            dict for {candidate_name candidate_time} [dict get $times out] {
+                set low [expr {$late ? $parent_time - 100.0 : $parent_time - 20.0}]
+                set high [expr {$late ? $parent_time - 10.0 : $parent_time + 75.0}]
+                if {$candidate_time > $high || $candidate_time < $low || $candidate_name in $names
+                        || [dict exists $protected $candidate_name]
+                        || ([dict exists $adopted $candidate_name] && [dict get $adopted $candidate_name] >= $leaf_adopted)} {
+                    continue
+                }
+                set candidate [$block findInst $candidate_name]
+                if {![string match BUFx* [[$candidate getMaster] getName]]} {
+                    continue
+                }
+                lassign [$candidate getLocation] candidate_x candidate_y
+                set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+                if {$distance > $leaf_reach || [llength [pse_loads [[$candidate findITerm Y] getNet]]] >= $leaf_fanout
+                        || [pse_domain $candidate] ne $domain} {
+                    continue
+                }
+                set predicted [expr {$mean - ($parent_time - $candidate_time) + $leaf_stage + $offset}]
+                set cost [expr {abs($predicted - $target)}]
+                if {$cost < $best_cost} {
+                    set best $candidate
+                    set best_cost $cost
+                }
+            }
+            if {$best eq "" || $best_cost >= abs($mean - $target)} {
+                if {$key eq "port"} {
+                    puts [format "ports: %d leaves of %s stay at %.1f ps, no tree buffer brings them nearer %.1f ps" \
+                        [llength $leaves] $parent_name $mean $target]
+                }
+                continue
+            }
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_late_$late_index]
+            set net [odb::dbNet_create $block clknet_late_$late_index]
+            incr late_index
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach leaf $leaves {
+                set input [pse_clock_input $leaf]
+                $input disconnect
+                $input connect $net
+            }
+            dict incr adopted [$best getName]
+            set predicted [expr {$mean - ($parent_time - [dict get $times out [$best getName]]) + $leaf_stage + $offset}]
+            lappend moves [list $leaves $names $parent $best $buffer $net $mean [expr {$predicted - $offset}]]
         }
-        dict set offsets [$parent getName] [expr {$now - $predicted}]
-        puts [format "tree: %d leaves of %s stay, %.1f ps under %s would be %.1f ps" [llength $leaves] [$parent getName] \
-            $mean [$best getName] $now]
-        foreach leaf $leaves {
-            set input [pse_clock_input $leaf]
-            $input disconnect
-            $input connect [[$parent findITerm Y] getNet]
+        if {![llength $moves]} {
+            break
         }
-        dict incr adopted [$best getName] -1
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+
+        set before $times
+        set times [pse_leaf_times]
+        set target [dict get $times $target_key]
+        set moved {}
+        foreach move $moves {
+            lappend moved {*}[lindex $move 1]
+        }
+        set last 0.0
+        dict for {name mean} [dict get $before leaf] {
+            set last [expr {max($last, $mean)}]
+        }
+        set harmful [dict create]
+        dict for {name now} [dict get $times leaf] {
+            if {$name in $moved || ![dict exists $before leaf $name]} {
+                continue
+            }
+            if {$now > [dict get $before leaf $name] + 2.0 && $now > $last - 5.0} {
+                foreach ancestor [pse_ancestors [$block findInst $name]] {
+                    dict set harmful [$ancestor getName] 1
+                }
+            }
+        }
+        set kept 0
+        foreach move $moves {
+            lassign $move leaves names parent best buffer net mean predicted
+            set now [pse_mean $times $key $names]
+            set overshoot [expr {$mean > $target ? $now < $target - $late_by : $now > $target + $late_by}]
+            if {abs($now - $target) < abs($mean - $target) - 2.0 && !$overshoot
+                    && ![dict exists $harmful [$best getName]]} {
+                puts [format "tree: %d leaves of %s to %s under %s, %.1f to %.1f ps" [llength $leaves] [$parent getName] \
+                    [$buffer getName] [$best getName] $mean $now]
+                incr kept
+                continue
+            }
+            dict set offsets [$parent getName] [expr {$now - $predicted}]
+            puts [format "tree: %d leaves of %s stay, %.1f ps under %s would be %.1f ps" [llength $leaves] [$parent getName] \
+                $mean [$best getName] $now]
+            foreach leaf $leaves {
+                set input [pse_clock_input $leaf]
+                $input disconnect
+                $input connect [[$parent findITerm Y] getNet]
+            }
+            dict incr adopted [$best getName] -1
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        puts "leaves: $key round $round kept $kept of [llength $moves] moves"
+        set times [pse_leaf_times]
+        puts [format "leaves: median %.1f ps, latest %.1f ps at %s" [dict get $times median] [dict get $times latest] \
+            [dict get $times latest_leaf]]
     }
-    puts "leaves: round $round kept $kept of [llength $moves] moves"
-    set times [pse_leaf_times]
-    puts [format "leaves: median %.1f ps, latest %.1f ps at %s" [dict get $times median] [dict get $times latest] \
-        [dict get $times latest_leaf]]
+    set spread [lmap value [dict values [dict get $times port]] {expr {$value - [dict get $times mean]}}]
+    puts [format "ports: register leaves %.1f to %.1f ps from the mean %.1f ps, placement estimate" \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [dict get $times mean]]
 }
 global_connect
 

@@ -353,3 +353,44 @@ work started. Each fault below was shown with a failing case.
 The first bar of 80% of release 1.0's logic power was judged borderline,
 since it needs most of the idle registers gated off all the time. The bar is
 85%, with 80% as an aim.
+
+Refit arithmetic
+----------------
+
+Two faults of the refit arithmetic were shown with failing cases on the
+laid-out block. Both are mended in the specification, the reference model,
+the cases and the RTL, and the block was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A tile of 2,048 points on x + 2y + 2z = 11,933 gives the normal
+       (10923, 21846, 21846) and an offset 0.333 units off every point,
+       because the offset was formed from a centroid truncated to whole
+       units. In random scenes the miss reached 1.65 units, against an
+       inlier band of 2.0 and a merge limit of 4.0, and merge decisions
+       carried it.
+     - high
+     - The offset is ``-round(n.T / N)`` with ``T`` the raw coordinate sums,
+       by a restoring division after the solve and after the re-solve of a
+       merge.
+     - ``refit`` case in ``merge_axis`` (pass); the generator holds every
+       plane within 0.001 unit of its points' centroid
+   * - A2
+     - Two layers of 1,024 points at z = Z - 1 and Z + 1 (variance exactly
+       1.0) give ``flat_mant`` 0, as do 83% of the planes in random scenes,
+       because the smallest Jacobi diagonal entry is below the rounding of
+       the rotations.
+     - medium
+     - The figure is ``n^T C n`` of a copy of the exact covariance with six
+       guard bits and the final normal, within 1.1 units of ``flat_mant``
+       below and 1% above.
+     - ``refit`` case in ``merge_axis`` (pass); the generator holds every
+       plane to the stated accuracy

@@ -476,12 +476,13 @@ that comes nearest to the estimate, and the design is neither padded nor cut
 toward it. Hold buffers, the clock trees and repair come on top of this
 figure.
 
-The split by unit comes from run size_01, which synthesizes the frozen RTL
-with the flow's settings but keeps every module, so that each unit is counted
-on its own (``tools/unit_cells.py``). It totals 116,331 logic cells. The
-flow's own synthesis flattens all modules except the lanes and the wrappers,
-which lets constants cross module ports, and gives 101,582 (run release_1_0).
-The estimates are those of the plan, with the lanes scaled to six.
+The split by unit comes from run size_02, which synthesizes the RTL of commit
+``428bf9c`` with the flow's settings but keeps every module, so that each unit
+is counted on its own (``tools/unit_cells.py``). It totals 104,850 logic
+cells. The flow's own synthesis flattens all modules except the lanes and the
+wrappers, which lets constants cross module ports, and its netlist of the
+same RTL has 92,058 (the synthesis of run route_13). The estimates are those
+of the plan, with the lanes scaled to six.
 
 .. list-table::
    :header-rows: 1
@@ -494,14 +495,14 @@ The estimates are those of the plan, with the lanes scaled to six.
      - reason for the excess
    * - ingest
      - 3,500
-     - 8,037
+     - 6,611
      - 1,691
      - A configuration copy of 201 bits for each buffer, a two-stage input
        pipeline, three 128-bit words for the read-modify-write of the index,
        and sixteen 12-bit class counts and quality-order positions.
    * - sampler
      - 4,500
-     - 12,673
+     - 12,668
      - 1,218
      - Plane formation has its own 17 x 13 multiplier, square root and three
        radix-4 dividers (7,315 cells), and the capture follows three ranks
@@ -515,50 +516,52 @@ The estimates are those of the plan, with the lanes scaled to six.
        tests each end of the window with a 30-bit compare of its own.
    * - point buffer
      - none
-     - 3,219
+     - 2,195
      - 388
      - Not in the estimate. It exists below eight lanes and realigns eight
        points a read to six a cycle.
    * - score and stop
      - 2,500
-     - 1,490
+     - 1,352
      - 172
      - Within the estimate.
    * - label
      - 1,000
-     - 2,751
+     - 1,914
      - 548
      - The eight points of an address (416 bits) are held between read and
        write-back, each slot's label field is set from its inlier bit, and
        two points a cycle are fed to the moments.
    * - refit
      - 11,000
-     - 36,229
-     - 3,608
-     - Moments of two points a cycle take 13,966 cells (fifteen carry-save
+     - 34,647
+     - 3,879
+     - Moments of two points a cycle take 13,552 cells (fifteen carry-save
        trees and twelve squaring rows into nine running sums), the Jacobi
-       solve with two CORDIC datapaths and the A and V matrices 9,497, the
-       sequencing with its 35-bit adder, normalization shifter and working
-       copy of the moments 7,293, the multiply-accumulate of the exact
-       covariance 4,866 and the centroid 606.
+       solve with two CORDIC datapaths and the A and V matrices 8,751, the
+       sequencing with its 35-bit adder, normalization shifters, working
+       copy of the moments, guarded copy of the covariance and rows of the
+       flatness form 7,175, the multiply-accumulate of the exact covariance
+       4,538 and the offset divider 614. The figure also holds the 17 clock
+       gates of the plane table.
    * - plane table
      - 3,300
-     - 10,568
+     - 6,644
      - 2,205
      - Five entries of moments (294 bits each) sit in rings that hold, turn
        or take a write, beside five descriptors and sixteen 12-bit
        unlabelled counts that fall by up to two a cycle.
    * - output
      - 2,200
-     - 4,088
+     - 2,734
      - 849
      - The output's own copy of the finished tile, the beat sequence with a
        skid register, and the remap of sixteen labels a beat.
    * - control and bank multiplexer
      - 3,000
-     - 11,064
+     - 9,873
      - 2,082
-     - The bank multiplexer (7,816) registers every SRAM input, 1,024 bits
+     - The bank multiplexer (7,836) registers every SRAM input, 1,024 bits
        of bank write data among them, and returns a 512-bit read bus to each
        of three units. The control holds the 512-bit read register of the
        pass and the hypothesis broadcast.
@@ -575,15 +578,16 @@ The estimates are those of the plan, with the lanes scaled to six.
      - Glue between the units, the reset synchronizer and the SRAM wrappers.
    * - total
      - 48,500
-     - 116,331
-     - 14,413
+     - 104,850
+     - 14,684
      -
 
 Two causes run through every unit. The estimates count few of the registers
 that the plan itself asks for (copies of the configuration set, the output's
-own table, registered SRAM inputs), and the 14,413 flops alone are 29% of the
-50,000. The library has no flop with an enable or a synchronous reset, so
-each such register bit takes a gate or two in front of its flop.
+own table, registered SRAM inputs), and the 14,684 flops alone are 29% of the
+50,000. The library has no flop with an enable or a synchronous reset, so a
+register bit with a synchronous reset, or with an enable that no clock gate
+takes over, needs a gate or two in front of its flop.
 
 Physical design
 ---------------

@@ -436,7 +436,7 @@ Clock gates
 
 Each lane, and the refit unit, is clocked through a ``pse_clock_gate``. So
 is every group of 16 register bits or more that loads under one condition
-(84 gates in all, 45 of them below the refit gate). A register behind such a
+(93 gates in all, 53 of them below the refit gate). A register behind such a
 gate loads at every edge that reaches it and has no enable of its own. The
 unit contracts list each gate with its registers and enable. A gate is
 enabled while its unit or group works and while the core reset is asserted,

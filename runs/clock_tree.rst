@@ -387,3 +387,42 @@ core_clk skew at FF                54.0 ps         142.0 ps
 The register gates' trees leave attempt 4 far from both aims, further than
 attempt 3, and a tree whose gated branches share the trunk's wire and cell
 mix remains the open cause (trial i).
+
+Trial k: registers at the stream ports
+--------------------------------------
+
+Sign-off holds every register on a port path within 5% of the period
+(55.55 ps) of the mean arrival of all registers, at every corner, and
+route_12 read 56.2, 56.4 and 59.0 ps at SS, TT and FF. Trial k ran the tree
+stage of commit ``e324f29`` on the gated RTL (main build, stitched
+database of that RTL) and read the 179 registers found by fan-out from the
+``pts_`` and ``dsc_`` inputs and fan-in to those outputs, at the placement
+estimate with the stage's own wire model (M5 clock wires):
+
+==========================  ================  ================
+figure                      SS                FF
+==========================  ================  ================
+mean of all registers       397.0 ps          238.8 ps
+port registers, earliest    -23.3 ps          -4.5 ps
+port registers, latest      +45.3 ps          +50.3 ps
+==========================  ================  ================
+
+The latest are ``u_ingest.in_point0`` and ``cmp_point0`` under one leaf by
+the notch's inner edge (x 213 to 216 um, y 133 to 141 um), whose branch
+hangs from a level-3 trunk buffer 90 um away through a buffer that the leaf
+rounds added. The leaf rounds judge a leaf by all its registers against the
+median, and a group of leaves moved there came out 4 ps better at most.
+
+The tree stage of ``c02aead`` adds up to four rounds for the leaves of port
+registers, judged by those registers' mean against the mean of all
+registers. In route_13 they moved one group and left the port registers at
+-27.3 to +50.4 ps (from -36.9 to +54.8 ps after the leaf rounds). The eight
+leaves of the ingest capture registers by the notch (``clkbuf_late_28``,
+output at 405.7 ps, 145 um from its parent ``clkbuf_4_3_0_core_clk``) stayed
+at +49 ps: the one move tried for them came out later than its estimate,
+since the model of a move (parent's output plus a 25 ps stage) has no term
+for the new wire, and the correction it learnt ruled out every other buffer
+in the next rounds. The level-2 trunk buffer ``clkbuf_2_3_0_core_clk``
+(313.7 ps, 101 um away) would switch early enough, but it is an ancestor of
+memory taps, which the stage leaves alone so as not to move the memories'
+clocks. This part of attempt 4 is open.

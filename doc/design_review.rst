@@ -221,10 +221,12 @@ first showed a fault.
        the changed wires with the router's checker and a route of the
        failing nets with blockages on their markers, by hand on route_08's
        database, cleared them, and the full sign-off run on it passed
-       (``runs/eco_04.rst``). The flow now routes incrementally without the
-       second session and follows the routes with a stage that runs that
-       check and the repair route in turn until the check is clean, routing
-       both nets of a marker that outlives a repair (``runs/eco_05.rst``).
+       (``runs/eco_04.rst``). That check and repair stage signed off in
+       route_09 but did not converge on the gated RTL (route_11 and
+       route_12: 19 and 9 markers left after three repairs), so the flow
+       now routes every signal net again from the guides after the
+       second round, as release 1.0 did after its only round; the second
+       round still reads the first round's incremental route.
      - release 1.0: open (full re-route, 53 minutes, 41.4 GiB); eco_01:
        cause found, incremental route crashed (open); route_06: full
        re-route, 42 minutes, 40.8 GiB (open); route_07: incremental, 31
@@ -235,7 +237,8 @@ first showed a fault.
        full sign-off run passes (open until a flow run); eco_05: check and
        repair stage on route_07's database, sign-off routing and drc pass;
        route_09: whole flow from a fresh clone, SIGNOFF PASS, ECO 56 minutes
-       at 21.7 GiB (closed)
+       at 21.7 GiB; route_11, route_12: check and repair stopped (open);
+       route_13: re-route of every signal net after the second round
    * - P4
      - ``scan_en`` reached about 14,000 pins through buffers placed by
        fanout, and 19 pins were over the 320 ps slew limit at SS. The

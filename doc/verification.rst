@@ -201,17 +201,23 @@ of the testbench and draws the mutants from the RTL. ``make
 signoff-function`` runs the bench, coverage and mutant checks, and ``make
 ci`` includes that target, so each is judged on every landing.
 
-The figures below come from these three checks on the RTL of commit
-``de1d341`` with the crossing case in the ``merge_axis`` run.
+The figures below come from ``signoff run signoff/pse.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_check``
+on the RTL of commit ``fb18c8b``, with the testbench and cases of commit
+``c71fbcb``, in which the ``merge_axis`` run streams the crossing case and
+then the refit case.
 
 ==================  ======================  =======
 figure              result                  bar
 ==================  ======================  =======
-lines               99.4% (2,218 of 2,232)  90%
-branches            98.9% (1,153 of 1,166)  90%
+lines               99.4% (2,227 of 2,241)  90%
+branches            98.8% (1,111 of 1,124)  90%
 mutants, all        30 of 30                26
-mutants, control    19 of 20                14
+mutants, control    18 of 20                14
 ==================  ======================  =======
+
+Mutant 18 of the full draw and mutant 90 of the control draw are proved
+equivalent, and neither is counted.
 
 The 14 lines and 13 branches left uncovered are the ``default`` arms of four
 state machines, which no input reaches, the refit's choice of column 2, a
@@ -237,7 +243,7 @@ These tests catch mutants that the earlier runs missed:
    * - mutant
      - caught by
    * - ``S_MERGE_WRITE`` no longer sets ``again`` (``pse_refit.v``, line
-       719)
+       892)
      - merge tile 3 (``merge_axis``), where the re-solved plane 2 then
        merges into plane 1
    * - ``draw`` stuck at 0 in ``S_DRAW`` (``pse_sampler.v``, line 346)
@@ -245,7 +251,7 @@ These tests catch mutants that the earlier runs missed:
    * - bank enables of hypothesis 1 outside fetch steps 3 to 5
        (``pse_sampler.v``, line 313)
      - the banks case, in which some tiles then take a capture pass
-   * - ``phase`` set to 1 when a merge starts (``pse_refit.v``, line 795)
+   * - ``phase`` set to 1 when a merge starts (``pse_refit.v``, line 968)
      - crossing tile 0 (``merge_axis``), whose merged plane leaves with the
        normal of column 0 in place of column 1
 
@@ -254,15 +260,15 @@ unknown word. The simulator's value for that word decides whether the point
 looks labelled, and the capture pass comes on some tiles and not on others.
 The check compares tiles rather than a fixed figure for this reason.
 
-Mutant 0 (``pse_refit.v``, line 795) sets ``phase`` to 1 in place of 0 when
+Mutant 0 (``pse_refit.v``, line 968) sets ``phase`` to 1 in place of 0 when
 a merge starts. The re-solve of the merged plane then enters ``S_RESULT`` in
-phase 1, and step 0 (line 584) takes ``column`` from the adder result of the
-cycle before. That result is the magnitude of ``mac_value`` (lines 537 to
-539), which is never negative, so ``column`` becomes 0, and every later step
+phase 1, and step 0 (line 703) takes ``column`` from the adder result of the
+cycle before. That result is the magnitude of ``mac_value`` (lines 646 to
+648), which is never negative, so ``column`` becomes 0, and every later step
 runs one cycle early with the right operands. The mutant is therefore seen
 only when the merged plane's column is 1, that is when ``diag1`` ends below
 ``diag0``. Each Jacobi rotation writes the smaller root of its pair to the
-lower index (``pse_jacobi.v``, lines 562 to 574), so that happens only by
+lower index (``pse_jacobi.v``, lines 623 to 635), so that happens only by
 rounding, when the two smallest eigenvalues of the merged covariance are
 equal within a unit or two. Inliers along a line would give it, but the
 strips of one line are mostly taken by a single plane, and the two small
@@ -271,27 +277,28 @@ case makes them exactly equal instead, and its seeds are those for which the
 rounding of the solve puts the smaller one at index 1. The generator checks this for every tile of the
 case and stops on a tile where the merged plane does not take column 1.
 
-One mutant of the current draw survives. Mutant 94 (``pse_ingest.v``, line
-230) takes the core reset as released in the logic of ``fill_done`` alone,
+Two mutants of the control draw survive. Mutant 95 (``pse_ingest.v``, line
+273) takes the core reset as released in the logic of ``fill_done`` alone,
 which removes the reset of that flop. No input sequence that the interface
 allows can observe it:
 
 * The first edge of a core reset loads ``fill_done`` with ``cmp_valid &
-  cmp_done`` (line 244) in place of 0, which is 1 only when the last beat of
+  cmp_done`` (line 287) in place of 0, which is 1 only when the last beat of
   a good tile is in the compare stage as the reset arrives. The same edge
-  clears ``cmp_valid`` (lines 177 and 178), so from the second edge on the
+  clears ``cmp_valid`` (lines 220 and 221), so from the second edge on the
   mutant loads 0 as the design does. The difference is a pulse in the cycle
   after the first reset edge, and only a flop that samples ``fill_done`` at
   the second edge can see it.
-* The flops with a reset that sample it (``discard_seen`` at line 102,
-  ``base_pass`` at line 285 and the buffer states of ``pse_control.v`` at
-  line 320) take their reset value at that edge, provided that
+* The flops with a reset that sample it (``discard_seen`` at line 97,
+  ``base_pass`` at line 347 and the buffer states of ``pse_control.v`` at
+  line 321) take their reset value at that edge, provided that
   ``core_reset`` is still high there.
-* The flops without a reset (``base_class`` and ``base_sum`` at line 297,
-  ``entry_point`` at line 357 and ``last_valid`` at line 453) take the
+* The flops without a reset (``base_class`` and ``base_sum`` at line 359,
+  ``entry_point`` at line 430 and ``last_valid`` at line 534) take the
   values that every ``fill_done`` gives them. They are read only by the base
   and index passes, which start from ``base_pass`` and so only after the
-  next tile's ``fill_done``, and that loads them again.
+  next tile's ``fill_done``, and that loads them again. No register clock
+  gate takes ``fill_done`` into its enable.
 * The interface requires ``core_rst_n`` to be low for at least 36
   ``core_clk`` cycles, and ``pse_reset_sync`` passes its fall and its rise
   through the same three flops, so ``core_reset`` is high for at least 36
@@ -302,6 +309,47 @@ Only a synchronized reset of a single cycle lets the pulse act: ``base_pass``
 is then set after the reset and an index pass runs on a buffer that holds no
 tile. The mutation proof of sign-off does not know the minimum reset length,
 so it leaves the mutant undecided, and it is counted as a survivor.
+
+Mutant 101 (``pse_refit.v``, line 844) sets ``flat_ready`` without waiting
+for the flatness result. The flag is read only where ``S_OFFSET`` waits for
+``offset_ready & flat_ready`` (line 935), and the flatness result always
+arrives first, so the mutant changes no output. The products are those of
+the specification (section "Refit and merge", Offset and Flatness). The
+refit's multiplier (``pse_mac``) returns a sum four cycles after the last of
+its parts is issued, and each group issues six parts, one a cycle. Counted
+from the first cycle in ``S_OFFSET``, the two paths run as follows:
+
+========  ================================================  ==========
+path      event                                             cycle
+========  ================================================  ==========
+offset    parts of ``P = n.T`` issued (group 0)             0 to 5
+offset    ``P`` returns and the offset divider starts       9
+offset    division steps                                    10 to 48
+offset    ``offset_done`` high                              50
+offset    ``offset_ready`` high, ``S_WRITE`` next           51
+flatness  parts of the rows ``w_a`` issued (groups 1 to 3)  6 to 23
+flatness  rows ``w_a`` returned                             15, 21, 27
+flatness  parts of ``F = n.w`` issued (group 4)             28 to 33
+flatness  ``F`` returns and loads ``flat_mant``             37
+flatness  ``flat_ready`` high                               38
+========  ================================================  ==========
+
+Group 4 waits for ``weight_count`` to reach 3 and issues in cycle 28.
+``flat_ready`` is therefore high 13 cycles before ``offset_ready`` rises,
+and the design leaves ``S_OFFSET`` in cycle 51 with or without the mutant.
+No stall can change this order. In ``S_OFFSET`` the multiplier takes only
+these products, because the Jacobi unit drops ``busy`` with ``done`` before
+``S_RESULT``, the covariance products end in ``S_COV``, and the dot products
+of the merge test are issued only in ``S_DOT``, after ``S_WRITE``.
+``pse_mac`` has no handshake, ``op_issue`` depends only on the state,
+``op_group`` and ``weight_count``, and the divider takes 39 steps whatever
+its operands. The moment accumulators, which may stream the next plane's
+moments meanwhile, use neither the multiplier nor the divider. The refit
+gate stays open while the unit is out of ``S_IDLE``, and a ``clear`` or a
+core reset returns it to ``S_IDLE`` with both flags cleared. ``flat_mant``
+is loaded by the flatness result itself (line 767), not by the flag. The
+mutation proof of sign-off leaves this mutant undecided as well, and it is
+counted as a survivor.
 
 Four-state simulation
 ---------------------

@@ -20,9 +20,70 @@ proc legalize_changed {block before} {
         }
     }
     set_placement_padding -global -left 1 -right 1
-    detailed_placement
+    if {[catch {detailed_placement}]} {
+        # A new cell can find no free site in reach among the locked cells where the edits crowd (two of 1,756
+        # hold buffers in run route_13). The locked cells within 5 um of each cell left overlapping are set free
+        # too, and the legalization runs again.
+        set freed [free_around_overlaps $block 5.0]
+        puts "legalization: $freed locked cells around the cells left overlapping set free"
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+}
+
+# Frees the locked cells within reach um of every unlocked cell that overlaps another cell.
+proc free_around_overlaps {block reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {int($reach * $dbu)}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+    }
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bx [expr {[$box xMin] / $bin}]
+        set by [expr {[$box yMin] / $bin}]
+        set near {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+                if {[dict exists $bins $key]} {
+                    lappend near {*}[dict get $bins $key]
+                }
+            }
+        }
+        set overlapping 0
+        foreach other $near {
+            if {$other eq $inst} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+                    && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                set overlapping 1
+                break
+            }
+        }
+        if {!$overlapping} {
+            continue
+        }
+        foreach other $near {
+            if {[$other getPlacementStatus] eq "LOCKED"} {
+                $other setPlacementStatus PLACED
+                incr freed
+            }
+        }
+    }
+    return $freed
 }

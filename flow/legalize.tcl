@@ -34,13 +34,24 @@ proc legalize_changed {block before} {
     check_placement -verbose
 }
 
-# Frees the locked cells within reach um of every unlocked cell that overlaps another cell.
+# Frees the locked cells within reach um of every unlocked cell that is off the site grid or overlaps another cell
+# or a memory.
 proc free_around_overlaps {block reach} {
     set dbu [$block getDbUnitsPerMicron]
     set bin [expr {int($reach * $dbu)}]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict lappend rows $y [list $x [[$row getBBox] xMax] [[$row getSite] getWidth]]
+    }
     set bins [dict create]
+    set memories {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend memories [$inst getBBox]
             continue
         }
         set box [$inst getBBox]
@@ -63,21 +74,29 @@ proc free_around_overlaps {block reach} {
                 }
             }
         }
-        set overlapping 0
-        foreach other $near {
-            if {$other eq $inst} {
+        set illegal 1
+        if {[dict exists $rows [$box yMin]]} {
+            foreach row [dict get $rows [$box yMin]] {
+                lassign $row row_x row_end site
+                if {[$box xMin] >= $row_x && [$box xMax] <= $row_end && ([$box xMin] - $row_x) % $site == 0} {
+                    set illegal 0
+                }
+            }
+        }
+        foreach other [concat $near $memories] {
+            if {$other eq $inst || $illegal} {
                 continue
             }
-            set other_box [$other getBBox]
+            set other_box [expr {[string match *dbBox* $other] ? $other : [$other getBBox]}]
             if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
                     && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
-                set overlapping 1
-                break
+                set illegal 1
             }
         }
-        if {!$overlapping} {
+        if {!$illegal} {
             continue
         }
+        puts "legalization: [$inst getName] is off the sites or overlaps"
         foreach other $near {
             if {[$other getPlacementStatus] eq "LOCKED"} {
                 $other setPlacementStatus PLACED

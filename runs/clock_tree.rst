@@ -425,4 +425,20 @@ for the new wire, and the correction it learnt ruled out every other buffer
 in the next rounds. The level-2 trunk buffer ``clkbuf_2_3_0_core_clk``
 (313.7 ps, 101 um away) would switch early enough, but it is an ancestor of
 memory taps, which the stage leaves alone so as not to move the memories'
-clocks. This part of attempt 4 is open.
+clocks.
+
+Commit ``eb5ec0d`` lets the port rounds count 0.15 ps for each um from a
+new driver to the leaves and take buffers above the memories' taps. Its
+tree stage on trial k's database:
+
+==========================================  ==============  ==============
+figure at SS, placement estimate            ``e324f29``     ``eb5ec0d``
+==========================================  ==============  ==============
+port registers about the mean               -24.2 to +45.7  -12.0 to +21.8
+all registers about the mean                -62.3 to +63.4  -56.4 to +63.9
+memories' clock buffers, most moved                         +5.4 ps
+==========================================  ==============  ==============
+
+Route_13's tree stage ran before this change, so the change is judged at
+the tree stage only; whether it holds to sign-off's 55.55 ps on extracted
+wires at every corner is open.

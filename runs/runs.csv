@@ -28,3 +28,4 @@ power_03,power breakdown of route_11's last repaired database (sign-off power ch
 tree_j,tree stage and global route with scan chains by clock branch and the hold stage on the global route (trial j in clock_tree.rst; in the flow since cf11418 and 4f8a464),4.9,0,5.4,0,,29222
 route_12,ECO check and repair (stopped with 9 markers after 3 repairs; fresh clone; sign-off by hand on the last repaired database: SIGNOFF FAIL on routing; clocks (port register skew 59.0 ps) and record; 75.74 mW of which 20.05 mW logic),18.2,0,5.2,0,9,
 size_02,synthesis with every module kept (logic cells by unit of 428bf9c: 104850 against 116331 for de1d341 in size_01; not a flow run),,,,,,
+tree_k,tree stage with port rounds (trial k in clock_tree.rst; main build on the gated RTL; port registers -12.0 to +21.8 ps about the mean at SS at the placement estimate against -24.2 to +45.7 ps; in the flow since eb5ec0d),,,,,,

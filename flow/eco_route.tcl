@@ -1,6 +1,7 @@
-# Incremental route of the ECO: only the nets that the edits left without a wire are routed; every other wire stays.
-# The router does not judge every rule against the kept wires that it holds fixed; the check after the second round
-# (flow/eco_check.tcl) does, and routes failing nets again (flow/eco_repair.tcl).
+# Incremental route of the ECO's first round: only the nets that the edits left without a wire are routed; every
+# other wire stays. The second round times this route on its extraction, and every signal net is routed again after
+# that round (flow/eco_unroute.tcl), since the router does not judge every rule against the kept wires that it holds
+# fixed.
 source $env(PSE_ROOT)/flow/setup.tcl
 set eco_dir $env(PSE_ECO_DIR)
 
@@ -50,14 +51,15 @@ if {$unrouted} {
     set channel [open [file rootname $env(PSE_ROUTE_OUT)]_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $channel]]
     close $channel
+    # This route serves the second round's extraction only, and every signal net is routed again after that
+    # round, so what it leaves is reported and does not stop the stage.
     if {$violations} {
-        utl::error FLW 37 "the ECO route left $violations violations"
+        utl::warn FLW 37 "the ECO route left $violations violations"
     }
 }
-# The platform has no antenna diode, so a violation here stops the stage.
 check_antennas -report_file [file rootname $env(PSE_ROUTE_OUT)]_antennas.rpt
 if {[file size [file rootname $env(PSE_ROUTE_OUT)]_antennas.rpt]} {
-    utl::error FLW 39 "the ECO route left antenna violations"
+    utl::warn FLW 39 "the ECO route left antenna violations"
 }
 
 # The routed copy must be the edited block, with the kept wires unchanged.

@@ -441,4 +441,6 @@ memories' clock buffers, most moved                         +5.4 ps
 
 Route_13's tree stage ran before this change, so the change is judged at
 the tree stage only; whether it holds to sign-off's 55.55 ps on extracted
-wires at every corner is open.
+wires at every corner is open. The estimate is a weak guide here: route_13's
+tree stage put its latest port registers at +50.4 ps at SS, and sign-off
+read +114.3 ps on its re-routed block (``route_13.rst``).

@@ -13,94 +13,47 @@ list at 900 MHz, with ten 256x128 SRAMs.
 ![routed layout](runs/route_layout.png)
 
 Routed layout at six lanes (signal wiring over the SRAMs and cells, the
-notch in the northeast corner kept free), from run route_09.
+notch in the northeast corner kept free), from run route_09. The current
+design's re-routed block from run route_13 is in
+`runs/route_13_layout.png`.
 
 Release 1.0 is made at commit `b0bf1fa` (run release_1_0, signed off with
 `make signoff` and `signoff run --release`, `runs/release_1_0.rst`), and
-the hand-off below comes from it. Run route_09 then built the block from
-a fresh clone of commit `1f8b2e7` with an empty build folder, and `make
-signoff` ended in SIGNOFF PASS with every own check passing
-(`runs/route_09.rst`); the results table below comes from that run. Run
-route_10 rebuilt the flow of commit `3335ff7` (route_09's flow, with
-documents only changed since) from a fresh clone on this machine and
-signed off with the same figures to the last digit (`runs/route_10.rst`). Its ECO routes incrementally: the edits' new
-nets are routed around the kept wires, and a stage then checks the changed
-wires in windows with the router's checker and routes the failing nets
-again until the check is clean. `signoff run --release` (pending list of
-`1f8b2e7`) then also passed on route_09's database, 29 checks with its
-record 18 of 18. Detailed routing of
-route_09 was stopped once by the out-of-memory killer, with a sign-off job
-of a trial beside it, and `make signoff` was started again in the same
-build from that stage (the record says how). The current commit carries
-the register gates of the power recovery, so its flow does not reproduce
-these figures: release 1.0 stays buildable from `b0bf1fa`, and route_09's
-and route_10's figures from `3335ff7`. Open are the clock aims (skew and
-insertion delay at SS, missed after three routed attempts, a fourth routed
-twice without a final database that the flow passed), the size against the
-requirements' estimate, CI's 20-minute aim, the ECO check's convergence,
-the port register skew of the gated tree and the power recovery toward
-release 1.1, each listed below and, where a
-target or aim is set, in `signoff/pending`.
+the hand-off below comes from it. Run route_09 built the block from a
+fresh clone of commit `1f8b2e7` and signed off with every own check
+passing (`runs/route_09.rst`), and the results table below comes from that
+run. Route_09's and route_10's figures rebuild from commit `3335ff7`.
 
-## Power recovery toward release 1.1 (in progress)
+The current commit differs from release 1.0 in its RTL and its flow, and
+its design is not signed off:
 
-The current commit carries work toward release 1.1, which is to cut the
-block's logic power (power less the SRAMs, 29.97 mW on the workload at TT in
-run route_10) to at most 25.5 mW with every released target holding.
-Release 1.1 is not made: its two full runs (route_11, route_12) routed
-the block but stopped at the ECO's check before sign-off, so none of the
-tables below come from them.
-Done so far:
+- Register clock gates (93, every group of 16 bits or more that loads under
+  one condition), from the power breakdown of release 1.0's flow
+  (`runs/power_01.rst`).
+- The refit arithmetic is mended (specification, Refit and merge): the
+  plane offset passes through the centroid of the plane's points, where a
+  centroid truncated to whole units had put it up to 1.65 units off, and
+  the flatness figure is the variance along the reported normal, where the
+  smallest Jacobi diagonal had read 0 for most real planes. The reference
+  model, every case and the testbench follow, with a new `refit` case.
+- The ECO routes every signal net again after its second round, in place
+  of the windowed check and repair that did not converge on the gated RTL
+  (runs route_11 and route_12).
+- The tree stage has rounds of its own for the stream ports' registers,
+  which have not yet held them to sign-off's bar on extracted wires (see
+  Open), and the hold repair on the global route frees the neighbours of a
+  buffer that finds no site.
 
-- Power breakdown of route_10 by class and by unit, with its scripts
-  (`runs/power_01.rst`, `tools/power_breakdown.py`, `make power-estimate`
-  for the estimate on the database after the clock tree).
-- 84 register clock gates in the RTL (every group of 16 bits or more that
-  loads under one condition, 45 of them below the refit gate), listed in
-  the unit contracts. The twelve testbench runs pass at 38,740 cycles a
-  tile, coverage is 99.4% of lines and 98.8% of branches, and mutants are
-  30 of 30 and 19 of 20 on the new draw, the one survivor being the one of
-  release 1.0. The netlist simulations take every gate size, with models
-  of ICGx2 to ICGx5 and ICGx8DC beside the locked ICGx1 model.
-- A tree stage that gives every gate a tree of its own, as the fourth
-  attempt at the clock aims (`runs/clock_tree.rst`). At the tree stage its
-  hold repair needs 13,940 buffers (trial h) against 7,141 for the release
-  tree, and the release tree stage does no better on the gated RTL (14,880).
-  Trial i padded early branches at SS (`flow/cts_balance.tcl`, off unless
-  `PSE_CTS_PAD=1`): the spread of register arrivals fell from 109 to 69 ps,
-  but hold buffers only to 12,758, because the gates' trees of short
-  stages and the trunk's long M5 stages agree at SS and part at FF, where
-  hold is checked.
-- Run route_11 (`runs/route_11.rst`): `make signoff` from a fresh clone of
-  `d04911f`. Detailed routing was clean, but the ECO inserted 1,012 hold
-  buffers, which changed the wires of 7,489 nets, and its check and repair
-  stage stopped with 19 routing markers left after three repairs (369, 72,
-  37, 19).
-  Sign-off's power check alone on that last repaired database reads
-  75.90 mW, 20.23 mW of it logic (32.5% below release 1.0's flow, under the
-  24.0 mW aim), with the clock class at 4.77 mW against 8.95 mW. That is a
-  measurement of an unfinished database, not a signed-off figure. Its
-  breakdown beside route_10's is in `runs/power_03.rst`: the gates took
-  4.67 mW from registers that hold and 4.20 mW from the clock tree, and the
-  scoring lanes' logic (6.81 mW) is now the largest line.
-- Trial j (`runs/clock_tree.rst`): the ECO's hold buffers came from a
-  tree whose gated branches and ungated trunk part at FF, seen by scan hops
-  between branches and, on the global route's wires, by data paths and the
-  memories' inputs. The scan chains are now ordered by clock branch (tree
-  stage hold buffers 10,716 against 14,058, its repair converged), and
-  hold is repaired once more on the global route's parasitics in a stage of
-  its own before detailed routing (509 endpoints, 968 buffers).
-- Run route_12 (`runs/route_12.rst`): `make signoff` from a fresh clone
-  with those changes, and a step in the ECO that repeats nets left over the
-  slew limit (380 ps on one 130 um net at the first extraction). The
-  routed block read hold -7.0 ps at the worst endpoint before the ECO
-  (route_11: -72.9 ps), the ECO added 72 and 16 hold buffers in its two
-  rounds and changed 535 nets, but its check and repair stage again
-  stopped after three repairs (57, 15, 5 and 9 markers), so release 1.1 is
-  still not made. Sign-off on that last database finished by hand reads
-  75.74 mW, 20.05 mW of it logic (33% under release 1.0), and fails only
-  `routing` (those markers), `record` (release 1.0's figures) and `clocks`
-  (port register skew 59.0 ps against 55.55 ps).
+Run route_13 (`runs/route_13.rst`, commits `fb18c8b` to `248b04f` by
+stage) laid out the current design from a fresh clone: detailed routing and the ECO's re-route of every signal net
+ended with no violation, and the re-routed block read setup +1.5 ps at the
+worst endpoint, but its Vt swap stage stopped on a scan hop in functional
+mode 12.9 ps short of hold, which no swap can mend, so no stage after the
+ECO ran in the flow and the block is not signed off. The stream ports'
+registers are the other open item there: sign-off's timing groups, run
+alone on the re-routed block, read them up to 114.3 ps after the mean
+clock arrival at SS against the 55.55 ps bar, and hold at FF 12.9 ps short
+on 24 endpoints.
 
 ## Hand-off
 
@@ -164,100 +117,83 @@ from a fresh clone of commit `1f8b2e7` with an empty build folder.
 Closed:
 - Specification with the frozen outline, planned size, interface, unit
   contracts, verification notes and the review table (`doc/`).
-- Bit-accurate reference model with its generated cases.
+- Bit-accurate reference model with its generated cases, the refit's
+  offset and flatness as the specification's Refit and merge section gives
+  them (the generator holds every plane within 0.001 unit of its points'
+  centroid and to the stated flatness accuracy).
 - Full RTL, frozen at `de1d341` for release 1.0. From there an RTL change
-  needs a reason from a report, a review or a failing test; the register
-  gates since then come from the power breakdown (`runs/power_01.rst`).
-- Testbench with twelve runs, passing on the RTL and on both netlists.
+  needs a reason from a report, a review or a failing test: the register
+  gates come from the power breakdown (`runs/power_01.rst`), and the
+  refit's offset divider and flatness form from the two failing cases of
+  the review table's rows A1 and A2.
+- Testbench with twelve runs, passing on the current RTL (the `refit` case
+  runs in `merge_axis`, and fails on the RTL before the mend); coverage
+  99.4% of lines and 98.8% of branches, mutants 30 of 30 and 18 of 20, the
+  two survivors shown unobservable in the verification manual.
+- Interface specification: the stream ports' handshakes, the status copies'
+  age in cycles of both clocks, DROPPED and TILES wrapping, unused register
+  bits, the shadow write at the commit, the clocks' ranges and the reset
+  lengths, and the descriptor stream's rate.
 - Flow to GDS with the project's own stages: synthesis that keeps every
   register and maps register arrays before the memory pass, a sweep of the
   mapped netlist that removes what nothing reads, floorplan, macros, pins,
   grid, scan flops, placement, scan stitching by clock branch with a scan
   enable tree, clock trees, repair at SS and FF in both modes, global
-  routing with hold repair on its parasitics, detailed routing, an ECO on
-  extracted parasitics that routes incrementally and checks and repairs its
-  wires, Vt swaps for the last hold misses, fill and GDS.
-  Stages rerun when the content of their inputs changes, and each writes
-  its wall time and peak memory.
-- Every sign-off check, in `make signoff` and with `--release` (runs
-  release_1_0, route_06 and route_09). `rtl` passes on the final netlist
-  since the sweep removed 32 unread flops that the scan chains had made
-  read.
-- Static drop: the M9 straps are centred on the core, and the worst drop
-  is 1.062% (VSS, run route_09), under the block's 1.5% aim.
-- ECO: incremental in two rounds on extracted parasitics (5 ps margins);
-  the edits' new nets are routed on a DEF copy of the block around the kept
-  wires held as fixed shapes, which avoids DRT-1231 (kept vias on scan-flop
-  SE bars off their access points, `runs/eco_01.rst`). The router does not
-  judge every rule against fixed shapes (route_07: 23 violations between
-  new and kept wires), so a stage runs the router's checker on 40 um tiles
-  around every changed wire and routes the failing nets again with an
-  obstruction on each marker, or both nets of a marker that outlived a
-  repair, until the check is clean (trials eco_04 and eco_05). In route_09
-  the ECO kept the detailed-route wires of all but 293 of 116,759 routed
-  nets and signed off; it took 56 minutes at up to 21.7 GiB, against 53
-  minutes at 40.8 GiB for route_06's full re-route, the three checks being
-  19 of those minutes (`runs/route_09.rst`). Route_08's second route session
-  is not in the flow (`runs/route_08.rst`).
+  routing with hold repair on its parasitics, detailed routing, an ECO in
+  two rounds on extracted parasitics followed by a re-route of every signal
+  net, Vt swaps for the last hold misses, fill and GDS. Stages rerun when
+  the content of their inputs changes, and each writes its wall time and
+  peak memory.
+- Every sign-off check, in `make signoff` and with `--release`, for
+  release 1.0's design (runs release_1_0, route_06 and route_09).
 - Own checks: cell-list audit and Vt mix, scan shift simulation, four-state
   simulation, utilization, skew and insertion delay on extracted wires,
-  IR-drop aim.
+  IR-drop aim, and the floorplan check in CI, which fails on a starting
+  utilization that `signoff/pending` does not list with its figure.
 - Hand-off views, their integration check, integration notes, pin table
   and the wire-demand estimate, all from run release_1_0.
 
+Scripts outside the flow: `flow/eco_check.tcl` and `flow/eco_repair.tcl`
+(the windowed check of the changed wires and its repair route) last ran in
+the flow at commit `e324f29` (run route_12); `flow/cts_balance.tcl` runs
+only with `PSE_CTS_PAD=1` (trial i).
+
 Open:
+- Layout of the current design (run route_13): a hold miss of 12.9 ps
+  on one scan hop after the ECO's re-route, which the Vt stage cannot
+  mend, and hold misses of up to 10.5 ps at FF from the `pts_tdata` port
+  into the point-stream capture registers. The re-route changes every wire
+  after the second round's hold repair, and no stage repairs hold with
+  buffers after it (`runs/route_13.rst`).
+- Port register skew (row `pse:clocks:port_skew*`): the point-stream
+  capture registers by the notch arrive up to 114.3 ps (SS) and 108.4 ps
+  (FF) after the mean register arrival on route_13's re-routed block,
+  against sign-off's 55.55 ps (route_12: 59.0 ps at FF), because the tree
+  stage's port rounds hung their leaves from drivers over 100 um away.
+  The tree stage's port rounds with a wire term (commit `eb5ec0d`, trial k
+  in `runs/clock_tree.rst`) bring them to -12.0 to +21.8 ps at the tree
+  stage and are not yet routed.
+- Logic power (row `logic_power`): with the register gates sign-off read
+  20.05 mW of logic power on the workload at TT on route_12's last
+  database, finished by hand (release 1.0's flow: 29.97 mW, run route_10;
+  `runs/power_03.rst`), and no database of the current design that the
+  flow passed exists, so no power figure is signed off.
 - Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
   core_clk skew 73.7 ps and insertion up to 359.6 ps at SS against 40 ps
-  and 300 ps (route_09, with the third attempt's tree), after three attempts (`runs/clock_tree.rst`). The memories
-  are clocked early on purpose for their input hold, 48 ps before the
-  median register, and every register sits nine or ten levels below the
-  clock pin.
-- ECO check limits: the windowed check repairs only markers between a
-  changed net and another source; markers within one net (5 in route_09)
-  are left, and sign-off passed with them in trials eco_04 and eco_05 and
-  in route_09, which is evidence from three databases, not a proof that
-  the router's checker and sign-off agree. Each pass checks all tiles of
-  the changed wires again (6 minutes a check); checking only the tiles of
-  the last repair's nets was not tried.
-- Size: 115,457 placed cells (route_09) against the 50,000 estimate (specification,
-  Planned size).
-- Starting utilization: with the register gates the frozen outline starts
-  at 49.47% at the floorplan (main build of the gated RTL) against the
-  requirements' 52%, because the gates removed the recirculation logic of
-  every gated register. The floorplan check reports it as a miss and still
-  fails a start above 52.5%.
-- Power recovery (row `logic_power` of `signoff/pending`): release 1.1 is
-  not made. With the register gates, sign-off reads 20.05 mW of logic on
-  route_12's last repaired database, finished by hand after its ECO check
-  failed (20.23 mW on route_11's), under the 25.5 mW bar, but no database
-  that the flow passed exists yet, so no figure is signed off.
-- Port register skew: on that database sign-off's `clocks` check fails
-  because the gated ingest registers that take the point stream arrive up
-  to 59.0 ps after the mean clock arrival at FF, against its 55.55 ps bar
-  (1, 11 and 66 of 186 port registers over it at SS, TT and FF). Every
-  other check but `routing` (the ECO check's 9 markers) and `record`
-  (release 1.0's figures) passed there (`runs/route_12.rst`). The register
-  gates' tree also leaves core_clk skew at 203.5 ps and insertion at 241 to
-  444 ps at SS (attempt 4, `runs/clock_tree.rst`).
-- ECO check convergence: the incremental ECO's check and repair stage
-  fails after three repairs, which was enough for route_09's 293 changed
-  nets and for neither route_11's 7,489 (369, 72, 37 and 19 markers) nor
-  route_12's 535 (57, 15, 5 and 9). In both, a few changed nets in a
-  crowded area come back at the places of earlier passes, because a repair
-  holds every other kept wire as a fixed shape, against which the router
-  does not judge end-of-line and corner rules (`runs/route_12.rst`). A
-  repair that also routes again the kept nets near a recurring marker, as
-  the router's own, made it worse in a trial (9 to 55 markers).
-  Release 1.0's flow re-routed every signal net after its ECO instead, and
-  on route_12's ECO database such a re-route took 40 minutes at 39.6 GiB
-  with no violation and left hold at +3.4 ps at the worst endpoint before
-  the Vt swaps (not signed off); that fallback is not in the flow yet.
+  and 300 ps (route_09, with the third attempt's tree), after three
+  attempts; the fourth, the register gates' trees, read 203.5 ps and 241 to
+  444 ps on route_12's database (`runs/clock_tree.rst`).
+- Size: 115,457 placed cells (route_09) against the 50,000 estimate
+  (specification, Planned size).
+- Starting utilization (row `starting_utilization`): the frozen outline
+  starts at 49.76% at the floorplan with the current RTL against the
+  requirements' 52%, because the register gates removed the recirculation
+  logic of every gated register.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
-  25 min 8 s with the function checks beside the flow, against about 36
-  minutes one after the other, and 24 min 54 s at commit `6219d69` with the
-  register gates. Global placement alone takes 18 minutes at 4
-  threads on this block.
+  25 min 8 s with the function checks beside the flow, and 24 min 54 s at
+  commit `6219d69` with the register gates. Global placement alone takes
+  18 minutes at 4 threads on this block.
 
 ## Use
 

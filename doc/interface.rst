@@ -150,7 +150,7 @@ the 15 fraction bits of ``d``. The variance of those points about the plane
 is ``flat_mant * 2^flat_exp / count^2`` squared units, to within 1.1 units
 of ``flat_mant`` below and 1% above. For a plane of 100 points or more with
 a variance of 0.25 squared units or more, whose points spread evenly over at
-most the full coordinate range, ``flat_mant`` is 6 or more and the figure is
+most the full coordinate range, ``flat_mant`` is 5 or more and the figure is
 within 20% of the variance.
 
 Label beat ``i`` (0 to 127) holds the labels of points ``16i`` to

@@ -256,3 +256,15 @@ against the aims of 40 ps and 300 ps.
 ``signoff run signoff/pse.toml -j 8 --record`` on the same database with
 that row removed (``11cdbbf``) ended in SIGNOFF PASS, every group passing
 with the same figures.
+
+Later, at commit ``3397f91`` (no flow input changed since ``aec9873``),
+``make views integration`` on the same build folder wrote the current
+design's views from route_16's final database, each corner in an OpenROAD
+session of its own, and the integration check passed: views at SS, TT and
+FF in ``R0``/``MY`` and ``MX``/``R180``, both faulty views failing. The
+views' clock files read core_clk at 210.9 to 514.5 ps (SS), 171.6 to
+416.3 ps (TT) and 147.3 to 360.5 ps (FF) at the register and memory clock
+pins, 20.7 and 20.8 ps below ``make clocks``' SS figures at both ends with
+the same 303.6 ps of skew; the views' session times from the functional
+constraints without the ports' driving cells. ``signoff run --release``
+was not run; the hand-off stays release 1.0's.

@@ -184,8 +184,10 @@ Closed:
   utilization that `signoff/pending` does not list with its figure.
 - Hand-off views, their integration check, integration notes, pin table
   and the wire-demand estimate, all from run release_1_0. The current
-  design's views from route_15's database pass the integration check too
-  (`make views integration`), and are not a hand-off.
+  design's views from route_16's final database (the signed-off layout)
+  pass the integration check too (`make views integration`, at SS, TT and
+  FF in both placements, both faulty views failing; `runs/route_14.rst`),
+  and are not a hand-off: no `--release` run.
 
 Known weaknesses of the flow: the Vt stage counts a hold path under its margin once for each
 mode, so such a path takes two steps in its first round; the port trim's

@@ -195,7 +195,8 @@ $(ECO)/swapped.odb: $(call stamp,flow/eco_vt.tcl flow/corners.tcl flow/extractio
 		constraints/pse_shift.sdc) $(ECO)/rerouted.odb
 	$(RUN)
 
-# last round: register clock pins left slow, by a leaf buffer beside each (flow/eco_clock_pins.tcl), its nets routed
+# last round: register clock pins left slow, each moved to a nearer leaf buffer of its parent net or given a leaf buffer
+# beside it (flow/eco_clock_pins.tcl), its nets routed
 # around the kept wires, and the Vt stage again on that route. The ECO rounds give such pins their buffers before the
 # re-route of every signal net, so this round routes nothing unless a pin is left over. This route is the block's last, so a violation or an
 # antenna violation that it reports stops the stage, and a report that is missing where nets were routed too.

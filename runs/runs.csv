@@ -34,3 +34,5 @@ eco_a,ECO first round edit stage alone on route_13's routed block (port trim of 
 route_14,sign-off FAIL on clocks alone (clock pin slew 184.8 ps at TT on u_bank_mux.index_we[0]; stale port register skew row); port registers 38.1 / 39.0 / 39.1 ps off the mean; ECO with port trim and scan-hop buffers at 7df81ea on route_13's build folder; own checks pass,6.4,0,5.2,0,0,29441
 route_15,sign-off FAIL on routing alone (3 end-of-line keep-out markers on M5 left by the last ECO round's route around kept wires); last ECO round on route_14's Vt stage database; 27 groups pass; logic power 20.26 mW; own checks pass,6.4,0,5.2,0,3,29442
 route_16,ECO leaf buffer for a register on a trunk net before the re-route (aec9873; ECO again from route_13's routed block); sign-off in make signoff FAIL only on the stale routing pending row, then SIGNOFF PASS with the row removed; own checks pass,8.0,0,6.2,0,0,29442
+route_17,sign-off FAIL on clocks alone (clock pin slew 92.9 ps at TT at u_ingest.last_word[27] on a leaf net that straddles u_index_a); fresh clone of 3397f91 with an empty build folder; own checks pass,3.8,0,5.6,0,0,
+route_18,SIGNOFF PASS (28 passed) from a fresh clone of 5ccaacd with an empty build folder; the last ECO round moved 4 slow leaf-net clock pins to sibling leaves and gave 3 one leaf buffer; clock pin slew 48.3 ps at TT; own checks pass,11.3,0,5.6,0,0,

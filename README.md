@@ -10,11 +10,11 @@ on a 64-bit AXI4-Stream. Thresholds sit behind a 32-bit AHB-Lite port. The
 block is closed flat as one hard macro (`pse`) on a restricted ASAP7 cell
 list at 900 MHz, with ten 256x128 SRAMs.
 
-![routed layout](runs/route_16_layout.png)
+![routed layout](runs/route_18_layout.png)
 
 Routed layout of the current design at six lanes (signal wiring over the
 SRAMs and cells, the notch in the northeast corner kept free), from run
-route_16. Release 1.0's is `runs/route_layout.png` (run route_09).
+route_18. Release 1.0's is `runs/route_layout.png` (run route_09).
 
 Release 1.0 is made at commit `b0bf1fa` (run release_1_0, signed off with
 `make signoff` and `signoff run --release`, `runs/release_1_0.rst`), and
@@ -40,25 +40,24 @@ The current design differs from release 1.0 in its RTL and its flow:
   between two clock leaves within 12 ps of hold get a buffer; every signal
   net is then routed again; the Vt stage mends setup by faster flavours
   and hold by slower ones, on the path and on the tree buffers at its two
-  clock pins; and a last round gives a register clock pin over 60 ps that
-  hangs on a trunk net a leaf buffer of its own, routes those nets alone
-  and runs the Vt stage again (`flow/eco_clock_pins.tcl`).
+  clock pins; and a last round takes each register clock pin over 60 ps
+  at SS: on a trunk net it gets a leaf buffer of its own; on a leaf net it
+  moves to a sibling leaf buffer whose straight run to it crosses no
+  memory, or gets a leaf buffer beside it; the round routes those nets
+  alone and runs the Vt stage again (`flow/eco_clock_pins.tcl`).
 - The tree stage has rounds of its own for the port registers (commit
   `c02aead`), judged on the placement estimate; the ECO's port trim
   corrects them on extracted wires.
 
-Run route_16 (`runs/route_14.rst`) is the current design's layout:
-`make signoff` at commit `aec9873`, with the stages to detailed routing
-from run route_13's build folder (their inputs had not changed) and the ECO
-run again from the routed block. Its sign-off in `make signoff` read no
-failing check but the routing row of `signoff/pending`, which described
-route_15 and which commit `11cdbbf` removes. With that row gone, `signoff
-run signoff/pse.toml --record` on the same database ended in SIGNOFF
-PASS: the current design is signed off. Every own
-check passed. Before it, route_14's sign-off had failed on one clock pin's
-slew and route_15's on three end-of-line markers left by a last ECO round's
-route around the kept wires; the ECO rounds now give that register its
-leaf buffer before the re-route of every signal net.
+Run route_18 (`runs/route_17.rst`) is the current design's layout:
+`make signoff` from a fresh clone of commit `5ccaacd` with an empty build
+folder. Its sign-off ended in SIGNOFF PASS: the current design is signed
+off, and every own check passed. Before it, run route_17 (a fresh clone
+of `3397f91`) failed sign-off on the clock pin slew of one register whose
+leaf net straddles a memory, which the ECO's last round at `5ccaacd` now
+mends; and run route_16 (`runs/route_14.rst`), built on run route_13's
+routed block, passed sign-off once a stale row of `signoff/pending` was
+gone.
 
 ## Hand-off
 
@@ -117,27 +116,31 @@ from a fresh clone of commit `1f8b2e7` with an empty build folder.
 | integration check of the views | pass, both faulty views fail | pass (views of route_09) | `make integration` |
 | flow run time, empty build folder to GDS | none | 2 h 05 min (sum of the stages), peak 40.1 GiB | `runs/route_09.rst` |
 
-Current design, run route_16 (sign-off report of `make signoff`, and the
+Current design, run route_18 (`make signoff` from a fresh clone of commit
+`5ccaacd` with an empty build folder: its sign-off report and the
 project's own checks in it):
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles per tile at 6 lanes | at most 44,000 | 38,785 | sign-off bench |
 | logic cells after synthesis | at most 150,000 | 92,058 | sign-off `size` |
-| placed standard cells | about 50,000 (estimate) | 113,276 | sign-off |
-| setup slack, func, SS / TT / FF | at least 0 | +8.0 / +219.9 / +270.8 ps | sign-off |
-| hold slack, func and shift, SS / TT / FF | at least 0 | +24.5 / +16.2 / +6.2 ps | sign-off |
-| port registers about the mean arrival, func, SS / TT / FF | at most 55.55 ps | 38.6 / 39.1 / 39.2 ps | sign-off `clocks` |
-| clock pin slew at TT | at most 60 ps | 59.2 ps | sign-off `clocks` |
+| placed standard cells | about 50,000 (estimate) | 112,781 | sign-off |
+| setup slack, func, SS / TT / FF | at least 0 | +11.3 / +207.7 / +276.1 ps | sign-off |
+| hold slack, func and shift, SS / TT / FF | at least 0 | +17.9 / +16.4 / +5.6 ps | sign-off |
+| setup slack, shift, SS | at least 0 | +4.27 ns | sign-off |
+| port registers about the mean arrival, func, SS / TT / FF | at most 55.55 ps | 39.9 / 43.2 / 45.1 ps | sign-off `clocks` |
+| clock pin slew at TT | at most 60 ps | 48.3 ps | sign-off `clocks` |
+| data slew, worst at any corner | at most 320 ps | 302.8 ps (SS) | sign-off `electrical` |
 | router rules, opens, shorts | clean | clean | sign-off `routing` |
 | DRC deck, LVS | clean | clean | sign-off |
-| power at TT, workload | none | 75.96 mW (55.71 mW in the SRAMs, 20.25 mW logic) | sign-off |
-| static drop VDD / VSS | 3% (block aim 1.5%) | 0.925% / 1.009% | sign-off `ir`, `make ir-aim` |
+| power at TT, workload | none | 75.90 mW (55.71 mW in the SRAMs, 20.19 mW logic) | sign-off |
+| static drop VDD / VSS | 3% (block aim 1.5%) | 0.924% / 1.008% | sign-off `ir`, `make ir-aim` |
 | SLVT share (routed) | at most 35% | 9.7% | `make audit-final` |
-| utilization over the L-shaped core | 52% at the floorplan | 52.42% routed | `make utilization` |
-| core_clk skew / insertion at SS (aims) | 40 ps / 300 ps | 303.6 ps / 231.6 to 535.3 ps | `make clocks` |
+| utilization over the L-shaped core | 52% at the floorplan | 52.36% routed | `make utilization` |
+| core_clk skew / insertion at SS (aims) | 40 ps / 300 ps | 257.2 ps / 227.4 to 484.6 ps | `make clocks` |
 | scan shift, eight chains; four-state simulation | pass | pass; pass on the RTL and the final netlist | `make scan-sim`, `make xcheck` |
 | coverage, lines / branches; mutants, all / control | 90%; 85% / 70% | 99.4% / 98.8%; 30 of 30 / 18 of 20 | sign-off |
+| flow run time, empty build folder to GDS | none | 4 h 16 min (sum of the stages, placement beside a CI run), peak 40.4 GiB | `runs/route_17.rst` |
 
 ## What is closed and what is open
 
@@ -173,26 +176,32 @@ Closed:
   peak memory.
 - Every sign-off check, in `make signoff` and with `--release`, for
   release 1.0's design (runs release_1_0, route_06 and route_09).
-- The current design's layout (run route_16): SIGNOFF PASS, every own
-  check passing, the port registers within 39.2 ps of the mean register
-  arrival, and 20.25 mW of logic power on the workload at TT against
-  release 1.1's 25.5 mW bar (release 1.1 itself is not made: no
-  `--release` run).
+- The current design's layout (run route_18, from a fresh clone with an
+  empty build folder): SIGNOFF PASS, every own check passing, the port
+  registers within 45.1 ps of the mean register arrival, and 20.19 mW of
+  logic power on the workload at TT against release 1.1's 25.5 mW bar
+  (release 1.1 itself is not made: no `--release` run). Run route_16
+  passed too, on run route_13's routed block.
 - Own checks: cell-list audit and Vt mix, scan shift simulation, four-state
   simulation, utilization, skew and insertion delay on extracted wires,
   IR-drop aim, and the floorplan check in CI, which fails on a starting
   utilization that `signoff/pending` does not list with its figure.
 - Hand-off views, their integration check, integration notes, pin table
   and the wire-demand estimate, all from run release_1_0. The current
-  design's views from route_16's final database (the signed-off layout)
-  pass the integration check too (`make views integration`, at SS, TT and
+  design's views from route_16's final database pass the integration
+  check too (`make views integration`, at SS, TT and
   FF in both placements, both faulty views failing; `runs/route_14.rst`),
   and are not a hand-off: no `--release` run.
 
 Known weaknesses of the flow: the Vt stage counts a hold path under its margin once for each
 mode, so such a path takes two steps in its first round; the port trim's
 estimate of a moved leaf came out 1.2 to 6.6 ps early against round 1's
-route (`runs/route_14.rst`).
+route (`runs/route_14.rst`); and builds of the same flow inputs at the
+same thread counts on different machines are not identical: route_13's
+stages (used by route_16), route_17 and route_18 read an HPWL of
+659,140.6, 659,140.3 and 659,140.5 um after the detailed placement of the
+repair after the tree, and the stages after it differ
+(`runs/route_17.rst`).
 
 Scripts outside the flow: `flow/eco_check.tcl` and `flow/eco_repair.tcl`
 (the windowed check of the changed wires and its repair route) last ran in
@@ -201,12 +210,12 @@ only with `PSE_CTS_PAD=1` (trial i).
 
 Open:
 - Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
-  core_clk skew 303.6 ps and insertion 231.6 to 535.3 ps at SS against
-  40 ps and 300 ps on route_16 (`make clocks`; the gated registers spread
-  over 295.6 to 535.3 ps, the ungated over 326.4 to 401.0 ps); release
+  core_clk skew 257.2 ps and insertion 227.4 to 484.6 ps at SS against
+  40 ps and 300 ps on route_18 (`make clocks`; the gated registers spread
+  over 297.6 to 484.6 ps, the ungated over 321.4 to 408.3 ps); release
   1.0's tree, before the register gates, read 73.7 ps and 286 to 360 ps
   (route_09, `runs/clock_tree.rst`).
-- Size: 113,276 placed cells (route_16; 115,457 in route_09) against the
+- Size: 112,781 placed cells (route_18; 115,457 in route_09) against the
   50,000 estimate (specification, Planned size).
 - Starting utilization (row `starting_utilization`): the frozen outline
   starts at 49.76% at the floorplan with the current RTL against the
@@ -214,9 +223,11 @@ Open:
   logic of every gated register.
 - CI takes about 25 minutes against the project's 20-minute aim (the limit
   is 180 minutes): `.ci/run` from a fresh clone with an empty HOME took
-  25 min 8 s with the function checks beside the flow, and 24 min 54 s at
-  commit `6219d69` with the register gates. Global placement alone takes
-  18 minutes at 4 threads on this block.
+  25 min 8 s with the function checks beside the flow, 24 min 54 s at
+  commit `6219d69` with the register gates, and 27 min 44 s at commit
+  `5ccaacd`, passing, while run route_18's placement ran on the same
+  machine. Global placement alone takes 18 minutes at 8 threads on this
+  block (18 min 26 s in that CI run).
 
 ## Use
 

@@ -222,5 +222,11 @@ the aims missed: core_clk skew 257.2 ps and insertion 227.4 to 484.6 ps
 484.6 ps, ungated 321.4 to 408.3 ps, the memories 72.2 ps before the
 mean), 157.6 ps of skew at FF.
 
-Not run on route_18: ``make views integration`` and ``signoff run
---release``. The hand-off stays release 1.0's.
+After the sign-off, ``make -j3 views integration`` in the same checkout
+(``5ccaacd``) wrote the views from route_18's final database, each corner
+in an OpenROAD session of its own, and the integration check passed:
+views at SS, TT and FF in ``R0``/``MY`` and ``MX``/``R180``, both faulty
+views failing. The views' clock files read core_clk at 206.7 to 463.9 ps
+(SS), 173.2 to 362.2 ps (TT) and 148.9 to 306.4 ps (FF), with the same
+257.2 ps of skew at SS as ``make clocks``. Not run on route_18:
+``signoff run --release``; the hand-off stays release 1.0's.

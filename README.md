@@ -188,10 +188,11 @@ Closed:
   utilization that `signoff/pending` does not list with its figure.
 - Hand-off views, their integration check, integration notes, pin table
   and the wire-demand estimate, all from run release_1_0. The current
-  design's views from route_16's final database pass the integration
-  check too (`make views integration`, at SS, TT and
-  FF in both placements, both faulty views failing; `runs/route_14.rst`),
-  and are not a hand-off: no `--release` run.
+  design's views from route_18's final database (the signed-off layout)
+  pass the integration check too (`make views integration`, each corner
+  in a session of its own, at SS, TT and FF in both placements, both
+  faulty views failing; `runs/route_17.rst`), as did route_16's
+  (`runs/route_14.rst`); they are not a hand-off: no `--release` run.
 
 Known weaknesses of the flow: the Vt stage counts a hold path under its margin once for each
 mode, so such a path takes two steps in its first round; the port trim's

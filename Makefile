@@ -33,7 +33,7 @@ export PSE_THREADS := $(THREADS)
 export PSE_NETLIST = $(NETLIST)
 
 .PHONY: views signoff own-checks audit-final xcheck scan-sim utilization clocks ir-aim congestion layout-picture \
-	picture ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow \
+	picture legalize-probe ci test-model signoff-function flow-ci cells synth floorplan place timing audit check-floorplan signoff-early clean-flow \
 	stitch cts route eco final gds
 
 ci: test-model signoff-function flow-ci
@@ -314,6 +314,16 @@ clocks: $(FINAL)/pse.odb
 		PSE_CLOCK_DB=$< PSE_CLOCK_CORNER=$$corner $(OPENROAD) flow/clocks.tcl > $(OWN)/clocks_$$corner.rpt \
 			|| { tail -5 $(OWN)/clocks_$$corner.rpt; exit 1; }; \
 		grep '^CLOCK\|^SKEW\|^KIND\|^AIM' $(OWN)/clocks_$$corner.rpt; \
+	done
+
+# the legalization of changed cells (flow/legalize.tcl) on two inputs built from the placed block: a crowded square
+# that it must widen its reach to clear, and a core with no free site, where it must fail with FLW-0133
+legalize-probe: $(PLACE)/pse.odb
+	mkdir -p $(BUILD)/probe
+	for input in crowd full; do \
+		PSE_PROBE_CASE=$$input $(OPENROAD) flow/legalize_probe.tcl > $(BUILD)/probe/legalize_$$input.log 2>&1 \
+			|| { tail -5 $(BUILD)/probe/legalize_$$input.log; exit 1; }; \
+		grep '^legalization' $(BUILD)/probe/legalize_$$input.log; \
 	done
 
 # static drop of each rail against the block's aim

@@ -12,14 +12,18 @@ proc cell_states {block} {
 #
 # Where the legalizer leaves cells unplaced, the steps below widen what may move, each from the result of the
 # one before, until a step places every cell:
-#   2. the locked cells within 10 um of each cell left unplaced are set free;
-#   3. those within 30 um are set free and the search reaches 100 um each way instead of the legalizer's 500 sites
-#      and 100 rows (27 um);
+#   2. the locked cells (taps and row ends among them) within 5 um of each unlocked cell that is off the sites or
+#      overlaps another cell or a memory are set free (two of 1,756 hold buffers were left unplaced this way in run
+#      route_13);
+#   3. the locked cells within 30 um of each cell left unplaced are set free and the search reaches 100 um each way
+#      instead of the legalizer's 500 sites and 100 rows (27 um);
 #   4. every cell that this procedure locked is set free (taps and row ends stay locked), with the same reach.
-# The cells left unplaced are those that the legalizer itself reports (its Placement_failures markers, named in its
-# DPL-0035 lines). A cell is left unplaced where no site within the legalizer's reach is free for it, and setting
-# free only the locked cells near it then frees no site either (flow/legalize_probe.tcl builds such an input). With
-# no step left the stage fails (FLW-0133).
+# From step 3 on, the cells left unplaced are those that the legalizer itself reports (its Placement_failures
+# markers, named in its DPL-0035 lines). A cell is left unplaced where no site within the legalizer's reach is free
+# for it and setting free the locked cells near it frees none (flow/legalize_probe.tcl builds such an input). Step
+# 2 sets few cells free, which keeps the incremental global route after it short: in run route_19 a first fallback
+# that set free the locked cells within 10 um of the unplaced cells held the ECO's second round in that route for an
+# hour, where step 2 had it done in seconds. With no step left the stage fails (FLW-0133).
 proc legalize_changed {block before} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -33,7 +37,7 @@ proc legalize_changed {block before} {
     set_placement_padding -global -left 1 -right 1
     set steps {
         {0 {}}
-        {10.0 {}}
+        {overlaps {}}
         {30.0 {-max_displacement {100 100}}}
         {all {-max_displacement {100 100}}}
     }
@@ -53,7 +57,11 @@ proc legalize_changed {block before} {
             utl::error FLW 133 "legalization failed at every step: [llength $failures] cells left unplaced (DPL-0035)"
         }
         set reach [lindex $steps $step 0]
-        puts "legalization: [free_near $block $locked $failures $reach] locked cells set free (reach $reach)"
+        if {$reach eq "overlaps"} {
+            puts "legalization: [free_around_overlaps $block 5.0] locked cells around the cells left overlapping set free"
+        } else {
+            puts "legalization: [free_near $block $locked $failures $reach] locked cells set free (reach $reach)"
+        }
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -112,6 +120,79 @@ proc free_near {block locked failures reach} {
         if {$free} {
             $inst setPlacementStatus PLACED
             incr freed
+        }
+    }
+    return $freed
+}
+
+# Frees the locked cells within reach um of every unlocked cell that is off the site grid or overlaps another cell
+# or a memory.
+proc free_around_overlaps {block reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {int($reach * $dbu)}]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict lappend rows $y [list $x [[$row getBBox] xMax] [[$row getSite] getWidth]]
+    }
+    set bins [dict create]
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend memories [$inst getBBox]
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+    }
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bx [expr {[$box xMin] / $bin}]
+        set by [expr {[$box yMin] / $bin}]
+        set near {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+                if {[dict exists $bins $key]} {
+                    lappend near {*}[dict get $bins $key]
+                }
+            }
+        }
+        set illegal 1
+        if {[dict exists $rows [$box yMin]]} {
+            foreach row [dict get $rows [$box yMin]] {
+                lassign $row row_x row_end site
+                if {[$box xMin] >= $row_x && [$box xMax] <= $row_end && ([$box xMin] - $row_x) % $site == 0} {
+                    set illegal 0
+                }
+            }
+        }
+        foreach other [concat $near $memories] {
+            if {$other eq $inst || $illegal} {
+                continue
+            }
+            set other_box [expr {[string match *dbBox* $other] ? $other : [$other getBBox]}]
+            if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+                    && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                set illegal 1
+            }
+        }
+        if {!$illegal} {
+            continue
+        }
+        puts "legalization: [$inst getName] is off the sites or overlaps"
+        foreach other $near {
+            if {[$other getPlacementStatus] eq "LOCKED"} {
+                $other setPlacementStatus PLACED
+                incr freed
+            }
         }
     }
     return $freed

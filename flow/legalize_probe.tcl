@@ -6,7 +6,7 @@ source $env(PSE_ROOT)/flow/setup.tcl
 #          The legalizer's own reach (500 sites, 100 rows: 27 um each way) holds no free site, so legalization must
 #          widen it and place the buffers outside the filled square.
 #   full:  the crowd input with every site of the core taken by fillers or covered by a hard placement blockage,
-#          and every cell but the buffers locked beforehand; legalization must fail with FLW-0133.
+#          and every cell but the buffers fixed beforehand; legalization must fail with FLW-0133.
 # It prints PASS or FAIL for the input and exits with 1 on FAIL.
 if {[info exists env(PSE_LEGALIZE)]} {
     source $env(PSE_LEGALIZE)
@@ -68,9 +68,11 @@ puts "probe: $kept fillers kept"
 if {$case eq "full"} {
     set core [$block getCoreArea]
     odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+    # Every other cell is fixed (FIRM), so that no step of the legalization sets it free and its widest steps search
+    # for the buffers alone.
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
-            $inst setPlacementStatus LOCKED
+        if {[$inst getPlacementStatus] in {PLACED LOCKED} && $inst ni $moved} {
+            $inst setPlacementStatus FIRM
         }
     }
 }

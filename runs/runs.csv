@@ -36,3 +36,5 @@ route_15,sign-off FAIL on routing alone (3 end-of-line keep-out markers on M5 le
 route_16,ECO leaf buffer for a register on a trunk net before the re-route (aec9873; ECO again from route_13's routed block); sign-off in make signoff FAIL only on the stale routing pending row, then SIGNOFF PASS with the row removed; own checks pass,8.0,0,6.2,0,0,29442
 route_17,sign-off FAIL on clocks alone (clock pin slew 92.9 ps at TT at u_ingest.last_word[27] on a leaf net that straddles u_index_a); fresh clone of 3397f91 with an empty build folder; own checks pass,3.8,0,5.6,0,0,
 route_18,SIGNOFF PASS (28 passed) from a fresh clone of 5ccaacd with an empty build folder; the last ECO round moved 4 slow leaf-net clock pins to sibling leaves and gave 3 one leaf buffer; clock pin slew 48.3 ps at TT; own checks pass,11.3,0,5.6,0,0,
+route_19,stopped in ECO round 2 (45000b9: first legalization fallback freed locked cells within 10 um of the unplaced cells; the incremental global route after it still maze routing after an hour); build from empty at f15d538 through the global route; detailed route clean,,,,0,0,
+route_20,reached the ECO re-route of every signal net (1b527e6 on route_19 build from the hold repair on; every legalization placed its cells by the 5 um step or at once); stopped there; no sign-off,,,,0,0,

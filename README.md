@@ -59,6 +59,13 @@ mends; and run route_16 (`runs/route_14.rst`), built on run route_13's
 routed block, passed sign-off once a stale row of `signoff/pending` was
 gone.
 
+Since `5ccaacd` the flow differs in one respect: the legalization of new
+and changed cells (`flow/legalize.tcl`, commit `1b527e6`) has steps after
+its first fallback, which run only where that fallback leaves cells
+unplaced; wherever the fallback of `5ccaacd` placed every cell, the
+current flow places them the same way. No run of the current commit has
+reached sign-off (see Open).
+
 ## Hand-off
 
 Every item comes from run release_1_0 (release 1.0), which is signed off and passed `--release`. The
@@ -171,7 +178,11 @@ Closed:
   enable tree, clock trees, repair at SS and FF in both modes, global
   routing with hold repair on its parasitics, detailed routing, an ECO in
   two rounds on extracted parasitics followed by a re-route of every signal
-  net, Vt swaps for the last hold misses, fill and GDS. Stages rerun when
+  net, Vt swaps for the last hold misses, fill and GDS. New and changed
+  cells are legalized among locked ones; where the legalizer leaves cells
+  unplaced, the locked cells near them are set free in widening steps, the
+  last with a 100 um search, and the stage fails (FLW-0133) only when no
+  step places them (`make legalize-probe`, `runs/route_19.rst`). Stages rerun when
   the content of their inputs changes, and each writes its wall time and
   peak memory.
 - Every sign-off check, in `make signoff` and with `--release`, for
@@ -202,7 +213,15 @@ same thread counts on different machines are not identical: route_13's
 stages (used by route_16), route_17 and route_18 read an HPWL of
 659,140.6, 659,140.3 and 659,140.5 um after the detailed placement of the
 repair after the tree, and the stages after it differ
-(`runs/route_17.rst`).
+(`runs/route_17.rst`). Run route_20's build (same flow inputs through the
+global route) read 659,140.6 um, as route_13's did. Where the hold repair
+and the ECO put their buffers follows from such differences, and with it
+which cells the legalizer leaves unplaced: at commit `f15d538` the hold
+repair stage failed on two other machines (one cell left unplaced after
+the first fallback), while on this machine the same fallback placed every
+cell. The steps after it place the cells of a built input on which that
+fallback fails the same way (`runs/route_19.rst`); the failing machines'
+builds were not read.
 
 Scripts outside the flow: `flow/eco_check.tcl` and `flow/eco_repair.tcl`
 (the windowed check of the changed wires and its repair route) last ran in
@@ -210,6 +229,13 @@ the flow at commit `e324f29` (run route_12); `flow/cts_balance.tcl` runs
 only with `PSE_CTS_PAD=1` (trial i).
 
 Open:
+- Sign-off of the current commit from a clean checkout: `make signoff` at
+  `f15d538` failed on two other machines in the hold repair (a cell left
+  unplaced by the legalization), which commit `1b527e6` addresses; run
+  route_20 of it on this machine passed the hold repair, the detailed
+  route and both ECO rounds' edits, and had not reached sign-off when
+  these figures were written (`runs/route_19.rst`). The figures above are
+  route_18's, at `5ccaacd`.
 - Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
   core_clk skew 257.2 ps and insertion 227.4 to 484.6 ps at SS against
   40 ps and 300 ps on route_18 (`make clocks`; the gated registers spread
@@ -243,6 +269,7 @@ congestion picture), GNU time and Python 3 with pytest.
     make signoff       # the whole sign-off run, then the project's own checks
     make views         # abstract, timing models at SS, TT and FF, SPEF, netlists, SDC (build/flow/views)
     make integration   # two engines from the views, checked against the block's own timing
+    make legalize-probe  # legalization of changed cells on a crowded and a full input built from the placed block
     make audit-final   # cell-list audit and Vt mix of the final database (build/flow/own/audit)
     make wire-demand   # Rent's-rule estimate and global-route use around the notch
     make pin-table     # pin table of the integration notes (doc/pins.rst)

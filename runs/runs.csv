@@ -38,3 +38,4 @@ route_17,sign-off FAIL on clocks alone (clock pin slew 92.9 ps at TT at u_ingest
 route_18,SIGNOFF PASS (28 passed) from a fresh clone of 5ccaacd with an empty build folder; the last ECO round moved 4 slow leaf-net clock pins to sibling leaves and gave 3 one leaf buffer; clock pin slew 48.3 ps at TT; own checks pass,11.3,0,5.6,0,0,
 route_19,stopped in ECO round 2 (45000b9: first legalization fallback freed locked cells within 10 um of the unplaced cells; the incremental global route after it still maze routing after an hour); build from empty at f15d538 through the global route; detailed route clean,,,,0,0,
 route_20,reached the ECO re-route of every signal net (1b527e6 on route_19 build from the hold repair on; every legalization placed its cells by the 5 um step or at once); stopped there; no sign-off,,,,0,0,
+route_21,stopped in the ECO Vt stage (FLW-0070: setup -567.2 ps at SS after 528 swaps and -798.7 ps before on the re-routed block; 140 pins over the 320 ps slew limit; hold-buffer chains into u_index_a cross memories); fresh clone of 25c7822 with an empty build folder; every legalization placed its cells (hold repair: hold22948 at the 30 um step where the procedure of f15d538 fails with DPL-0036 on the same database); no sign-off,-798.7,,,0,0,

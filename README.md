@@ -63,8 +63,10 @@ Since `5ccaacd` the flow differs in one respect: the legalization of new
 and changed cells (`flow/legalize.tcl`, commit `1b527e6`) has steps after
 its first fallback, which run only where that fallback leaves cells
 unplaced; wherever the fallback of `5ccaacd` placed every cell, the
-current flow places them the same way. No run of the current commit has
-reached sign-off (see Open).
+current flow places them the same way. Run route_21, `make signoff` of
+the current commit from a fresh clone with an empty build folder, placed
+every cell in each legalization but stopped in the ECO's Vt stage with
+setup short at SS, so the current commit is not signed off (see Open).
 
 ## Hand-off
 
@@ -213,15 +215,18 @@ same thread counts on different machines are not identical: route_13's
 stages (used by route_16), route_17 and route_18 read an HPWL of
 659,140.6, 659,140.3 and 659,140.5 um after the detailed placement of the
 repair after the tree, and the stages after it differ
-(`runs/route_17.rst`). Run route_20's build (same flow inputs through the
-global route) read 659,140.6 um, as route_13's did. Where the hold repair
-and the ECO put their buffers follows from such differences, and with it
+(`runs/route_17.rst`). Nor are they on one machine: route_19's build and
+route_21's, both on this machine at 8 threads, have the same placement
+and clock tree log, but that detailed placement mirrored 43,973 and
+43,972 cells (659,140.6 and 659,140.3 um), and from there the global
+routes differ; route_21's hold repair then inserted 3,277 hold buffers
+against route_19's 1,756 (`runs/route_19.rst`). Where the hold repair and
+the ECO put their buffers follows from such differences, and with it
 which cells the legalizer leaves unplaced: at commit `f15d538` the hold
 repair stage failed on two other machines (one cell left unplaced after
-the first fallback), while on this machine the same fallback placed every
-cell. The steps after it place the cells of a built input on which that
-fallback fails the same way (`runs/route_19.rst`); the failing machines'
-builds were not read.
+the first fallback), and the procedure of that commit fails the same way
+(DPL-0036 at its second attempt) on route_21's global route database,
+whose hold repair the current steps carried through.
 
 Scripts outside the flow: `flow/eco_check.tcl` and `flow/eco_repair.tcl`
 (the windowed check of the changed wires and its repair route) last ran in
@@ -229,13 +234,17 @@ the flow at commit `e324f29` (run route_12); `flow/cts_balance.tcl` runs
 only with `PSE_CTS_PAD=1` (trial i).
 
 Open:
-- Sign-off of the current commit from a clean checkout: `make signoff` at
-  `f15d538` failed on two other machines in the hold repair (a cell left
-  unplaced by the legalization), which commit `1b527e6` addresses; run
-  route_20 of it on this machine passed the hold repair, the detailed
-  route and both ECO rounds' edits, and had not reached sign-off when
-  these figures were written (`runs/route_19.rst`). The figures above are
-  route_18's, at `5ccaacd`.
+- Sign-off of the current commit from a clean checkout: run route_21
+  (`make signoff` from a fresh clone of `25c7822`, empty build folder)
+  placed every cell in each legalization, routed clean, and stopped in
+  the ECO's Vt stage (FLW-0070): setup -798.7 ps at SS on the re-routed
+  block's extraction, -567.2 ps after 528 swaps, with 140 pins over the
+  320 ps slew limit (worst 926.8 ps). The worst paths run into
+  `u_index_a`'s inputs through chains of hold buffers that cross
+  memories: the channels on both sides of `u_index_a` are full after the
+  hold repair, and the buffers that do not fit go to the next channels
+  (`runs/route_19.rst`). The flow is not mended for this yet. The figures
+  above are route_18's, at `5ccaacd`.
 - Clock aims (rows `clock_skew`, `clock_insertion` of `signoff/pending`):
   core_clk skew 257.2 ps and insertion 227.4 to 484.6 ps at SS against
   40 ps and 300 ps on route_18 (`make clocks`; the gated registers spread
